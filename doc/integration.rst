@@ -1,0 +1,250 @@
+.. ============================================================================
+.. integration.rst: chip integration notes for rqs
+.. ============================================================================
+
+===================================
+Sipingblade-RQS integration notes
+===================================
+
+One ``rqs`` unit is placed in every shader core. It is delivered as a hard
+macro with its own power mesh up to M9, a quiet supply pair for its sensor
+and pins on all four edges. The port behaviour is fixed by the interface
+specification, and the floorplan, budgets and power plan by the
+specification. These notes state what the blocks around the unit must do.
+
+1. Edges
+========
+
+Each edge of the unit faces one neighbour. The edges are listed below.
+
+=====  ===============================  =======================================
+Edge   Ports                            Neighbour
+=====  ===============================  =======================================
+west   ``refill_``                      warp scheduler
+north  ``push_``, ``drain_``            spawn ports and shader result side
+east   ``trav_``                        traversal units, across the core
+south  ``ring_``, ``scan_``, clocks,    configuration ring, test and clock
+       resets                           distribution
+=====  ===============================  =======================================
+
+The external delays assumed at each edge are the limits listed in the
+specification, section 9.1. A neighbour that needs more of the cycle
+must add its own register stage.
+
+2. Traversal senders
+====================
+
+2.1 Credits
+-----------
+
+Every traversal port is a credit link with no ready. A sender must keep one
+credit counter per port, spend a credit for every cycle in which it drives
+``trav_valid`` high and regain one for every cycle in which ``trav_credit``
+is high. It may register ``trav_credit`` once before using it (the interface
+specification, section 4.2). The landing FIFO depth covers that reaction time
+with two entries to spare for crossbar conflicts, so a slower sender still
+works but loses rate.
+
+A record sent without a credit is a protocol error, and the unit drops it. A
+sender must never assume a credit that it has not counted, for example after
+a reset of its own.
+
+2.2 Class stop
+--------------
+
+``trav_stop[c]`` asks every port to start no further record of class c. A
+sender must react within the time stated in the interface specification,
+section 4.3, which allows one register stage. The stop blocks only that
+class, and records of other classes must keep flowing, because a shader may
+drain class c only after results of another class arrive. A sender that
+stops every class on one stop bit can deadlock the core.
+
+2.3 Reset pairing
+-----------------
+
+The senders share ``rst_n`` with the unit, and both ends restart with no
+credits. The unit returns the initial credits of every port one a cycle,
+starting a fixed number of cycles after its ports open (the interface
+specification, section 7.1). A sender's own reset synchroniser and release
+may lag the unit's, but the sender must be out of reset and counting credits
+by the first of those cycles. A credit returned before the sender counts is
+lost for good, and the port then runs short until the next reset. A sender
+must not keep credits across a core reset.
+
+2.4 Order and timing
+--------------------
+
+Records from one port to one class reach the hit queue in the order sent.
+The order between ports is free. The east budget leaves no logic between the
+unit's pins and its landing FIFOs, so the sender must drive ``trav_valid``,
+``trav_class`` and ``trav_hit`` from registers and must register
+``trav_credit`` and ``trav_stop`` close to its own pins.
+
+3. Warp scheduler
+=================
+
+3.1 Requests
+------------
+
+A request carries the 32-lane mask of retired lanes and transfers under
+valid and ready. The scheduler may send the next request before the current
+one is answered, since the unit buffers two and serves them back to back.
+
+3.2 Beats
+---------
+
+A beat transfers at an edge at which ``refill_beat_valid`` and
+``refill_task_ready`` are both high. The scheduler must take every beat,
+including an empty final beat with every ``refill_task_valid`` bit low. Each
+accepted request, a request with a zero mask too, ends in exactly one
+transfer with ``refill_task_last`` high, and that transfer is the only sign
+that the request is done.
+
+Slot b of a beat carries the task of bank b, and ``refill_task_lane`` gives
+the lane that receives it. The slots are not in lane order. Lane and data of
+a slot whose valid bit is low must be ignored.
+
+``refill_task_ready`` may fall at any time, and the unit holds the beat. Like
+every ready, it must not depend on ``refill_beat_valid`` in the same cycle
+(the interface specification, section 1.1).
+
+3.3 Idle lanes
+--------------
+
+A request ends early when the queue runs out of visible tasks, and the lanes
+left without a task stay idle. The unit does not remember them. The scheduler
+must ask for them again with a new request, for example in the next issue
+slot. While the sensor's droop block holds, requests wait without an answer,
+and the scheduler must not time them out.
+
+4. Spawn ports
+==============
+
+Each spawn port offers a task under valid and ready. When both ports transfer
+in one cycle, port 0's task comes first in queue order. Both ready bits are
+always equal, fall only when the queue is nearly full and do not depend on
+``push_valid``. A spawn port must hold valid and its task until the transfer.
+A refill stall does not block pushes until the queue is full.
+
+5. Shader result side
+=====================
+
+Each of the eight hit queues presents its oldest record with
+``drain_valid[c]`` and holds it until ``drain_ready[c]`` is high. The result
+side may hold any class for as long as it needs, and the unit then stops
+only that class at the traversal senders. ``drain_ready`` reaches the banks
+without a register at the top, so it must come from a register near the
+north pins.
+
+6. Configuration ring
+=====================
+
+The ring ports run on ``ring_clk``, which is asynchronous to ``clk``. The
+ring master presents one frame a cycle at most and receives every frame
+back after the fixed ring latency of the interface specification, section
+5.1, with read data filled in. Frames sent while the ring reset is active or
+just after it are ignored (the interface specification, section 7.2). The
+ring master may chain this unit's ring ports with those of other units, since
+a frame naming a node that the unit does not hold passes through unchanged.
+
+7. Clocks, resets and scan
+==========================
+
+``clk`` and ``ring_clk`` enter on the south edge in the centre channel, and
+the chip's clock distribution should reach that pin with a balanced tap. The
+unit's own insertion delay is contained in its Liberty view.
+Both resets are asynchronous and active low, and each must be held low for
+the time stated in the interface specification, section 2.1. They may be
+released in any order.
+
+The unit has 45 scan chains, each of which inverts. In shift mode
+``scan_en`` is high and both clocks run at the shift frequency, and
+``scan_en`` must be low in functional mode.
+
+8. Supplies
+===========
+
+8.1 Digital supply
+------------------
+
+``VDD`` and ``VSS`` are fed from bumps on the unit's M9 straps at a pitch of
+40 um. The unit's IR limit is met from the bumps inward, with 1% allowed in
+each partition and 2% in the top's grid (the specification, section 11.2).
+Any drop in the package and bumps comes on top and is the chip's budget.
+
+8.2 Sensor quiet supply
+-----------------------
+
+``VDD_SNS`` and ``VSS_SNS`` must come from a dedicated bump pair. They are
+never joined to ``VDD`` or ``VSS`` inside the unit, and the chip must not
+join them on the die. The two quiet bump sites are fixed first in the unit's
+bump map, and the chip's bump plan must keep them at those places.
+
+The sensor's quiet pins are on its west side on M4. The quiet straps run on
+M9 from the two pads and come down to M4 just west of the sensor's outline,
+through cut-outs in the digital straps. The drop from each quiet bump to
+those pins is held to 1% of the supply at the sensor's current, and the
+unit's own check reads it at the M4 pins.
+
+9. Hand-off views
+=================
+
+The project's Makefile builds every view from a clean checkout. The views are
+listed below.
+
+===============  ==============================================================
+View             Content
+===============  ==============================================================
+GDS              full layout of ``rqs`` with the eight partitions merged, the
+                 sensor's place left for the analog team's layout
+LEF              abstract of ``rqs`` with signal pins, the supply pins on M9
+                 including the quiet pair, and obstructions on every layer
+                 outside the pins
+Liberty          timing model of ``rqs`` at the slow, typical and fast
+                 corners, one file per corner
+netlist          final Verilog of ``rqs`` and of ``qbank``, with the sensor
+                 as a black box
+SPEF             extracted parasitics of ``rqs`` and of ``qbank``, one per
+                 corner
+SDC              constraints for mode ``func`` and for mode ``shift``
+sensor views     LEF, Liberty and Verilog stub of ``tdsensor``, written from
+                 the analog team's interface figures
+===============  ==============================================================
+
+The Liberty files are written from constraints without the clock port's
+driving cell, one corner per session, so that every arc keeps its own
+corner's delay.
+
+10. Partition port budgets
+==========================
+
+The budgets of the ``qbank`` ports are derived in the specification, section
+9.2, and hold for all eight placements. The final figures are taken from the
+partition flow and the top's flat timing. They are listed below.
+
+====================  ====  ======================  ===============================
+Partition ports       Dir   Budget outside          Worst slack, u_bank0 to 7
+====================  ====  ======================  ===============================
+``task_data``         out   to be filled from the   to be filled from the partition
+                            partition flow          flow
+``grant``             in    to be filled from the   to be filled from the partition
+                            partition flow          flow
+``stall``             in    to be filled from the   to be filled from the partition
+                            partition flow          flow
+``push_*``            in    to be filled from the   to be filled from the partition
+                            partition flow          flow
+hit feed              in    to be filled from the   to be filled from the partition
+                            partition flow          flow
+skid credit and stop  out   to be filled from the   to be filled from the partition
+                            partition flow          flow
+``drain_*``           both  to be filled from the   to be filled from the partition
+                            partition flow          flow
+core resets           in    to be filled from the   to be filled from the partition
+                            partition flow          flow
+core scan chains      both  to be filled from the   to be filled from the partition
+                            partition flow          flow
+ring ports            both  to be filled from the   to be filled from the partition
+                            partition flow          flow
+====================  ====  ======================  ===============================
+
+The groups are those of the specification, section 9.2.

@@ -1,0 +1,857 @@
+.. ============================================================================
+.. specification.rst: structure, floorplan, clocks and power of rqs
+.. ============================================================================
+
+==================================
+Sipingblade-RQS specification
+==================================
+
+Sipingblade-RQS (``rqs``) is the ray-task work queue scheduler of one GPU
+shader core. It keeps one queue of 256-bit ray tasks striped over eight queue
+banks, hands up to eight tasks a cycle to the lanes of a warp whose rays have
+retired, and sorts 128-bit hit records from four traversal ports into eight
+hit queues, one per shader class. It is built in the ASAP7 PDK for 900 MHz
+(1.111 ns) at the slow corner (SS, 0.63 V, 100 C), with hold met at the fast
+corner. What is seen at its ports and ring registers is specified in the
+interface specification, which is the authority wherever the two documents
+touch.
+
+1. Design
+=========
+
+1.1 Levels
+----------
+
+The design has two levels. The partition ``qbank`` is hardened once and
+placed eight times as ``u_bank0`` to ``u_bank7``. The top ``rqs`` holds the
+shared logic, the eight partitions and the thermal and droop sensor
+``tdsensor``, which is a black box. The contents of each level are listed
+below.
+
+=========  ===========  =======================================================
+Level      Instances    Contents
+=========  ===========  =======================================================
+``qbank``  8            task FIFO in four SRAM macros, prefetch buffer, grant
+                        and task registers, hit input register and skid, hit
+                        FIFO in two SRAM macros, drain stage, ring node
+``rqs``    1            request buffer and allocator, lane delay line, refill
+                        output stage, push registers and tail pointer, landing
+                        FIFOs, hit crossbar, ring controller, sensor interface,
+                        reset logic, ``u_sensor``
+=========  ===========  =======================================================
+
+Every memory is the two-port ``fakeregfile_128x64`` macro (one read port and
+one write port, 128 words of 64 bits, 8.36 x 33.6 um, every signal pin on its
+west edge on M4). It is reached only through the wrapper ``sram_128x64``, and
+the project keeps its own behavioural model of it because the platform's model
+has other ports. Each bank holds six macros, four for the task FIFO and two
+for the hit FIFO, so the unit holds 48.
+
+The sizes shared by both levels are held in the package ``rqs_pkg``. The top
+instantiates ``qbank`` with no parameter override, so one hardened partition
+serves every placement.
+
+1.2 Striping
+------------
+
+The task with queue index i is stored in bank (i mod 8). A beat takes up to
+eight consecutive indices, so it pops at most one task from each bank, and the
+two pushes of one cycle (indices T and T+1) always land in different banks.
+Refill slot b always carries the task of bank b. The order of slots in a beat
+therefore follows the banks, and the top needs no rotation crossbar on the
+2,048-bit return.
+
+2. Refill path
+==============
+
+2.1 Pipeline and latency
+------------------------
+
+The refill path is the timing-critical one. Its stages are listed below, with
+edges counted from the edge at which the request transfers.
+
+=====  ================================================  =====================
+Edge   Stage                                             Place
+=====  ================================================  =====================
+0      request captured in the two-entry request buffer  top, west end
+1      reservation registered, grant and lane per bank   top, west end
+2      grant captured in the bank's grant register       bank, spine edge
+3      prefetch head captured in the bank's task          bank, spine edge
+       register
+4      beat captured in the refill output register       top, west edge
+5      first beat transfers                              west pins
+=====  ================================================  =====================
+
+The latency is therefore five cycles edge to edge, as the interface
+specification states in section 3.3. A full warp is reserved at edges 1 to 4
+and transfers at edges 5 to 8. The limit of six cycles leaves one spare cycle,
+which is kept for a retiming stage on the grant or return flight if placement
+needs one.
+
+The reservation is a one-cycle loop. From the remaining mask, the lanes left
+L and the visible tasks A, the allocator forms n = min(8, L, A), gives bank b
+the lane at the position of the ((b - H) mod 8)-th set bit, clears the n
+lowest set bits and advances the head H by n. A 32-bit prefix count serves
+all eight banks in that cycle. The lane index, the slot valid bits, the beat
+valid bit and the last flag do not visit the banks. They travel at the top in
+a two-stage delay line beside the grant flight, so only the 256-bit task
+returns from each bank.
+
+The request buffer has two entries, and ``refill_req_ready`` comes from a
+register that is set while an entry will be free after the edge. The
+allocator loads the next request on the edge that reserves the last beat of
+the current one. Back-to-back requests therefore leave no idle reservation
+cycle, so a 32-lane request is served every four cycles and a request of
+eight lanes or fewer every cycle.
+
+2.2 Refill stall
+----------------
+
+``refill_task_ready`` is used raw at the output register, which holds its beat
+while ready is low. A one-beat skid register beside it catches the beat that
+the task registers deliver at the same edge. The stall register is set at
+that edge from "a beat is held and ready is low", and in the next cycle it
+freezes the allocator, the lane delay line, the pop count and every bank's
+grant and task registers. Exactly one beat is in flight between the banks and
+the output register when the freeze takes hold, so one skid entry is enough
+under any pattern of ready. The stall wire has a whole cycle to reach the
+farthest bank.
+
+2.3 Request completion
+----------------------
+
+A beat is the last of its request when L <= 8 or A < 8. When no task is
+visible, n is zero and the beat is still presented, with every slot empty and
+the last flag set, so that each accepted request ends in exactly one transfer
+with ``refill_task_last`` high. A request whose mask is zero gives one such
+empty beat. Lanes left without a task stay idle, and the scheduler asks for
+them again with a new request. While the droop block holds, no reservation is
+made at all, and the request waits instead of completing.
+
+3. Push path and queue capacity
+===============================
+
+3.1 Push pipeline
+-----------------
+
+Both push ports are registered at the spine centre. The stages are listed
+below, with edges counted from the push transfer at edge p.
+
+=====  ========================================================================
+Edge   Stage
+=====  ========================================================================
+p      tasks captured in the two push input registers
+p+1    indices T and T+1 assigned, broadcast register loaded with both tasks
+       and a write and slot select per bank, visible count raised
+p+2    task captured in the bank's push register
+p+3    task written into the prefetch buffer (bypass) or the task SRAM
+=====  ========================================================================
+
+3.2 Visibility lag
+------------------
+
+A pushed task counts as visible from cycle p+1, one cycle after its
+transfer. Its earliest reservation is then registered at edge p+2, reaches
+the bank's grant register at edge p+3 and pops the prefetch head at edge p+4.
+A bypassed task enters the prefetch buffer at edge p+3 and stands at the head
+in cycle p+3, which is when the grant register first asks for it. A task that
+goes into the SRAM has older tasks of its bank ahead of it, and section 3.4
+shows that the refill reads keep up with them. A grant therefore never finds
+an empty prefetch head. The lag is the least that works. Counting the task as
+visible at its transfer edge would pop the head at edge p+3, the same edge at
+which the task is written. A bench assertion checks that a set grant register
+with the stall low always finds a valid head.
+
+3.3 Occupancy and capacity
+--------------------------
+
+The queue holds at most CAP = 8 x (128 + D) tasks, where D is
+``PREFETCH_DEPTH``. Striping keeps every bank within one task of the others,
+so no bank holds more than 128 + D while the total stays within CAP.
+
+``push_ready`` compares the tail with a pop pointer P and not with the head.
+P advances by the pop count at edge R+2, when the banks' task registers take
+the tasks reserved at edge R, and it freezes with them during a refill stall.
+A task that is reserved but not yet popped still fills its bank, and up to
+two such beats per bank can stand frozen behind a stall, so counting from the
+head would overfill a bank.
+
+The occupancy register counts accepted minus popped tasks, and it includes the
+tasks that transfer at the very edge at which it is updated. ``push_ready`` is
+registered from that count at the same edge, so only the at most two tasks of
+the next edge can arrive unseen, and the rule of the interface specification,
+section 3.1, keeps the count within CAP. A count taken later in the push
+pipeline would leave the two tasks in the input registers, the two in the
+broadcast register and the two of the next edge unseen, which is six against
+room for two.
+
+3.4 Prefetch buffer and bypass
+------------------------------
+
+Each bank's prefetch buffer holds D tasks at a fixed head position. A pop
+shifts the entries towards the head, so the task register is loaded without
+a read multiplexer. The buffer refills from the task SRAM at one entry a
+cycle. A read is issued when the SRAM holds a task and the buffer, counting a
+read in flight as full, has a free entry, and its data enters the buffer one
+cycle later. No SRAM word is read in the cycle in which it is written.
+
+A push bypasses the SRAM into the buffer only when the SRAM is empty, no read
+is in flight and the buffer has room. Otherwise it is written into the SRAM.
+Without the read-in-flight condition, the last SRAM task and a newer bypassed
+task would enter the buffer at the same edge, and one would be lost or the two
+swapped.
+
+Pops are at most one a cycle per bank. A steady stream of pops from a full
+buffer settles at D - 2 entries ahead of each pop, so three entries are enough
+while the SRAM holds tasks. The hand-off at the end of the SRAM contents needs
+one more. When a push arrives while the last SRAM task is being read, it is
+written into the SRAM, read one cycle later and popped right after that task,
+which at D = 3 finds the head empty. The least depth is therefore four, the
+lower end of the accepted range. The planned depth is six, and the first
+synthesis fixes it within 4 to 7. CAP in the interface specification follows
+the value chosen.
+
+4. Hit return
+=============
+
+4.1 Landing FIFOs and credits
+-----------------------------
+
+Each traversal port writes straight from its pins into its own landing FIFO,
+and each entry is one credit of that port. A freed entry returns its credit
+from a register at the east pins. The round trip is three cycles for a sender
+that uses a credit in the cycle in which it sees it, and four for one that
+registers it first. Six entries therefore sustain one record a cycle on every
+port and keep two entries to absorb crossbar conflicts.
+
+4.2 Writeback crossbar
+----------------------
+
+In every cycle the crossbar picks, for each bank, one port whose landing FIFO
+head carries that bank's class, in round-robin order per bank. It sends the
+record to the bank's hit input register from an output register at the east
+end of the spine. Only heads are picked, so two heads of one class are
+written in consecutive cycles and a bank receives nothing in a cycle in which
+no head carries its class. With four heads of uniformly random class a bank
+is served with probability 1 - (7/8)^4, which gives the rate stated in the
+interface specification, section 4.1. The bench reports the rate for random
+and for distinct classes.
+
+4.3 Bank skid credits
+---------------------
+
+The top holds four credits per bank, one per entry of the bank's hit skid
+buffer. A credit is spent when the crossbar sends, and it returns on the
+bank's ``hit_free`` pulse. ``hit_free`` is registered at the edge at which a
+record leaves the bank's hit input register, and the top adds it to the
+counter at the next edge. The loop (crossbar register, hit input register,
+``hit_free``, counter) is then four cycles, so four credits sustain one record
+a cycle into every bank. A later ``hit_free`` lengthens the loop and lowers
+that rate in proportion.
+
+4.4 Class stop
+--------------
+
+Each bank raises ``hit_stop`` from a register while its hit queue, counted
+from the hit input register to the drain output, holds the threshold of the
+interface specification, section 4.3, or more. The top registers the eight
+bits once more onto ``trav_stop``. If the count reaches the threshold at edge
+h, the stop is at the pins by cycle h+2, and the senders start no record of
+that class from the next cycle on. Records that can still reach the queue
+are bounded as follows:
+
+* every credit outstanding when the stop rises, which covers the 24 landing
+  entries and the records on the wires,
+* the two records in the crossbar and hit input registers,
+* one record per port in each of the four cycles h to h+3, sent on credits
+  returned meanwhile, which is 16 and covers the two register stages of the
+  stop, its flight and the sender's register.
+
+The bound is 42 records. The queue offers 133 places (the hit input
+register, four skid entries and 128 SRAM words) without counting the drain
+stage, so a threshold of 91 or below holds. The chosen threshold keeps eleven
+places of margin. A record in a landing FIFO therefore always finds room in
+its bank, and a full hit queue stops only its own class.
+
+4.5 Drain
+---------
+
+Each bank drains its hit FIFO through a stage on its spine edge, with one
+cycle of SRAM read latency, an output register and a one-record skid, so that
+it drains at one record a cycle under any pattern of ``drain_ready``.
+``drain_ready`` is used raw at that stage. The drain wires pass through the
+top without a register.
+
+5. Sensor interface
+===================
+
+The sample timer, the sample request and trim registers and the droop alert
+register sit beside the sensor's west pins, a few microns from them. An alert
+driven in cycle a is registered at edge a+1 and blocks the reservation of
+edge a+2 when the droop block is enabled. The temperature code is captured on
+code valid and crosses to the ring domain as described in section 7.1. Setup
+at the sensor's inputs is met with most of the cycle to spare, and hold at
+the fast corner is met with hold buffers on the short flight from the
+registers.
+
+6. Partition interface
+======================
+
+6.1 Ports
+---------
+
+The ports of ``qbank`` are fixed, and both levels use exactly these. They are
+listed below. All data ports that the partition drives come straight from a
+register.
+
+=====================  ====  =====  ===========================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ===========================================
+``clk``                in    1      core clock
+``ring_clk``           in    1      ring clock
+``core_reset``         in    1      core reset, active high, from a top
+                                    register, registered again in the bank
+``ring_reset``         in    1      ring reset, active high, on ``ring_clk``,
+                                    registered again in the bank
+``core_reset_ring``    in    1      stretched core reset, synchronised into
+                                    the ring domain at the top, clears the
+                                    ring ends of the bank's crossings
+``ring_reset_core``    in    1      ring reset synchronised into the core
+                                    domain at the top, clears the core ends
+``bank_index``         in    3      strap tied to b for ``u_bank<b>``, gives
+                                    the ring node (1 + b) and BANK_ID
+``push_write``         in    1      the bank writes one task
+``push_slot``          in    1      0 takes ``push_task_a``, 1 takes
+                                    ``push_task_b``
+``push_task_a``        in    256    first task of the push broadcast
+``push_task_b``        in    256    second task of the push broadcast
+``grant``              in    1      pop one task for the beat reserved at the
+                                    top
+``stall``              in    1      registered refill stall, freezes the grant
+                                    and task registers, used raw
+``task_data``          out   256    the bank's task register
+``hit_valid``          in    1      a hit record of this bank's class
+``hit_data``           in    128    the record
+``hit_free``           out   1      one skid credit freed, a pulse a credit
+``hit_stop``           out   1      hit queue at or above the stop threshold
+``drain_valid``        out   1      drain output register valid
+``drain_ready``        in    1      from the north pin, used raw
+``drain_hit``          out   128    drain output register
+``ring_in_valid``      in    1      frame from the previous node
+``ring_in_frame``      in    25     frame from the previous node
+``ring_out_valid``     out   1      node register
+``ring_out_frame``     out   25     node register
+``scan_en``            in    1      scan shift enable, also the clock gates'
+                                    test enable
+``scan_in``            in    5      chains 0 to 3 on ``clk``, chain 4 on
+                                    ``ring_clk``
+``scan_out``           out   5      chain outputs
+=====================  ====  =====  ===========================================
+
+6.2 Pipeline across the boundary
+--------------------------------
+
+Every functional path crosses the boundary between two registers, one on each
+level, and has a whole cycle of flight. The crossings are listed below.
+
+======================  ============================  =========================
+Path                    Launched                      Captured
+======================  ============================  =========================
+grant                   top grant register, edge R    bank grant register, R+1
+stall                   top stall register            bank grant and task
+                                                      register enables
+task return             bank task register, R+2       top output register, R+3
+push                    top broadcast register, p+1   bank push register, p+2
+hit feed                top crossbar register, x      bank hit input register,
+                                                      x+1
+skid credit             bank ``hit_free``, x+2        top counter, x+3
+class stop              bank ``hit_stop``             top ``trav_stop`` register
+drain                   bank drain register           north pins, no top
+                                                      register
+ring                    previous node register        node register
+======================  ============================  =========================
+
+7. Clocks, resets and test
+==========================
+
+7.1 Clock domains and crossings
+-------------------------------
+
+The unit has two clock domains. ``clk`` runs the queues, the refill and hit
+paths and the sensor, and ``ring_clk`` (10 ns, asynchronous) runs the ring
+nodes. The crossings are listed below. Every path between the domains is
+bounded by a maximum delay of one ``clk`` period with clock latency ignored,
+and has no hold check. Held data needs no more, because it is stable for two
+destination cycles before the synchronised toggle shows it.
+
+=========================  ===========  =======================================
+Crossing                   Direction    Structure
+=========================  ===========  =======================================
+``rst_n``                  into clk     two-flop synchroniser
+``ring_rst_n``             into ring    two-flop synchroniser
+stretched core reset       clk to ring  two-flop synchroniser, gives
+                                        ``core_reset_ring``
+ring reset                 ring to clk  two-flop synchroniser, gives
+                                        ``ring_reset_core``
+TRIM, INTERVAL, CONTROL    ring to clk  held data with request and acknowledge
+                                        toggles
+TEMP                       clk to ring  held data with request and acknowledge
+                                        toggles
+bank status counters       clk to ring  held data with request and acknowledge
+                                        toggles, resent whenever idle
+=========================  ===========  =======================================
+
+Both ends of every data crossing are cleared by either reset, so neither end
+waits for a toggle that the other has forgotten. After either reset the ring
+registers are sent to the core again, and the counters are resent
+continuously.
+
+7.2 Resets
+----------
+
+Both resets enter as asynchronous active-low pins, are synchronised in their
+own domain at the top and are used synchronously, because the ASAP7 scan
+flip-flops have no asynchronous reset. The exact cycles seen at the ports are
+those of the interface specification, section 7, and are not repeated here.
+
+The core reset alone empties every queue, the request buffer and the landing
+FIFOs, clears the pointers, the occupancy, the skid and traversal credits and
+the bank status counters, and holds the ready, valid and credit outputs low.
+Its release is stretched by a counter so that even the shortest pulse lasts
+longer than four ``ring_clk`` periods, which the ring domain's synchroniser
+cannot miss. The stretched reset is distributed through one top register and
+one bank register, and the top opens its ports only after every bank has left
+reset. The traversal senders restart with no credits, and the landing FIFOs
+return the initial credits after the sender reset lag. Ring registers keep
+their values, and the ring ends of the crossings are cleared from the
+stretched reset.
+
+The ring reset alone returns every ring register to its default, drops the
+frames in the ring, clears both ends of every crossing and sends the defaults
+to the core. The queues, the refill and push paths and the hit return go on
+without a break.
+
+7.3 Scan
+--------
+
+Every flip-flop is a scan flip-flop (SDFH), and every clock gate is an ICGx1
+behind the ``clock_gate`` wrapper with its test enable on ``scan_en``. Chains
+are kept per clock domain, and no chain ends on the first stage of a
+synchroniser. The top has four ``clk`` chains and one ``ring_clk`` chain, and
+each bank has four and one, which gives the 45 chains of the interface
+specification, section 8. The chains invert because SDFH has an inverted
+output only. The top's ``clk`` chains are the longest, at about 2,500
+flip-flops each, against about 950 in a bank. In shift mode both clocks run
+at 100 MHz from their own pins.
+
+8. Floorplan
+============
+
+8.1 Partition size
+------------------
+
+The partition is sized for the specification's 20,000 cells at 52%
+utilisation, with macros counted in. The estimate is listed below.
+
+============================================================  =================
+Item                                                          Area
+============================================================  =================
+six SRAM macros, 8.36 x 33.6 um each                          1,685 um2
+3,800 scan flip-flops, SDFHx1 at 0.365 um2                    1,385 um2
+16,200 other cells at 0.092 um2 on average (estimate)         1,490 um2
+total                                                         4,560 um2
+outline at 52% utilisation                                    8,770 um2
+chosen outline, 98.5 x 89 um                                  8,767 um2
+============================================================  =================
+
+The width is set by the macros. They stand along the outer edge as three
+mirrored pairs (task 0 and 1, task 2 and 3, hit 0 and 1), each pair facing a
+10 um pin channel, which takes 3 x (8.36 + 10 + 8.36) = 80.2 um. The west
+macro of each pair is mirrored about the y axis, so that both pin edges face
+the channel with its write registers and hold buffers. Four gaps of 4.6 um
+at the ends and between the pairs give 98.5 um, and the area then gives a
+height of 89 um. About 53 um remain between the macros and the spine edge
+for the logic.
+
+8.2 Die outline, spine and channels
+-----------------------------------
+
+The partitions sit in two rows of four on either side of an east-west spine.
+The main sizes are listed below.
+
+======================================  =======================================
+Item                                    Size
+======================================  =======================================
+die                                     440 x 314 um, 1.40 : 1
+partition                               98.5 x 89 um
+spine                                   full width, 120 um high
+channels between partitions             10 um, three per row
+margins on all four edges               8 um
+sensor                                  22 x 16 um with a 4 um halo
+======================================  =======================================
+
+The height is 2 x 89 + 120 + 2 x 8 = 314 um. At 1.40 : 1 the width is
+440 um, which leaves 440 - 16 - 4 x 98.5 = 30 um for three channels of
+10 um, within the 12 um limit. A channel carries only the south-edge signals
+(147 wires) and the clock trunk, and its 10 um hold about 450 vertical tracks
+on M3, M5 and M7 at a 70% routable share. The margins hold the port buffers.
+
+The north row holds ``u_bank0`` to ``u_bank3`` from west to east, unrotated.
+The south row holds ``u_bank4`` to ``u_bank7``, mirrored about the x axis, so
+that every bank's spine edge faces the spine and its pins stand in the same
+order from west to east in both rows.
+
+The top's logic follows the data flow along the spine. The west end holds the
+request buffer, allocator, grant registers, lane delay line and output stage.
+The centre holds the push registers and the tail logic. The east end holds the
+traversal pin registers, landing FIFOs, crossbar and credit logic. The reset
+unit sits at the spine centre, and the ring controller and sensor interface
+just west of the sensor. The ring visits
+the banks in the order of the interface specification, section 5.1, which
+zigzags across the spine from west to east so that every hop between banks
+is short.
+
+8.3 Spine wiring
+----------------
+
+The spine height is set by its horizontal wires, not by its cells, which
+fill only about 5% of it. The worst cut lies just east of banks 0 and 4,
+where every return from the other six banks is still on its way west. The
+wires crossing it are listed below.
+
+==================================================  ===========================
+Group                                               Wires
+==================================================  ===========================
+task returns of banks 1 to 3 and 5 to 7             6 x 256 = 1,536
+push broadcast and selects of banks 0 and 4         512 + 4 = 516
+hit feeds to banks 0 and 4                          2 x 129 = 258
+grants and stall                                    7
+``hit_free`` and ``hit_stop`` of banks 0 and 4      4
+ring hops                                           52
+resets and spare                                    about 50
+total                                               about 2,420
+==================================================  ===========================
+
+The spine routes east-west on M4 (20.8 tracks per um) and M6 (15.6 tracks per
+um), 36.5 tracks per um together. Its power uses M5 and M7 straps across the
+bus band, with M6 only for via landings, and 70% of the tracks remain
+routable, about 25.5 per um. Over 120 um that is 3,060 tracks against 2,420
+wires, a margin of 21%.
+
+The sensor stands in the spine east of the task return pins of banks 2 and 6,
+where the returns of banks 0 to 2 and 4 to 6 no longer pass. Its outline
+blocks M1 to M5, which removes about 230 tracks of M4 over its 16 um, and the
+quiet via stacks west of it remove about 40 tracks of M6. About 1,650 wires
+cross that cut (the returns of banks 3 and 7, the push broadcast to four
+banks, four hit feeds and the ring), against about 2,790 tracks. Drain wires
+of ``u_bank6`` that meet the sensor cross the spine above it on M7, which the
+sensor leaves free.
+
+8.4 Pins per edge
+-----------------
+
+Die pins stand on M4 and M6 on the west and east edges and on M5 and M7 on
+the north and south edges, at a pitch of two tracks, which gives about 18.2
+pins per um on either pair. The pin counts are listed below.
+
+=====  ===========================  =====  ===============  ============  =====
+Edge   Ports                        Pins   Span             Places        Use
+=====  ===========================  =====  ===============  ============  =====
+west   ``refill_``                  2,133  150 um           2,730         78%
+east   ``trav_``                    540    120 um           2,180         25%
+north  ``push_``, ``drain_``        1,556  424 um           7,720         20%
+south  clocks, resets, ``ring_``,   147    424 um           7,720         2%
+       ``scan_``
+=====  ===========================  =====  ===============  ============  =====
+
+The west pins cover the 120 um of the spine's end and 15 um of the margin
+beside ``u_bank0`` and ``u_bank4``. The wires from those outer pins rise to M7
+in the margin and run over the banks' west edges to the spine. The drain pins
+of each column stand above it, and the push pins stand above ``u_bank1`` and
+``u_bank2`` near the push registers.
+
+Each partition has 1,105 signal pins, all on its spine edge on M3 and M5 at a
+pitch of two tracks, which gives 24.3 pins per um and 2,390 places along
+98.5 um, 46% used. The groups stand in a fixed order from west to east (task
+return, drain, grant and stall, hit input, push input), with the clock pin
+mid-way along the edge and the ring, scan and reset pins at its east end.
+Task returns at the west end keep that bank's widest bus off the cuts east of
+it. The supply pins are on M6.
+
+8.5 Sensor
+----------
+
+The sensor sits in the spine between ``u_bank2`` and ``u_bank6``, east of
+their task return pins, with its signal and quiet supply pins on its west
+side on M4. No standard cell stands within 4 um of its outline. It is centred
+between the two quiet bump sites, about 9 um from each, as section 11.3
+derives.
+
+9. Timing budgets
+=================
+
+9.1 Die edges
+-------------
+
+The external delays at the die edges are the specification's limits. After
+33 ps of setup uncertainty they leave the time listed below for the path from
+pin to register or from register to pin, at the slow corner with 5% derate.
+
+=========  ===============  ==================  ===============================
+Edge       External delay   Left in the unit    First or last register
+=========  ===============  ==================  ===============================
+west       444 ps           634 ps              request buffer, output register
+north      500 ps           578 ps              push input registers, bank
+                                                drain registers
+east       722 ps           356 ps              landing FIFOs, credit register
+south      5 ns             4.97 ns             ring node registers
+=========  ===============  ==================  ===============================
+
+The scan ports are timed in functional mode against 500 ps outside the unit.
+The east edge is the tightest. The landing FIFOs are written straight from the
+pins, and the credit and stop registers stand beside them, so nothing else
+shares the 356 ps. The records reach the banks from the crossbar's output
+register on a cycle of their own. On the west edge ``refill_task_ready`` is
+used raw and must reach the clock gate enables of the 2,098-bit output
+register and its skid within 634 ps.
+
+9.2 Partition boundary
+----------------------
+
+One set of partition port budgets must hold in all eight placements, so each
+is taken from the bank placed farthest from the top unit at the other end. A
+budget is the top's share of the cycle, counted from the mean clock arrival.
+It is the flight at 0.7 ps per um of buffered wire, plus a top register's
+60 ps clock-to-output or 30 ps setup and any top logic on the path, with 20%
+added for detours. The partition keeps the rest of the 1,078 ps that remain
+after the setup uncertainty. The budgets are listed below. The hit feed is
+``hit_valid`` and ``hit_data``, the skid credit and stop are ``hit_free`` and
+``hit_stop``, and the core resets are ``core_reset`` and ``ring_reset_core``.
+
+=====================  ====  =======  =======  ================================
+Partition ports        Dir   Outside  Inside   Longest top path
+=====================  ====  =======  =======  ================================
+``task_data``          out   400 ps   678 ps   405 um from ``u_bank3`` to the
+                                               west edge, 8-way skid
+                                               multiplexer
+``grant``              in    410 ps   668 ps   398 um from the west end to
+                                               ``u_bank3``
+``stall``              in    460 ps   618 ps   416 um to ``u_bank3``, 40 ps of
+                                               fanout to every bank
+``push_*``             in    350 ps   728 ps   266 um from the spine centre to
+                                               ``u_bank3``, 40 ps of fanout
+hit feed               in    440 ps   638 ps   432 um from the east end to
+                                               ``u_bank0``
+skid credit and stop   out   450 ps   628 ps   434 um to the east end, 40 ps
+                                               of counter logic
+``drain_*``            both  750 ps   328 ps   267 um to the north pins, port
+                                               buffer, and the 500 ps outside
+                                               the unit
+core resets            in    330 ps   748 ps   300 um from the reset unit at
+                                               the spine centre
+core scan chains       both  770 ps   308 ps   317 um to the south pins, and
+                                               the 500 ps outside the unit
+ring ports             both  5.5 ns   4.5 ns   one ring hop, at most 200 um
+=====================  ====  =======  =======  ================================
+
+The ring
+budgets in and out add up to more than a period plus the longest hop, so
+any two nodes that meet their own budgets meet the hop between them. The
+ring resets, the ring scan chain and the ``bank_index`` strap take the ring
+budget. The minimum delays are a top register's fastest clock-to-output with
+no flight, which covers the nearest placement. The partition's own clock
+insertion is taken out at the top, as section 10 describes, so that both ends
+of every crossing are timed from the same mean arrival. The final figures are
+recorded in the integration notes.
+
+10. Clock tree
+==============
+
+``clk`` enters on the south edge in the channel between ``u_bank5`` and
+``u_bank6``, which is the centre of the die. A trunk rises through that
+channel to the spine and divides east and west along the spine's centre
+line. The partitions' clock pins stand mid-way along their spine edges, at
+54 um and 163 um on either side of the centre, so the taps of the two rows
+and of the two halves are symmetric. The top's leaf clusters sit at the west
+end (about 4,600 flip-flops), the centre (about 1,000) and the east end
+(about 4,300).
+
+Each partition's insertion delay from its clock pin to its registers is
+measured on its routed database. The top taps each partition pin earlier by
+that amount, so that partition and top registers on port paths meet within
+the sign-off window around the mean arrival. ``ring_clk`` follows the same
+route with a tree of its own at low priority. In shift mode both clocks run
+at 100 MHz and the clock gates are held open by ``scan_en``.
+
+11. Power
+=========
+
+11.1 Grid
+---------
+
+Inside each partition the grid uses M1 and M2 rails and M5 and M6 straps, and
+the partition's supply pins are on M6. The top adds M7 straps over the whole
+die and a mesh on M8 and M9 fed from bumps, which are modelled as source
+points on M9 straps at a pitch of 40 um. M8 and M9 carry power only. In the
+spine's bus band the top's straps are on M5 and M7, and M6 carries only their
+via landings, to keep the horizontal tracks free. Each SRAM macro is counted
+at 1.8 mW (an estimate) and the sensor at 1.2 mA from its quiet pair.
+
+11.2 IR drop split
+------------------
+
+The limit of 3% per rail is shared between the levels, because a cell inside
+a partition sees the top's drop to the partition pins and the partition's own
+drop beyond them. The partition is held to 1.0% from its M6 pins, and the top
+to 2.0% from the bumps to the partition pins and its own cells. At 0.7 V
+that is 7 mV and 14 mV.
+
+11.3 Sensor quiet supply
+------------------------
+
+``VDD_SNS`` and ``VSS_SNS`` come from a dedicated bump pair and meet the
+digital grid nowhere inside the unit. The two quiet bump sites are fixed first
+in the bump map, and the sensor is centred between them, so with a 40 um pitch
+each site is (40 - 22) / 2 = 9 um from the outline. From each pad a quiet M9
+strap at least 4 um wide runs to a via stack just west of the outline, which
+comes down to the sensor's M4 pins through cut-outs in the digital straps. The
+budget is 1% at 1.2 mA, which is 7 mV or 5.8 ohm per rail from bump to pin.
+The worst rail is the one whose bump lies east of the sensor, and its path is
+listed below.
+
+=======================================================  ======================
+Segment                                                  Resistance
+=======================================================  ======================
+M9 strap, 4 um wide, about 33 um, at 0.4 ohm a square    3.3 ohm
+via stack M9 to M4, 100 cuts a level                     0.5 ohm
+M4 landing to the pin, 2 um wide and 2 um long           0.5 ohm
+total                                                    4.3 ohm
+=======================================================  ======================
+
+That is about 5.2 mV, or 0.74% of the supply, and the near rail stays below
+0.3%. The bumps are modelled by their pad footprint rather than a point,
+because M9 is thin and a point source would overstate the drop. The
+sign-off IR run gives the voltage at each pin, and a project script holds
+both quiet rails to 1% at the sensor's M4 pins.
+
+12. Size estimates
+==================
+
+The flip-flops are counted from the units above. The estimates per level are
+listed below, with the figures that the first synthesis must supply.
+
+=========  =========================================  =======  ========  =====
+Level      Main flip-flop groups                      Flops    Cells     Spec
+=========  =========================================  =======  ========  =====
+``qbank``  push register 514, prefetch 6 x 256,       3,800    12,000    20,000
+           task and grant registers 257, hit input             to
+           and skid 645, drain stage 258, SRAM write           17,000
+           stage 400, ring node 150
+``rqs``    output register and skid 4,196, landing    10,000   about     18,000
+           FIFOs 3,168, crossbar registers 1,032,              25,000
+           push input 514, broadcast 528, allocator,
+           ring, sensor interface and resets 560
+=========  =========================================  =======  ========  =====
+
+The cell estimates include a buffer at every port (1,105 in a bank, 4,376 at
+the top) and hold buffers. The top is above the specification's figure, mainly
+through the crossbar and broadcast registers and the port buffers. The whole
+unit comes to between about 120,000 and 160,000 cells and 48 macros. Figures
+not yet known are listed below, each to be replaced by the measured value.
+
+==========================================  ===================================
+Figure                                      Value
+==========================================  ===================================
+``qbank`` cells after synthesis             to be measured at the first
+                                            synthesis
+``rqs`` cells after synthesis               to be measured at the first
+                                            synthesis
+``PREFETCH_DEPTH``                          to be measured at the first
+                                            synthesis, within 4 to 7
+partition utilisation and outline           to be measured at the first
+                                            synthesis, fixed at RTL freeze
+die outline                                 to be measured at the first
+                                            synthesis, fixed at RTL freeze
+partition clock insertion delay             to be measured on the first routed
+                                            partition
+SLVT share                                  to be measured at the first
+                                            synthesis
+==========================================  ===================================
+
+13. Verification and sign-off
+=============================
+
+13.1 Testbench
+--------------
+
+This specification and a reference model come before the RTL. One
+self-checking top-level testbench is written from the interface specification,
+independently of the RTL. Its scoreboard checks that every
+task leaves exactly once, in index order and with the assigned lane, that
+every record reaches its class in port order, and that every accepted request
+ends in one last transfer. Assertions in the RTL check the prefetch head at
+every grant, the SRAM counts and the prefetch occupancy. ``qbank`` is tested
+where it stands, through this testbench. Its runs are listed below.
+
+================  =============================================================
+Run               Content
+================  =============================================================
+``workload``      sustained random traffic on every port, gives the refill
+                  rates, the hit rate under random classes and the activity
+                  for power
+``backtoback``    back-to-back requests with full and partial masks
+``latency``       single requests into an idle unit
+``droop``         droop alerts during refill, with the block on and off
+``stalls``        random ready and valid patterns on every port
+``hitclass``      one class held by ``drain_ready`` while the others run,
+                  and distinct classes at one record a cycle a port
+``nearfull``      pushes at two a cycle into a nearly full queue during a
+                  long refill stall
+``bypass``        a bank streaming its last SRAM task while pushes arrive
+``corereset``     core reset alone in mid-traffic, short pulses, and a
+                  transfer on every port in the first cycle allowed
+``ringreset``     ring reset alone in mid-traffic and a frame in the first
+                  cycle allowed
+``ring``          reads and writes of every ring register
+``vectors``       directed cases from the reference model, among them zero
+                  masks and requests into an empty queue
+================  =============================================================
+
+The testbench prints the figures ``refill_tasks_per_cycle``,
+``sustained_tasks_per_cycle``, ``refill_latency_cycles`` and
+``droop_block_cycles``, which the sign-off holds to the specification's
+goals.
+
+13.2 Model checking
+-------------------
+
+The credit link and the refill pipeline are model-checked in Murphi before
+their RTL is written, each at the smallest size at which requests collide. The
+credit model steps one ``clk`` edge per rule, with two ports, two classes,
+landing FIFOs of three entries, a two-entry skid and a hit queue scaled down
+so that the room above the stop level keeps the bound of section 4.4. A record
+or credit that its receiver does not expect is an error. The pipeline model
+follows the refill and push paths cycle by cycle with two banks, a small SRAM,
+the request buffer, the allocator, the grant and task registers, the prefetch
+buffer and its read stage, and only the stalls and bypasses stated here. Both
+check ownership of every task and record, data, order and freedom from
+deadlock. They leave out task contents, the ring and the sensor, and they
+model the droop alert and ``refill_task_ready`` as free inputs. Their results,
+and any choice that their writing forced, are to be recorded here when the
+models have run, and each counterexample becomes a directed case of the
+testbench.
+
+13.3 Sign-off
+-------------
+
+Each level is signed off with the installed sign-off command against its own
+configuration, which includes the locked limits. ``qbank`` is signed off
+once, with its port budgets, and ``rqs`` with the eight partitions as
+hardened blocks. Both
+modes (``func`` and ``shift``) are timed at the slow and fast corners with
+extracted parasitics. Project scripts cover flat timing across both levels
+from the final netlists and parasitics, the utilisation, channel widths and
+pin sides, the SLVT share, the sensor's quiet IR drop, a scan shift
+simulation through every chain and a short four-state simulation in which no
+control output is unknown after reset. Until the whole run passes, every miss
+stands on the pending list with its figure.
