@@ -152,7 +152,7 @@ transfer at one edge, port 0 receives index T and port 1 index T+1. Tasks are
 returned in index order, each exactly once.
 
 The queue holds at most CAP = 8 x (128 + D) tasks, where D is the prefetch
-depth of a bank (6, so CAP is 1,072). ``push_ready`` is registered at every
+depth of a bank (7, so CAP is 1,080). ``push_ready`` is registered at every
 edge as (accepted tasks not yet popped) <= CAP - 2, where the count includes
 the tasks transferring at that edge. At most two tasks transfer at the next
 edge, so the count never exceeds CAP and no accepted task is ever lost.
@@ -263,8 +263,9 @@ spends one for each record sent, and regains one for every cycle in which
 ``trav_credit[p]`` is high. A credit is returned in the cycle after its record
 leaves the landing FIFO. The sender may register ``trav_credit`` before using
 it, which gives a round trip of four cycles, so six credits sustain one record
-a cycle on every port. A record sent without a credit is a protocol error,
-and the unit drops it.
+a cycle on every port. A record sent without a credit is a protocol error.
+A record that arrives at a full landing FIFO is dropped, and any other record
+sent without a credit leaves the credit count wrong until the next core reset.
 
 4.3 Class stop
 --------------
@@ -306,8 +307,9 @@ Bits       Field    Meaning
 =========  =======  ========================================================
 
 The frame passes the nodes in the order top, bank 4, 0, 1, 5, 6, 2, 3, 7 and
-leaves on ``ring_out_frame`` exactly 10 ``ring_clk`` cycles after it was
-sampled. The node it names writes the data into the register, or replaces the
+then an output register, ten register stages in all. A frame sampled at ring
+edge s is driven on ``ring_out_frame`` in ring cycle s+9 and is sampled by the
+receiver at edge s+10. The node it names writes the data into the register, or replaces the
 data with the register's value for a read. A read of an address that the node
 does not hold returns 0, a write to it is ignored, and a frame naming node 9
 or above passes unchanged. Writes to read-only registers are ignored. Frames
@@ -324,7 +326,7 @@ Addr   Name          Bits   Reset      Function
 0      TRIM          5:0    0x20       sensor trim bits
 1      INTERVAL      15:0   0x0400     cycles of ``clk`` between sample requests, 0 stops sampling
 2      CONTROL       0      1          droop block enable
-3      TEMP          8:0    0          bit 8 code seen since reset, bits 7:0 last code (read only)
+3      TEMP          8:0    0          bit 8 a code seen since the ring reset, bits 7:0 last code (read only)
 =====  ============  =====  =========  =======================================
 
 5.3 Bank node registers
@@ -384,18 +386,27 @@ Sensor pin         Dir    Width  Function
 Edge numbers in this section count from the first ``clk`` edge at which
 ``rst_n`` is sampled at its new level (edge 1).
 
-When ``rst_n`` falls, the internal core reset takes effect at edge 3.
-``refill_req_ready``, ``push_ready``, ``refill_beat_valid``, ``drain_valid``
-and ``trav_credit`` are low from cycle 3. A transfer accepted at edge 3 or
-earlier may be discarded by the reset. The reset empties every queue, the
-request buffer and the landing FIFOs, and clears the pointers, the credits and
-the bank status counters. ``trav_stop`` is low throughout.
+When ``rst_n`` falls, the core reset takes effect in the top at edge 3 and in
+the banks at edge 5. The port outputs fall as listed below, and a transfer at
+edge 3 or earlier is discarded with the rest of the queue. The reset empties
+every queue, the request buffer and the landing FIFOs, and clears the pointers,
+the credits and the bank status counters.
+
+=============================================  ===============
+Outputs                                        Low from cycle
+=============================================  ===============
+``refill_req_ready``, ``push_ready``           3
+``refill_beat_valid``, ``trav_credit``         3
+``trav_stop``                                  3
+``drain_valid``                                5
+=============================================  ===============
 
 When ``rst_n`` rises, the core reset is held for 48 more cycles, so that even a
 short pulse lasts at least four ``ring_clk`` periods and is seen by the ring
-domain. The logic leaves reset at edge 51, and ``refill_req_ready`` and
-``push_ready`` are high from cycle 52. A request or push can transfer at edge
-53 at the earliest.
+domain. The core reset is low from cycle 51, the top's logic runs from edge
+52 and the banks' from edge 54. ``refill_req_ready`` and ``push_ready`` are high
+from cycle 52, so a request or push can transfer at edge 53 at the earliest.
+``trav_stop`` stays low until a hit queue fills.
 
 The traversal senders share ``rst_n`` and restart with zero credits. A sender
 must be out of reset and counting credits by cycle 68, 16 cycles after the

@@ -17,7 +17,7 @@ package rqs_pkg;
     localparam int TRAV_PORTS     = 4;
     localparam int CLASSES        = 8;
     localparam int SRAM_DEPTH     = 128;
-    localparam int PREFETCH_DEPTH = 6;
+    localparam int PREFETCH_DEPTH = 7;
     localparam int CAPACITY       = BANKS * (SRAM_DEPTH + PREFETCH_DEPTH);
     localparam int POINTER_BITS   = 16;
     localparam int OCCUPANCY_BITS = 11;
