@@ -1,0 +1,53 @@
+# ============================================================================
+# platform.tcl: ASAP7 libraries, corners and wire parasitics
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set threshold_flavours {LVT RVT SLVT}
+
+# ============================================================================
+# Physical views
+# ============================================================================
+
+# Read only in a session that starts from a netlist; a database holds them.
+proc read_physical_views {} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach tag {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeregfile_128x64.lef
+}
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
+# Output pins with timing groups in the SIMPLE libraries
+suppress_message STA 1212
+
+# The register file ships one typical view, which serves both corners under
+# the SDC's 10% derate.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour $threshold_flavours {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
+
+# ============================================================================
+# Linked design
+# ============================================================================
+
+# Cell choice and wire parasitics need a linked design. The dont-use list is
+# the one given to synthesis. DFFHQx4 has no scan twin.
+proc setup_linked_design {} {
+    global platform_dir
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+    source $platform_dir/setRC.tcl
+}
