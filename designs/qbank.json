@@ -70,22 +70,23 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=backtoback",
-      "+test=latency",
-      "+test=droop",
-      "+test=stalls",
-      "+test=hitclass",
-      "+test=nearfull",
-      "+test=bypass",
-      "+test=corereset",
-      "+test=ringreset",
-      "+test=ring",
-      "+test=vectors"
-    ]
+      "+test=workload +seed=1",
+      "+test=refill +seed=2",
+      "+test=droop +seed=3",
+      "+test=stalls +seed=4",
+      "+test=hitstop +seed=5",
+      "+test=fullqueue +seed=6",
+      "+test=bypass +seed=7",
+      "+test=corereset +seed=8",
+      "+test=shortreset +seed=9",
+      "+test=ringreset +seed=10",
+      "+test=ringregs +seed=11",
+      "+test=replay +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rqs_model.py",

@@ -31,6 +31,8 @@ module rqs_hit_land
     logic [COUNT_BITS-1:0]      count;
     logic                       full;
     logic                       write;
+    logic [COUNT_BITS-1:0]      owed;
+    logic [COUNT_BITS-1:0]      owed_total;
 
     // A record sent without a credit finds the FIFO full and is dropped
     assign full  = count == COUNT_BITS'(LANDING_DEPTH);
@@ -82,6 +84,7 @@ module rqs_hit_land
             read_select  <= LANDING_DEPTH'(1);
             count        <= '0;
             trav_credit  <= 1'b0;
+            owed         <= '0;
         end else begin
             if (write) begin
                 write_select <= {write_select[LANDING_DEPTH-2:0], write_select[LANDING_DEPTH-1]};
@@ -90,9 +93,14 @@ module rqs_hit_land
                 read_select <= {read_select[LANDING_DEPTH-2:0], read_select[LANDING_DEPTH-1]};
             end
             count       <= count + COUNT_BITS'(write) - COUNT_BITS'(pop);
-            trav_credit <= pop || credit_init;
+            trav_credit <= owed_total != '0;
+            owed        <= owed_total - COUNT_BITS'(owed_total != '0);
         end
     end
+
+    // An initial credit and a freed entry can fall due in one cycle, so the
+    // credits owed are counted and returned one a cycle
+    assign owed_total = owed + COUNT_BITS'(pop) + COUNT_BITS'(credit_init);
 
     // ========================================================================
     // Assertions
@@ -118,6 +126,6 @@ module rqs_hit_land
     count_within_depth: assert property (@(posedge clk) disable iff (core_reset) count <= COUNT_BITS'(LANDING_DEPTH));
     pop_only_from_head: assert property (@(posedge clk) disable iff (core_reset) !pop || head_valid);
     overflow_only_on_broken_rule: assert property (@(posedge clk) disable iff (core_reset) !(trav_valid && full) || !send_allowed || rule_broken);
-    credits_conserved: assert property (@(posedge clk) disable iff (core_reset) rule_broken || ((4'(count) + 4'(sender_credits) + 4'(trav_credit)) <= 4'(LANDING_DEPTH)));
+    credits_conserved: assert property (@(posedge clk) disable iff (core_reset) rule_broken || ((4'(count) + 4'(sender_credits) + 4'(trav_credit) + 4'(owed)) <= 4'(LANDING_DEPTH)));
 
 endmodule
