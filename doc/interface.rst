@@ -281,6 +281,11 @@ travel and be obeyed. The queue holds 133 records ahead of its drain stage
 remain. A record waiting in a landing FIFO therefore always finds room, and a
 full hit queue stops only its own class.
 
+A sender that starts records of class c after the stop breaks the protocol.
+The unit still loses no record. Once hit queue c is full, its records wait in
+the bank's four-entry skid and then in the landing FIFOs, where they hold up
+the later records of the same port until the shader drains class c.
+
 4.4 Drain
 ---------
 
@@ -355,7 +360,10 @@ code reaches TEMP within 4 ``ring_clk`` cycles after the sensor presents it
 while the crossing is idle. Codes that arrive faster than the crossing carries
 them are not queued, so TEMP shows the newest code and may skip older ones.
 Values cross with a request and acknowledge toggle pair in each direction, and
-the sender holds its data until the acknowledge returns.
+the sender holds its data until the acknowledge returns. Writes that come
+faster than the crossing carries them are merged, and the core receives the
+newest value of every register within 4 ``ring_clk`` cycles after the last
+write.
 
 6. Sensor interface
 ===================
@@ -403,7 +411,8 @@ Outputs                                        Low from cycle
 
 When ``rst_n`` rises, the core reset is held for 48 more cycles, so that even a
 short pulse lasts at least four ``ring_clk`` periods and is seen by the ring
-domain. The core reset is low from cycle 51, the top's logic runs from edge
+domain. A pulse shorter than the required two cycles that the synchroniser
+still samples low at one edge gives the same full reset. The core reset is low from cycle 51, the top's logic runs from edge
 52 and the banks' from edge 54. ``refill_req_ready`` and ``push_ready`` are high
 from cycle 52, so a request or push can transfer at edge 53 at the earliest.
 ``trav_stop`` stays low until a hit queue fills.
