@@ -261,7 +261,8 @@ classes it moves four a cycle.
 Each landing entry is one credit. The sender starts with six credits a port,
 spends one for each record sent, and regains one for every cycle in which
 ``trav_credit[p]`` is high. A credit is returned in the cycle after its record
-leaves the landing FIFO. The sender may register ``trav_credit`` before using
+leaves the landing FIFO, or after the credits already owed to the port, since
+the unit returns one credit a cycle and counts the rest. The sender may register ``trav_credit`` before using
 it, which gives a round trip of four cycles, so six credits sustain one record
 a cycle on every port. A record sent without a credit is a protocol error.
 A record that arrives at a full landing FIFO is dropped, and any other record
@@ -418,8 +419,9 @@ from cycle 52, so a request or push can transfer at edge 53 at the earliest.
 ``trav_stop`` stays low until a hit queue fills.
 
 The traversal senders share ``rst_n`` and restart with zero credits. A sender
-must be out of reset and counting credits by cycle 68, 16 cycles after the
-unit's ports open. The unit then returns the six initial credits of every port
+must hold its credit count at zero until cycle 3, so that no credit returned
+before the unit's reset is kept, and must be out of reset and counting credits
+by cycle 68, 16 cycles after the unit's ports open. The unit then returns the six initial credits of every port
 in cycles 68 to 73, one a cycle.
 
 Ring registers keep their values through a core reset. Once it ends, the ring
