@@ -1,0 +1,90 @@
+# ============================================================================
+# Makefile: build, check and sign off Sipingblade-RQS
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+export TMPDIR := /tmp
+
+.PHONY: all ci views signoff bench mutants early checks check-floorplan check-placed \
+        check-four-state check-slvt FORCE
+.DEFAULT_GOAL := all
+
+all: views
+
+# ============================================================================
+# Flow fragments
+# ============================================================================
+
+include flow/qbank/flow.mk
+include flow/rqs/flow.mk
+-include formal/model.mk
+
+OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4
+SIGNOFF_OUT    := build/signoff-runs
+
+views: qbank-place rqs-place
+
+# ============================================================================
+# Function
+# ============================================================================
+
+bench:
+	signoff run signoff/rqs.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rqs-bench -j 8
+	signoff run signoff/qbank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/qbank-bench -j 8
+
+mutants:
+	signoff run signoff/rqs.toml --only mutants --out $(SIGNOFF_OUT)/rqs-mutants -j 8
+
+# ============================================================================
+# Early sign-off of constraints and taps
+# ============================================================================
+
+early: qbank-place rqs-synth
+	signoff run signoff/qbank.toml --early build/qbank/4_place.odb --out $(SIGNOFF_OUT)/qbank-early -j 4
+	signoff run signoff/rqs.toml --early build/rqs/1_synth.v --out $(SIGNOFF_OUT)/rqs-early -j 4
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Each check also runs once on a damaged input, where it must fail.
+check-floorplan: qbank-place
+	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=macro_orient $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=pin_side $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+check-placed: qbank-place
+	mkdir -p build/checks
+	cp build/qbank/4_place.odb build/checks/qbank_place.odb
+	ODB=build/checks/qbank_place.odb SDC=constraints/qbank_func.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
+	sed 's/^set_case_analysis 0 \[get_ports scan_en\]/&\nset_input_delay 10 -clock clk [get_ports no_such_port]/' \
+	    constraints/qbank_func.sdc > build/checks/unmatched.sdc
+	! ODB=build/checks/qbank_place.odb SDC=build/checks/unmatched.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
+
+check-four-state:
+	scripts/four_state
+	! scripts/four_state --skip-reset core
+
+check-slvt: qbank-synth
+	scripts/slvt_share build/qbank/1_synth.v
+	! scripts/slvt_share --limit 1 build/qbank/1_synth.v
+
+checks: check-floorplan check-placed check-four-state check-slvt
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	scripts/ci_steps \
+	    "bench=$(MAKE) bench" \
+	    "mutants=$(MAKE) mutants" \
+	    "four_state=$(MAKE) check-four-state" \
+	    "qbank_place=$(MAKE) qbank-place" \
+	    "slvt=$(MAKE) check-slvt" \
+	    "floorplan=$(MAKE) check-floorplan" \
+	    "placed=$(MAKE) check-placed" \
+	    "early=$(MAKE) early"
+
+FORCE:

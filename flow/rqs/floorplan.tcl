@@ -1,0 +1,231 @@
+# ============================================================================
+# floorplan.tcl: outline, partitions, sensor and pins of the rqs top
+# ============================================================================
+
+source flow/rqs/setup.tcl
+
+read_verilog build/rqs/1_synth.v
+link_design rqs
+design_settings
+read_sdc constraints/rqs_func.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc dbu {microns} { return [ord::microns_to_dbu $microns] }
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Two rows of four partitions around a full-width spine. The outline follows
+# from the partition's abstract, so a new partition size moves everything.
+set bank_master [[ord::get_db] findMaster qbank]
+set bank_width  [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+set margin  8.0
+set channel 10.0
+set spine   120.0
+
+set die_width  [expr {2 * $margin + 4 * $bank_width + 3 * $channel}]
+set die_height [expr {2 * $margin + 2 * $bank_height + $spine}]
+set spine_bottom [expr {$margin + $bank_height}]
+set spine_top    [expr {$spine_bottom + $spine}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# North row unrotated, south row mirrored about x, so that every bank's spine
+# edge faces the spine with the same pin order from west to east.
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$margin + $column * ($bank_width + $channel)}]
+    place_macro -macro_name u_bank$column -location [list $x $spine_top] -orientation R0
+    place_macro -macro_name u_bank[expr {$column + 4}] -location [list $x $margin] -orientation MX
+}
+
+# ============================================================================
+# Sensor
+# ============================================================================
+
+# The sensor stands in the spine east of the task return pins of banks 2
+# and 6, so that the westbound return buses have thinned out over it.
+set return_east 0
+foreach mterm [$bank_master getMTerms] {
+    if {![string match task_data* [$mterm getName]]} continue
+    set return_east [expr {max($return_east, [[$mterm getBBox] xMax])}]
+}
+set sensor        [$block findInst u_sensor]
+set sensor_master [$sensor getMaster]
+set sensor_width  [um [$sensor_master getWidth]]
+set sensor_height [um [$sensor_master getHeight]]
+set bank2_x       [um [[[$block findInst u_bank2] getBBox] xMin]]
+
+set sensor_clearance 10.0
+set sensor_x [expr {$bank2_x + [um $return_east] + $sensor_clearance}]
+set sensor_y [expr {($spine_bottom + $spine_top - $sensor_height) / 2}]
+
+# On the M4 track grid, which the sensor's west pins follow
+set sensor_x [expr {0.432 * round($sensor_x / 0.432)}]
+set sensor_y [expr {0.048 * round($sensor_y / 0.048)}]
+place_macro -macro_name u_sensor -location [list $sensor_x $sensor_y] -orientation R0 -exact
+
+# No standard cell within 4 um of the sensor: cut the rows and block placement
+set sensor_halo 4.0
+set keepout [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
+                  [expr {$sensor_x + $sensor_width + $sensor_halo}] \
+                  [expr {$sensor_y + $sensor_height + $sensor_halo}]]
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+odb::dbBlockage_create $block [dbu $keep_x1] [dbu $keep_y1] [dbu $keep_x2] [dbu $keep_y2]
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $keep_y1] || [$box yMin] >= [dbu $keep_y2]} continue
+    set site  [$row getSite]
+    set step  [$site getWidth]
+    set name  [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([dbu $keep_x1] - $row_x) / $step}]
+    set east_x     [expr {$row_x + (([dbu $keep_x2] - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Centre of the nearest track of a layer, in microns
+proc on_track {layer_name value direction} {
+    set block [ord::get_db_block]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$direction eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    set index [expr {round(([ord::microns_to_dbu $value] - $origin) / double($step))}]
+    return [ord::dbu_to_microns [expr {$origin + $index * $step}]]
+}
+
+# Spread pins evenly between two points of one edge, alternating the layers
+proc spread_pins {names edge layers from to} {
+    set die   [[ord::get_db_block] getDieArea]
+    set count [llength $names]
+    set step  [expr {($to - $from) / double(max($count, 1))}]
+    set index 0
+    foreach name $names {
+        set layer    [lindex $layers [expr {$index % [llength $layers]}]]
+        set position [expr {$from + ($index + 0.5) * $step}]
+        set width    [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+        switch $edge {
+            west  { set location [list 0 [on_track $layer $position y]]
+                    set size [list 0.4 $width] }
+            east  { set location [list [ord::dbu_to_microns [$die xMax]] [on_track $layer $position y]]
+                    set size [list 0.4 $width] }
+            south { set location [list [on_track $layer $position x] 0]
+                    set size [list $width 0.4] }
+            north { set location [list [on_track $layer $position x] [ord::dbu_to_microns [$die yMax]]]
+                    set size [list $width 0.4] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+            -force_to_die_boundary -placed_status
+        incr index
+    }
+}
+
+proc bus {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# West: refill, slots of the north banks above the request, south banks below
+set west {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
+    lappend west {*}[bus refill_task_data [expr {256 * $slot}] [expr {256 * $slot + 255}]]
+}
+lappend west refill_req_valid refill_req_ready {*}[bus refill_req_mask 0 31] refill_beat_valid \
+    {*}[bus refill_task_valid 0 7] refill_task_last refill_task_ready
+for {set slot 4} {$slot < 8} {incr slot} {
+    lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
+    lappend west {*}[bus refill_task_data [expr {256 * $slot}] [expr {256 * $slot + 255}]]
+}
+spread_pins [lreverse $west] west {M4 M6} 2.0 [expr {$die_height - 2.0}]
+
+# North: drain of each column's two banks over that column, push in the middle
+proc drain_pins {bank} {
+    return [list drain_valid\[$bank\] drain_ready\[$bank\] \
+                 {*}[bus drain_hit [expr {128 * $bank}] [expr {128 * $bank + 127}]]]
+}
+set north {}
+foreach bank {0 4 1 5} { lappend north {*}[drain_pins $bank] }
+lappend north {*}[bus push_valid 0 1] {*}[bus push_ready 0 1] {*}[bus push_task 0 511]
+foreach bank {2 6 3 7} { lappend north {*}[drain_pins $bank] }
+spread_pins $north north {M7} $margin [expr {$die_width - $margin}]
+
+# East: traversal ports around the spine
+set east {}
+for {set port 0} {$port < 4} {incr port} {
+    lappend east trav_valid\[$port\] {*}[bus trav_class [expr {3 * $port}] [expr {3 * $port + 2}]] \
+        {*}[bus trav_hit [expr {128 * $port}] [expr {128 * $port + 127}]] trav_credit\[$port\]
+}
+lappend east {*}[bus trav_stop 0 7]
+spread_pins [lreverse $east] east {M4 M6} [expr {$spine_bottom - 40}] [expr {$spine_top + 40}]
+
+# South: clocks on the channel between banks 5 and 6, scan west, ring east
+set clock_x [expr {[um [[[$block findInst u_bank6] getBBox] xMin]] - $channel / 2}]
+place_pin -pin_name clk      -layer M5 -location [list [on_track M5 $clock_x x] 0] \
+    -pin_size {0.024 0.4} -force_to_die_boundary -placed_status
+place_pin -pin_name ring_clk -layer M5 -location [list [on_track M5 [expr {$clock_x + 2}] x] 0] \
+    -pin_size {0.024 0.4} -force_to_die_boundary -placed_status
+
+set scan [list scan_en {*}[bus scan_in 0 44] {*}[bus scan_out 0 44]]
+spread_pins $scan south {M5 M7} 20 [expr {$clock_x - 10}]
+set ring [list rst_n ring_rst_n ring_in_valid {*}[bus ring_in_frame 0 24] ring_out_valid \
+    {*}[bus ring_out_frame 0 24]]
+spread_pins $ring south {M5 M7} [expr {$clock_x + 10}] [expr {$die_width - 20}]
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+puts [format "die %.3f x %.3f um, spine %.1f um, channel %.3f um" \
+    $die_width $die_height $spine $channel]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts [format "%-9s %-9s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+write_db build/rqs/2_floorplan.odb

@@ -1,0 +1,118 @@
+# ============================================================================
+# flow.mk: rqs top from RTL through placement
+# ============================================================================
+
+RQS_BUILD   := build/rqs
+RQS_ORFS    := $(RQS_BUILD)/orfs
+RQS_RESULTS := $(RQS_ORFS)/results/asap7/rqs/base
+RQS_LOGS    := $(RQS_BUILD)/logs
+RQS_VIEWS   := $(RQS_BUILD)/qbank
+
+# The partitions enter synthesis by their Liberty view alone
+RQS_TOP_RTL ?= $(sort $(wildcard rtl/rqs*.sv))
+RQS_RTL     := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv,$(RQS_TOP_RTL)) rtl/clock_gate.sv \
+               rtl/cdc_sync.sv rtl/cdc_handshake.sv views/tdsensor.v
+RQS_SENSOR  := views/tdsensor.lef views/tdsensor_ss.lib views/tdsensor_tt.lib views/tdsensor_ff.lib
+RQS_COMMON  := flow/rqs/setup.tcl
+
+RQS_QBANK_VIEWS := $(RQS_VIEWS)/qbank.lef $(RQS_VIEWS)/qbank_ss.lib $(RQS_VIEWS)/qbank_tt.lib \
+                   $(RQS_VIEWS)/qbank_ff.lib
+
+RQS_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion
+
+qbank-abstract: $(RQS_QBANK_VIEWS)
+rqs-synth:      $(RQS_BUILD)/1_synth.v
+rqs-floorplan:  $(RQS_BUILD)/2_floorplan.odb
+rqs-pdn:        $(RQS_BUILD)/3_pdn.odb
+rqs-place:      $(RQS_BUILD)/4_place.odb
+
+# ============================================================================
+# Partition views
+# ============================================================================
+
+# The placed partition gives the final views. Until it exists, the views are
+# written from its floorplan, whose pins and outline are already fixed.
+RQS_QBANK_DB := $(firstword $(wildcard build/qbank/4_place.odb build/qbank/2_floorplan.odb))
+
+ifneq ($(RQS_QBANK_DB),)
+$(RQS_VIEWS)/views.stamp: FORCE
+	scripts/stamp $@ $(RQS_QBANK_DB) constraints/qbank_func.sdc flow/rqs/qbank_views.tcl
+
+$(RQS_QBANK_VIEWS) &: $(RQS_VIEWS)/views.stamp
+	mkdir -p $(RQS_VIEWS) $(RQS_LOGS)
+	for corner in ss tt ff; do \
+	    QBANK_DB=$(RQS_QBANK_DB) CORNER=$$corner \
+	        $(RQS_OPENROAD) flow/rqs/qbank_views.tcl > $(RQS_LOGS)/qbank_views_$$corner.log 2>&1; \
+	done
+else
+$(RQS_QBANK_VIEWS):
+	@echo "qbank-abstract: build/qbank holds no floorplan or placed database yet" >&2
+	@exit 1
+endif
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# DONT_USE_CELLS goes on the command line because the platform assigns it
+# outright. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+RQS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(RQS_BUILD)/synth.stamp: $(RQS_QBANK_VIEWS) FORCE
+	scripts/stamp $@ $(RQS_RTL) $(RQS_SENSOR) $(RQS_QBANK_VIEWS) constraints/rqs_func.sdc \
+	    flow/rqs/config.mk flow/rqs/flow.mk
+
+$(RQS_BUILD)/1_synth.v: $(RQS_BUILD)/synth.stamp
+	mkdir -p $(RQS_LOGS)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	    DESIGN_CONFIG=$(CURDIR)/flow/rqs/config.mk \
+	    WORK_HOME=$(CURDIR)/$(RQS_ORFS) \
+	    RQS_ROOT=$(CURDIR) \
+	    RQS_RTL="$(addprefix $(CURDIR)/,$(RQS_RTL))" \
+	    RQS_QBANK_LEF=$(CURDIR)/$(RQS_VIEWS)/qbank.lef \
+	    RQS_QBANK_LIB=$(CURDIR)/$(RQS_VIEWS)/qbank_ss.lib \
+	    DONT_USE_CELLS="$(RQS_DONT_USE)" \
+	    NUM_CORES=$(THREADS) \
+	    clean_synth synth > $(RQS_LOGS)/1_synth.log 2>&1
+	cp $(RQS_RESULTS)/1_2_yosys.v $@
+
+# ============================================================================
+# Floorplan, grid and placement
+# ============================================================================
+
+$(RQS_BUILD)/floorplan.stamp: $(RQS_BUILD)/1_synth.v FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/floorplan.tcl $(RQS_SENSOR) $(RQS_QBANK_VIEWS) \
+	    constraints/rqs_func.sdc
+
+$(RQS_BUILD)/2_floorplan.odb: $(RQS_BUILD)/floorplan.stamp
+	mkdir -p $(RQS_LOGS)
+	$(RQS_OPENROAD) flow/rqs/floorplan.tcl > $(RQS_LOGS)/2_floorplan.log 2>&1
+
+$(RQS_BUILD)/pdn.stamp: $(RQS_BUILD)/2_floorplan.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/pdn.tcl
+
+$(RQS_BUILD)/3_pdn.odb: $(RQS_BUILD)/pdn.stamp
+	$(RQS_OPENROAD) flow/rqs/pdn.tcl > $(RQS_LOGS)/3_pdn.log 2>&1
+
+$(RQS_BUILD)/place.stamp: $(RQS_BUILD)/3_pdn.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/place.tcl constraints/rqs_func.sdc
+
+RQS_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+RQS_IMAGE_LEFS   := $(RQS_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L R SL,$(RQS_PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    views/tdsensor.lef $(RQS_VIEWS)/qbank.lef
+
+$(RQS_BUILD)/4_place.odb: $(RQS_BUILD)/place.stamp
+	$(RQS_OPENROAD) flow/rqs/place.tcl > $(RQS_LOGS)/4_place.log 2>&1
+	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/4_place.def \
+	    -rd out=$(RQS_BUILD)/4_place.png -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/4_place_image.log 2>&1
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Global route of the placed top, for congestion and the spine's wire count
+rqs-congestion: $(RQS_BUILD)/4_place.odb
+	$(RQS_OPENROAD) flow/rqs/congestion.tcl > $(RQS_LOGS)/5_congestion.log 2>&1

@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl: libraries, views and parasitics of the rqs top
+# ============================================================================
+
+set_thread_count 4
+suppress_message STA 1212
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views    build/rqs/qbank
+
+# ============================================================================
+# Physical views
+# ============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef views/tdsensor.lef
+read_lef $views/qbank.lef
+
+# ============================================================================
+# Timing views, slow corner
+# ============================================================================
+
+foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] 0]
+    }
+}
+read_liberty views/tdsensor_ss.lib
+read_liberty $views/qbank_ss.lib
+
+# ============================================================================
+# Parasitics and cell choice, once a design is loaded
+# ============================================================================
+
+proc design_settings {} {
+    source $::platform/setRC.tcl
+
+    # The platform leaves M8 and M9 without resistance, which stops grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Clock wires on M5 instead of the platform's pessimistic average
+    set_wire_rc -clock -layer M5
+
+    # Cells that the flow must not add
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}

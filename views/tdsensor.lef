@@ -1,0 +1,211 @@
+# ============================================================================
+# tdsensor.lef: abstract of the thermal and droop sensor
+# ============================================================================
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO tdsensor
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  FOREIGN tdsensor 0 0 ;
+  SIZE 22.000 BY 16.000 ;
+  SYMMETRY X Y ;
+  PIN VDD_SNS
+    DIRECTION INOUT ;
+    USE POWER ;
+    SHAPE ABUTMENT ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 14.208 1.000 14.616 ;
+    END
+  END VDD_SNS
+  PIN trim[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 12.864 0.240 12.888 ;
+    END
+  END trim[5]
+  PIN trim[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 12.288 0.240 12.312 ;
+    END
+  END trim[4]
+  PIN trim[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 11.712 0.240 11.736 ;
+    END
+  END trim[3]
+  PIN trim[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 11.136 0.240 11.160 ;
+    END
+  END trim[2]
+  PIN trim[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 10.560 0.240 10.584 ;
+    END
+  END trim[1]
+  PIN trim[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 9.984 0.240 10.008 ;
+    END
+  END trim[0]
+  PIN sample_req
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 9.408 0.240 9.432 ;
+    END
+  END sample_req
+  PIN clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 8.832 0.240 8.856 ;
+    END
+  END clk
+  PIN code_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 8.256 0.240 8.280 ;
+    END
+  END code_valid
+  PIN droop_alert
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 7.680 0.240 7.704 ;
+    END
+  END droop_alert
+  PIN temp_code[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 7.104 0.240 7.128 ;
+    END
+  END temp_code[7]
+  PIN temp_code[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 6.528 0.240 6.552 ;
+    END
+  END temp_code[6]
+  PIN temp_code[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 5.952 0.240 5.976 ;
+    END
+  END temp_code[5]
+  PIN temp_code[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 5.376 0.240 5.400 ;
+    END
+  END temp_code[4]
+  PIN temp_code[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 4.800 0.240 4.824 ;
+    END
+  END temp_code[3]
+  PIN temp_code[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 4.224 0.240 4.248 ;
+    END
+  END temp_code[2]
+  PIN temp_code[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 3.648 0.240 3.672 ;
+    END
+  END temp_code[1]
+  PIN temp_code[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 3.072 0.240 3.096 ;
+    END
+  END temp_code[0]
+  PIN VSS_SNS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    SHAPE ABUTMENT ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 1.392 1.000 1.800 ;
+    END
+  END VSS_SNS
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 22.000 16.000 ;
+    LAYER M2 ;
+      RECT 0.000 0.000 22.000 16.000 ;
+    LAYER M3 ;
+      RECT 0.000 0.000 22.000 16.000 ;
+    LAYER M5 ;
+      RECT 0.000 0.000 22.000 16.000 ;
+    LAYER M4 ;
+      RECT 1.100 0.000 22.000 16.000 ;
+      RECT 0.000 0.000 1.100 1.332 ;
+      RECT 0.000 1.860 1.100 3.012 ;
+      RECT 0.000 3.156 1.100 3.588 ;
+      RECT 0.000 3.732 1.100 4.164 ;
+      RECT 0.000 4.308 1.100 4.740 ;
+      RECT 0.000 4.884 1.100 5.316 ;
+      RECT 0.000 5.460 1.100 5.892 ;
+      RECT 0.000 6.036 1.100 6.468 ;
+      RECT 0.000 6.612 1.100 7.044 ;
+      RECT 0.000 7.188 1.100 7.620 ;
+      RECT 0.000 7.764 1.100 8.196 ;
+      RECT 0.000 8.340 1.100 8.772 ;
+      RECT 0.000 8.916 1.100 9.348 ;
+      RECT 0.000 9.492 1.100 9.924 ;
+      RECT 0.000 10.068 1.100 10.500 ;
+      RECT 0.000 10.644 1.100 11.076 ;
+      RECT 0.000 11.220 1.100 11.652 ;
+      RECT 0.000 11.796 1.100 12.228 ;
+      RECT 0.000 12.372 1.100 12.804 ;
+      RECT 0.000 12.948 1.100 14.148 ;
+      RECT 0.000 14.676 1.100 16.000 ;
+  END
+END tdsensor
+
+END LIBRARY
