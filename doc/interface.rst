@@ -435,7 +435,9 @@ in the ring, and holds ``ring_out_valid`` low. Frames sampled while it is
 active are ignored. Counting ring edges from the first at which
 ``ring_rst_n`` is sampled high, frames are accepted from edge 4. The reset
 values are sent to the core, where they take effect within 8 ``ring_clk``
-cycles of the reset's start. Queue traffic is not affected.
+cycles of the reset's start. A bank register read in the first 8 ring cycles
+after the reset may return 0 until the bank's first copy arrives. Queue traffic
+is not affected.
 
 7.3 Crossings and either reset
 ------------------------------

@@ -220,6 +220,11 @@ module rqs_tb;
     int   class_mode;
     bit   exact_count_enable;
 
+    // A sender that ignores the stop of one class
+    int   rogue_port;
+    int   rogue_class;
+    int   rogue_percent;
+
     // Push drivers
     logic [255:0] push_offer [2];
     bit           push_fire [2];
@@ -275,6 +280,8 @@ module rqs_tb;
     longint      landed_class [8];
     longint      drained_class [8];
     longint      drained_total;
+    longint      drained_port [4];
+    int          credit_cycle [4];
     longint      landed_history [8][16];
     longint      drained_history [8][16];
     int          hits_in_bank [8];
@@ -459,9 +466,11 @@ module rqs_tb;
                     reset_sender(p);
             end else begin
                 rise_edge = cycle + 1;
+                // Credits of a one-edge pulse's first cycle are still those of
+                // the run before the reset, which reaches the ports in cycle 3
                 for (int p = 0; p < 4; p++) begin
                     sender_reset[p] = 1'b0;
-                    count_from[p]   = (p == late_port) ? rise_edge + 67 : rise_edge;
+                    count_from[p]   = (p == late_port) ? rise_edge + 67 : (rise_edge > fall_edge + 2 ? rise_edge : fall_edge + 2);
                 end
             end
         end
@@ -510,6 +519,13 @@ module rqs_tb;
             trav_valid[p] = 1'b0;
             if (sender_reset[p] || !rst_n_next || !chance(trav_percent[p]))
                 continue;
+            if (p == rogue_port && chance(rogue_percent)) begin
+                if (credits[p] == 0)
+                    starve_count[p] = starve_count[p] + 1;
+                else
+                    send_record(p, rogue_class, new_record(p, rogue_class));
+                continue;
+            end
             case (class_mode)
                 CLASS_DISTINCT: hit_class = 2 * p + 1;
                 CLASS_PAIR:     hit_class = chance(50) ? 3 : 5;
@@ -671,6 +687,7 @@ module rqs_tb;
         drained_class[hit_class] = drained_class[hit_class] + 1;
         hits_out_bank[hit_class] = hits_out_bank[hit_class] + 1;
         drained_total            = drained_total + 1;
+        drained_port[port]       = drained_port[port] + 1;
     endtask
 
     // ========================================================================
@@ -789,15 +806,16 @@ module rqs_tb;
             end else begin
                 fail($sformatf("port %0d credit with no record outstanding", p));
             end
-            credits[p] = credits[p] + 1;
+            credits[p]      = credits[p] + 1;
+            credit_cycle[p] = cycle;
             if (credits[p] > LANDING_DEPTH)
                 fail($sformatf("port %0d holds %0d credits", p, credits[p]));
         end
 
-        // The bench's own senders obey the stops
+        // The bench's own senders obey the stops, all but the rogue class
         for (int p = 0; p < 4; p++) begin
             hit_class = trav_class[p*3 +: 3];
-            if (trav_valid[p] && stop_seen[hit_class])
+            if (trav_valid[p] && stop_seen[hit_class] && !(p == rogue_port && hit_class == rogue_class))
                 fail($sformatf("bench sent class %0d on port %0d after its stop", hit_class, p));
         end
         stop_seen = trav_stop;
@@ -1535,6 +1553,62 @@ module rqs_tb;
         wait_cycles(1200);
         quiesce();
         check_counters();
+
+        // One sender ignores the stop of a held class, in every bank
+        for (int c = 0; c < 8; c++)
+            stop_ignored(c % 4, c);
+        quiesce();
+        check_counters();
+    endtask
+
+    // Class c is held until its queue, its skid and the sender's landing FIFO
+    // are full. Records of the other ports must keep draining, those of the
+    // rogue port must wait behind class c, and every record returns once.
+    task automatic stop_ignored(int port, int hit_class);
+        longint held;
+        longint others;
+        longint own;
+        int     start;
+
+        outputs_open();
+        hits_on(100, CLASS_RANDOM);
+        drain_percent[hit_class] = 0;
+        rogue_class   = hit_class;
+        rogue_port    = port;
+        rogue_percent = 75;
+        start = cycle;
+        credit_cycle[port] = cycle;
+        while (cycle - credit_cycle[port] < 40 && cycle - start < 1000)
+            wait_cycles(1);
+        held = sent_class[hit_class] - drained_class[hit_class];
+        $display("class %0d held by port %0d: %0d records in the unit after %0d cycles", hit_class, port, held, cycle - start);
+        if (cycle - start >= 1000)
+            fail($sformatf("port %0d never blocked behind held class %0d", port, hit_class));
+        if (held < 133 + 1)
+            fail($sformatf("port %0d blocked with only %0d records of held class %0d in the unit", port, held, hit_class));
+        if (trav_stop[hit_class] !== 1'b1)
+            fail($sformatf("trav_stop[%0d] low with class %0d full", hit_class, hit_class));
+
+        // Hold: only the other ports move
+        others = drained_total - drained_port[port];
+        own    = drained_port[port];
+        wait_cycles(80);
+        others = drained_total - drained_port[port] - others;
+        own    = drained_port[port] - own;
+        $display("while class %0d was full: %0d records of other ports drained, %0d of port %0d", hit_class, others, own, port);
+        if (own != 0)
+            fail($sformatf("%0d records of port %0d passed its held class %0d record", own, port, hit_class));
+        if (others < 160)
+            fail($sformatf("other ports drained %0d records in 80 cycles while class %0d was full", others, hit_class));
+        if (sent_class[hit_class] - drained_class[hit_class] != held)
+            fail($sformatf("class %0d moved while held", hit_class));
+
+        // Drain, at random first
+        drain_percent[hit_class] = 50;
+        wait_cycles(150);
+        rogue_port = -1;
+        drain_percent[hit_class] = 100;
+        wait_cycles(150);
     endtask
 
     task automatic run_fullqueue();
@@ -1697,11 +1771,27 @@ module rqs_tb;
         quiesce();
         check_counters();
         check_samples(2, 6'h15, 40, 500);
+
+        // One-cycle pulse across a single edge gives the full reset
+        hits_on(80, CLASS_RANDOM);
+        push_tasks(100000, 60);
+        send_requests(100000, MASK_MIXED, 60);
+        wait_cycles(300);
+        core_reset(1);
+        if (rise_edge != fall_edge + 1)
+            fail($sformatf("rst_n pulse sampled low at edges %0d to %0d, expected one edge", fall_edge, rise_edge - 1));
+        wait_reset_done();
+        wait_cycles(100);
+        quiesce();
+        check_counters();
+        check_samples(2, 6'h15, 40, 500);
     endtask
 
     task automatic run_ringreset();
         logic [15:0] value;
+        logic [15:0] expected;
         int          ids [8];
+        int          counter_ids [32];
 
         ring_write(0, 0, 6'h0a);
         ring_write(0, 1, 30);
@@ -1755,6 +1845,66 @@ module rqs_tb;
         droop_next = 1'b0;
         quiesce();
         check_counters();
+
+        // Counter copies are refreshed within 8 ring cycles of the reset's end
+        wait_ring_cycles(10);
+        ring_rst_n_next = 1'b0;
+        wait_ring_cycles(5);
+        for (int i = 0; i < 7; i++)
+            ring_queue_frame({1'b0, 4'd0, 4'd0, 16'h0}, ids[i % 8]);
+        for (int i = 0; i < 32; i++)
+            ring_queue_frame({1'b0, 4'(1 + i / 4), 4'(i % 4), 16'h0}, counter_ids[i]);
+        ring_rst_n_next = 1'b1;
+        ring_wait(counter_ids[15]);
+        ring_wait(counter_ids[31]);
+        for (int i = 0; i < 32; i++) begin
+            case (i % 4)
+                0:       expected = 16'(pushed_bank[i / 4]);
+                1:       expected = 16'(popped_bank[i / 4]);
+                2:       expected = 16'(hits_in_bank[i / 4]);
+                default: expected = 16'(hits_out_bank[i / 4]);
+            endcase
+            value = ring_result[counter_ids[i] % 256][15:0];
+            if (value !== expected)
+                fail($sformatf("bank %0d register %0d reads %0d in a frame sampled at ring edge %0d after the ring reset, expected %0d",
+                               i / 4, i % 4, value, 8 + i, expected));
+        end
+    endtask
+
+    // Nine writes to TRIM, INTERVAL and CONTROL in consecutive ring cycles,
+    // rotated so that each burst starts with another register
+    task automatic ring_burst(logic [5:0] trims [3], logic [15:0] intervals [3], logic controls [3], int rotate);
+        int ids [9];
+        int order [3];
+        for (int r = 0; r < 3; r++)
+            order[r] = (r + rotate) % 3;
+        for (int i = 0; i < 3; i++) begin
+            for (int r = 0; r < 3; r++) begin
+                case (order[r])
+                    0:       ring_queue_frame({1'b1, 4'd0, 4'd0, 10'h0, trims[i]}, ids[i*3 + r]);
+                    1:       ring_queue_frame({1'b1, 4'd0, 4'd1, intervals[i]}, ids[i*3 + r]);
+                    default: ring_queue_frame({1'b1, 4'd0, 4'd2, 15'h0, controls[i]}, ids[i*3 + r]);
+                endcase
+            end
+        end
+        ring_wait(ids[8]);
+    endtask
+
+    // Beats go on under a droop alert only when the block is disabled
+    task automatic droop_check(bit enabled);
+        push_tasks(600, 100);
+        wait_pushed(task_data.size() + 600, 1000);
+        push_tasks(100000, 100);
+        send_requests(100000, MASK_FULL, 100);
+        wait_cycles(30);
+        droop_next = 1'b1;
+        wait_cycles(30);
+        for (int c = droop_rise_cycle + 5; c < cycle; c++)
+            if (beat_seen[c % 256] == enabled)
+                fail($sformatf("beat %0d in cycle %0d of a droop alert with the block %s", beat_seen[c % 256], c,
+                               enabled ? "enabled" : "disabled"));
+        droop_next = 1'b0;
+        quiesce();
     endtask
 
     task automatic run_ringregs();
@@ -1823,6 +1973,17 @@ module rqs_tb;
         ring_write(0, 1, 57);
         ring_write(0, 0, 6'h1d);
         check_samples(3, 6'h1d, 57, 400);
+
+        // Writes in consecutive ring cycles are merged, the newest value wins
+        ring_burst('{6'h05, 6'h31, 6'h0e}, '{16'd33, 16'd45, 16'd28}, '{1'b1, 1'b0, 1'b0}, 0);
+        check_samples(1, 6'h0e, 28, 300);
+        check_samples(3, 6'h0e, 28, 300);
+        droop_check(1'b0);
+        ring_burst('{6'h2a, 6'h17, 6'h3c}, '{16'd70, 16'd19, 16'd36}, '{1'b0, 1'b0, 1'b1}, 1);
+        check_samples(1, 6'h3c, 36, 300);
+        check_samples(3, 6'h3c, 36, 300);
+        droop_check(1'b1);
+
         ring_write(0, 1, 0);
         wait_ring_cycles(10);
         value = 16'(tdsensor_stim_pkg::sample_count);
@@ -1995,6 +2156,9 @@ module rqs_tb;
         exact_count_enable = 1'b1;
         stop_seen      = 8'h00;
         late_port      = -1;
+        rogue_port     = -1;
+        rogue_class    = 0;
+        rogue_percent  = 0;
         droop_next     = 1'b0;
         droop_rise_cycle = NEVER;
         droop_fall_cycle = NEVER;
@@ -2008,6 +2172,8 @@ module rqs_tb;
         for (int p = 0; p < 4; p++) begin
             hit_serial[p]   = 0;
             starve_count[p] = 0;
+            drained_port[p] = 0;
+            credit_cycle[p] = 0;
             count_from[p]   = NEVER;
             reset_sender(p);
         end
