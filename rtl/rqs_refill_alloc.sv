@@ -24,76 +24,89 @@ module rqs_refill_alloc
     output logic [3:0]                     beat_size
 );
 
-    localparam int COUNT_BITS = 6;
-    localparam int RANK_BITS  = 4;
-    localparam int LEVELS     = 5;
+    // Lanes are ranked within groups of eight
+    localparam int GROUP        = 8;
+    localparam int GROUP_LEVELS = 3;
+    localparam int GROUPS       = LANES / GROUP;
+    localparam int RANK_BITS    = 4;
+    localparam int OFFSET_BITS  = 5;
+    localparam int COUNT_BITS   = 6;
 
     // Request buffer, entry 0 is the head
     logic                      head_valid;
-    logic [LANES-1:0]          head_mask;
-    logic [COUNT_BITS-1:0]     head_lanes;
+    logic [RANK_BITS-1:0]      head_rank [LANES];
     logic                      next_valid;
     logic [LANES-1:0]          next_mask;
-    logic [COUNT_BITS-1:0]     next_lanes;
 
     logic [OCCUPANCY_BITS-1:0] available;
     logic [2:0]                head_index;
 
     logic                      request_take;
-    logic [COUNT_BITS-1:0]     request_lanes;
-    logic                      request_to_head;
     logic                      request_to_next;
     logic                      next_valid_new;
+    logic                      head_load;
+    logic [LANES-1:0]          entry_mask;
+    logic [RANK_BITS-1:0]      entry_rank [LANES];
 
+    logic [RANK_BITS-1:0]      group_count [GROUPS];
+    logic [OFFSET_BITS-1:0]    group_offset [GROUPS];
+    logic [COUNT_BITS-1:0]     head_lanes;
     logic [3:0]                lane_limit;
     logic [3:0]                task_limit;
     logic [3:0]                size;
+    logic [RANK_BITS-1:0]      group_take [GROUPS];
     logic                      last;
     logic                      reserve;
     logic                      head_done;
     logic                      head_free;
 
-    logic [RANK_BITS-1:0]      rank [LEVELS+1][LANES];
-    logic [LANES-1:0]          taken;
-    logic [LANES-1:0]          mask_left;
+    logic [RANK_BITS-1:0]      rank_left [LANES];
+    logic [LANES-1:0]          head_mask;
     logic [LANE_BITS-1:0]      position [BANKS];
     logic [BANKS-1:0]          grant_new;
     logic [OCCUPANCY_BITS:0]   available_next;
 
     // ========================================================================
-    // Lane count of an incoming mask
+    // Group ranks of an entering mask
     // ========================================================================
 
-    logic [COUNT_BITS-1:0] tree [LEVELS+1][LANES];
+    // No request is taken while the next entry is full, so the next entry
+    // and the port share one prefix tree.
+    assign entry_mask = next_valid ? next_mask : refill_req_mask;
 
+    // Inclusive prefix count within each group
     always_comb begin
+        logic [RANK_BITS-1:0] sum [GROUP_LEVELS+1][LANES];
         for (int i = 0; i < LANES; i++) begin
-            tree[0][i] = COUNT_BITS'(refill_req_mask[i]);
+            sum[0][i] = RANK_BITS'(entry_mask[i]);
         end
-        for (int level = 1; level <= LEVELS; level++) begin
+        for (int level = 0; level < GROUP_LEVELS; level++) begin
             for (int i = 0; i < LANES; i++) begin
-                tree[level][i] = '0;
-            end
-            for (int i = 0; i < (LANES >> level); i++) begin
-                tree[level][i] = tree[level-1][2*i] + tree[level-1][2*i+1];
+                if ((i % GROUP) >= (1 << level)) begin
+                    sum[level+1][i] = sum[level][i] + sum[level][i - (1 << level)];
+                end else begin
+                    sum[level+1][i] = sum[level][i];
+                end
             end
         end
+        entry_rank = sum[GROUP_LEVELS];
     end
-
-    assign request_lanes = tree[LEVELS][0];
 
     // ========================================================================
     // Reservation
     // ========================================================================
 
-    function automatic logic [RANK_BITS-1:0] add_saturated(input logic [RANK_BITS-1:0] a, input logic [RANK_BITS-1:0] b);
-        logic [RANK_BITS:0] sum;
-        sum = a + b;
-        if (sum > (RANK_BITS+1)'(BANKS + 1)) begin
-            sum = (RANK_BITS+1)'(BANKS + 1);
+    // Lanes before each group
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_count[g] = head_rank[g*GROUP + GROUP-1];
         end
-        return sum[RANK_BITS-1:0];
-    endfunction
+        group_offset[0] = '0;
+        group_offset[1] = OFFSET_BITS'(group_count[0]);
+        group_offset[2] = OFFSET_BITS'(group_count[0]) + OFFSET_BITS'(group_count[1]);
+        group_offset[3] = group_offset[2] + OFFSET_BITS'(group_count[2]);
+        head_lanes      = COUNT_BITS'(group_offset[2]) + (COUNT_BITS'(group_count[2]) + COUNT_BITS'(group_count[3]));
+    end
 
     assign lane_limit = (head_lanes >= COUNT_BITS'(BANKS)) ? 4'(BANKS) : head_lanes[3:0];
     assign task_limit = (available >= OCCUPANCY_BITS'(BANKS)) ? 4'(BANKS) : available[3:0];
@@ -101,37 +114,43 @@ module rqs_refill_alloc
     assign last       = (head_lanes <= COUNT_BITS'(BANKS)) || (available < OCCUPANCY_BITS'(BANKS));
     assign reserve    = head_valid && !stall && !droop_block;
 
-    // Rank of every set lane, saturated at 9 (parallel prefix count)
+    // Group g gives up its lanes ranked up to size - offset, and the ranks
+    // left drop by as much
     always_comb begin
-        for (int i = 0; i < LANES; i++) begin
-            rank[0][i] = RANK_BITS'(head_mask[i]);
+        for (int g = 0; g < GROUPS; g++) begin
+            if (OFFSET_BITS'(size) > group_offset[g]) begin
+                group_take[g] = RANK_BITS'(OFFSET_BITS'(size) - group_offset[g]);
+            end else begin
+                group_take[g] = '0;
+            end
         end
-        for (int level = 0; level < LEVELS; level++) begin
-            for (int i = 0; i < LANES; i++) begin
-                if (i >= (1 << level)) begin
-                    rank[level+1][i] = add_saturated(rank[level][i], rank[level][i - (1 << level)]);
-                end else begin
-                    rank[level+1][i] = rank[level][i];
-                end
+        for (int i = 0; i < LANES; i++) begin
+            if (head_rank[i] > group_take[i / GROUP]) begin
+                rank_left[i] = head_rank[i] - group_take[i / GROUP];
+            end else begin
+                rank_left[i] = '0;
             end
         end
     end
 
-    // Mask clear
+    // A lane's bit is set where the rank steps up, and a step changes the
+    // rank's parity, so the mask itself is not stored.
     always_comb begin
         for (int i = 0; i < LANES; i++) begin
-            taken[i] = head_mask[i] && (rank[LEVELS][i] <= size);
+            if ((i % GROUP) == 0) begin
+                head_mask[i] = head_rank[i][0];
+            end else begin
+                head_mask[i] = head_rank[i][0] ^ head_rank[i-1][0];
+            end
         end
     end
-
-    assign mask_left = head_mask & ~taken;
 
     // Lane of the k-th set bit, rotated to the slots one stage later
     always_comb begin
         for (int k = 0; k < BANKS; k++) begin
             position[k] = '0;
             for (int i = 0; i < LANES; i++) begin
-                if (head_mask[i] && (rank[LEVELS][i] == RANK_BITS'(k + 1))) begin
+                if (head_mask[i] && (COUNT_BITS'(head_rank[i]) + COUNT_BITS'(group_offset[i / GROUP]) == COUNT_BITS'(k + 1))) begin
                     position[k] = position[k] | LANE_BITS'(i);
                 end
             end
@@ -154,8 +173,8 @@ module rqs_refill_alloc
     assign request_take    = refill_req_valid && refill_req_ready;
     assign head_done       = reserve && last;
     assign head_free       = !head_valid || head_done;
-    assign request_to_head = request_take && head_free && !next_valid;
-    assign request_to_next = request_take && !request_to_head;
+    assign head_load       = head_free && (next_valid || request_take);
+    assign request_to_next = request_take && (!head_free || next_valid);
     assign next_valid_new  = request_to_next || (next_valid && !head_free);
 
     always_ff @(posedge clk) begin
@@ -171,22 +190,16 @@ module rqs_refill_alloc
     end
 
     always_ff @(posedge clk) begin
-        if (head_free && next_valid) begin
-            head_mask  <= next_mask;
-            head_lanes <= next_lanes;
-        end else if (request_to_head) begin
-            head_mask  <= refill_req_mask;
-            head_lanes <= request_lanes;
+        if (head_load) begin
+            head_rank <= entry_rank;
         end else if (reserve) begin
-            head_mask  <= mask_left;
-            head_lanes <= head_lanes - COUNT_BITS'(size);
+            head_rank <= rank_left;
         end
     end
 
     always_ff @(posedge clk) begin
         if (request_to_next) begin
-            next_mask  <= refill_req_mask;
-            next_lanes <= request_lanes;
+            next_mask <= refill_req_mask;
         end
     end
 
@@ -241,5 +254,12 @@ module rqs_refill_alloc
 
     available_never_negative: assert property (@(posedge clk) disable iff (core_reset) !available_next[OCCUPANCY_BITS]);
     available_within_capacity: assert property (@(posedge clk) disable iff (core_reset) available <= OCCUPANCY_BITS'(CAPACITY));
+
+    // The mask is read from these steps
+    for (genvar i = 0; i < LANES; i++) begin : g_rank_step
+        if ((i % GROUP) != 0) begin : g_inside
+            rank_steps_by_one: assert property (@(posedge clk) disable iff (core_reset) head_valid |-> (head_rank[i] == head_rank[i-1]) || (head_rank[i] == head_rank[i-1] + RANK_BITS'(1)));
+        end
+    end
 
 endmodule
