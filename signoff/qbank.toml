@@ -103,3 +103,32 @@ output_ns  = [0.0, 3.300]
 name       = ["*"]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status.u_crossing.request_toggle"]
+reason = "request toggle of the status copy, core to ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status.u_crossing.acknowledge_toggle"]
+reason = "acknowledge toggle of the status copy, ring to core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status.u_crossing.held_data"]
+reason = "held status counters, taken on the synchronised request toggle"

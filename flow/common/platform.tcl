@@ -27,10 +27,15 @@ proc read_physical_views {} {
 # Output pins with timing groups in the SIMPLE libraries
 suppress_message STA 1212
 
-# The register file ships one typical view, which serves both corners under
-# the SDC's 10% derate.
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# The register file ships one typical view, which serves every corner under
+# the SDC's 10% derate. A session that writes one corner's views names it
+# in timing_corners before sourcing this file.
+if {![info exists timing_corners]} {
+    set timing_corners {slow fast}
+}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach flavour $threshold_flavours {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib.gz
@@ -50,4 +55,33 @@ proc setup_linked_design {} {
     global platform_dir
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
     source $platform_dir/setRC.tcl
+}
+
+# ============================================================================
+# Flow constraints
+# ============================================================================
+
+# The functional SDC with scan_en left free, so that the shift paths into
+# every SI pin are timed at the core clock and get hold repair. Sign-off
+# holds scan_en by case analysis in each mode.
+proc read_flow_constraints {} {
+    uplevel #0 {read_sdc constraints/qbank_func.sdc}
+    unset_case_analysis [get_ports scan_en]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+proc report_corner_slack {step} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line "$corner corner after $step:"
+        foreach {check side} {setup max hold min} {
+            append line [format " %s WNS %s ps TNS %s ps," $check \
+                [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
+                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
+        }
+        puts [string trimright $line ,]
+    }
 }

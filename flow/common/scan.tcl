@@ -204,7 +204,11 @@ proc scan_stitch_chains {domains chain_file {first_stage *.stage1*}} {
         }
         puts "scan: $clock domain, [llength $members] flops, [dict size $pairs] synchronisers"
         set band [expr {max(1, round(sqrt(2 * $core_area / [llength $members]) / $row_height)) * $row_height}]
+        # Flops behind one clock gate stay together, so that a shift path
+        # rarely joins two branches of the tree, whose skew would need hold
+        # buffers. Gates follow the serpentine by their centroids.
         set units {}
+        set centroids {}
         foreach inst $members {
             if {$inst in $second_stages} continue
             lassign [$inst getLocation] x y
@@ -214,11 +218,36 @@ proc scan_stitch_chains {domains chain_file {first_stage *.stage1*}} {
             if {[dict exists $pairs $inst]} {
                 lappend unit [dict get $pairs $inst]
             }
-            lappend units [list $row $key $unit]
+            set branch [[[$inst findITerm CLK] getNet] getName]
+            lappend units [list $row $key $unit $branch]
+            dict lappend centroids $branch [list $x $y]
         }
-        set units [lsort -integer -index 1 $units]
-        # lsort is stable, so this keeps the order along each band
+        set ranked {}
+        dict for {branch points} $centroids {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach point $points {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+            }
+            set x   [expr {$sum_x / [llength $points]}]
+            set row [expr {int($sum_y / [llength $points] / $band)}]
+            lappend ranked [list $branch $row [expr {$row % 2 ? -$x : $x}]]
+        }
+        set ranked [lsort -real -index 2 $ranked]
+        set ranked [lsort -integer -index 1 $ranked]
+        set rank {}
+        foreach entry $ranked {
+            dict set rank [lindex $entry 0] [dict size $rank]
+        }
+        set ordered {}
+        foreach entry $units {
+            lappend ordered [linsert $entry end [dict get $rank [lindex $entry 3]]]
+        }
+        set units [lsort -integer -index 1 $ordered]
+        # lsort is stable, so this keeps the order along each band and gate
         set units [lsort -integer -index 0 $units]
+        set units [lsort -integer -index 4 $units]
 
         # Contiguous cuts of near equal length
         set left [llength $members]

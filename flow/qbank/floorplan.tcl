@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/common/scan.tcl
 read_physical_views
 read_verilog build/qbank/1_synth.v
 link_design qbank
@@ -10,6 +11,14 @@ setup_linked_design
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# The swap comes ahead of the outline, so that the core is sized with the
+# larger scan flops. SI stays open until placement stitches the chains.
+scan_swap_flops
 
 # ============================================================================
 # Outline

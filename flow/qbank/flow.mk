@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: qbank partition from RTL through placement
+# flow.mk: qbank partition from RTL to GDS and hand-off views
 # ============================================================================
 
 QBANK_BUILD   := build/qbank
@@ -15,12 +15,19 @@ QBANK_COMMON  := flow/common/platform.tcl
 QBANK_THREADS  := 4
 QBANK_OPENROAD  = openroad -exit -no_init -no_splash -threads $(QBANK_THREADS)
 
-.PHONY: qbank-synth qbank-floorplan qbank-pdn qbank-place
+QBANK_VIEWS   := $(QBANK_BUILD)/views/qbank.lef $(QBANK_BUILD)/views/qbank_slow.lib \
+                 $(QBANK_BUILD)/views/qbank_typical.lib $(QBANK_BUILD)/views/qbank_fast.lib
+
+.PHONY: qbank-synth qbank-floorplan qbank-pdn qbank-place qbank-cts qbank-route qbank-final qbank-views
 
 qbank-synth:     $(QBANK_BUILD)/1_synth.v
 qbank-floorplan: $(QBANK_BUILD)/2_floorplan.odb
 qbank-pdn:       $(QBANK_BUILD)/3_pdn.odb
 qbank-place:     $(QBANK_BUILD)/4_place.odb
+qbank-cts:       $(QBANK_BUILD)/5_cts.odb
+qbank-route:     $(QBANK_BUILD)/6_route.odb
+qbank-final:     $(QBANK_BUILD)/6_final.gds
+qbank-views:     $(QBANK_VIEWS)
 
 # ============================================================================
 # Synthesis
@@ -51,7 +58,7 @@ $(QBANK_BUILD)/1_synth.v: $(QBANK_BUILD)/synth.stamp
 # ============================================================================
 
 $(QBANK_BUILD)/floorplan.stamp: $(QBANK_BUILD)/1_synth.v FORCE
-	scripts/stamp $@ $< flow/qbank/floorplan.tcl $(QBANK_COMMON)
+	scripts/stamp $@ $< flow/qbank/floorplan.tcl $(QBANK_COMMON) flow/common/scan.tcl
 
 $(QBANK_BUILD)/2_floorplan.odb: $(QBANK_BUILD)/floorplan.stamp
 	mkdir -p $(QBANK_LOGS)
@@ -64,7 +71,70 @@ $(QBANK_BUILD)/3_pdn.odb: $(QBANK_BUILD)/pdn.stamp
 	$(QBANK_OPENROAD) flow/qbank/pdn.tcl > $(QBANK_LOGS)/3_pdn.log 2>&1
 
 $(QBANK_BUILD)/place.stamp: $(QBANK_BUILD)/3_pdn.odb FORCE
-	scripts/stamp $@ $< flow/qbank/place.tcl $(QBANK_COMMON) constraints/qbank_func.sdc
+	scripts/stamp $@ $< flow/qbank/place.tcl $(QBANK_COMMON) flow/common/scan.tcl constraints/qbank_func.sdc
 
 $(QBANK_BUILD)/4_place.odb: $(QBANK_BUILD)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(QBANK_OPENROAD) flow/qbank/place.tcl > $(QBANK_LOGS)/4_place.log 2>&1
+
+# ============================================================================
+# Clock tree, routing and fill
+# ============================================================================
+
+$(QBANK_BUILD)/cts.stamp: $(QBANK_BUILD)/4_place.odb FORCE
+	scripts/stamp $@ $< flow/qbank/cts.tcl $(QBANK_COMMON) constraints/qbank_func.sdc
+
+$(QBANK_BUILD)/5_cts.odb: $(QBANK_BUILD)/cts.stamp
+	$(QBANK_OPENROAD) flow/qbank/cts.tcl > $(QBANK_LOGS)/5_cts.log 2>&1
+
+$(QBANK_BUILD)/route.stamp: $(QBANK_BUILD)/5_cts.odb FORCE
+	scripts/stamp $@ $< flow/qbank/route.tcl $(QBANK_COMMON) constraints/qbank_func.sdc
+
+$(QBANK_BUILD)/6_route.odb: $(QBANK_BUILD)/route.stamp
+	$(QBANK_OPENROAD) flow/qbank/route.tcl > $(QBANK_LOGS)/6_route.log 2>&1
+
+$(QBANK_BUILD)/final.stamp: $(QBANK_BUILD)/6_route.odb FORCE
+	scripts/stamp $@ $< flow/qbank/final.tcl $(QBANK_COMMON) constraints/qbank_func.sdc
+
+$(QBANK_BUILD)/6_final.odb: $(QBANK_BUILD)/final.stamp
+	QT_QPA_PLATFORM=offscreen $(QBANK_OPENROAD) flow/qbank/final.tcl > $(QBANK_LOGS)/6_final.log 2>&1
+
+# ============================================================================
+# Stream out
+# ============================================================================
+
+# The layer file finds its LEFs from the DEF's folder. The register file
+# has no layout of its own, so its empty cell is allowed.
+QBANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+QBANK_CELL_GDS := $(foreach tag,L R SL,$(QBANK_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+QBANK_LEFS     := $(QBANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,L R SL,$(QBANK_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(QBANK_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(QBANK_BUILD)/6_final.gds: $(QBANK_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(QBANK_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(QBANK_BUILD)/qbank.lyt \
+	    --lef-files $(QBANK_LEFS) \
+	    --reference-dir $(QBANK_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	    -rd design_name=qbank \
+	    -rd in_def=$(QBANK_BUILD)/6_final.def \
+	    -rd in_files="$(QBANK_CELL_GDS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(QBANK_BUILD)/qbank.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(QBANK_LOGS)/6_gds.log 2>&1
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One session a corner; the typical session writes the abstract too.
+$(QBANK_BUILD)/views.stamp: $(QBANK_BUILD)/6_final.odb FORCE
+	scripts/stamp $@ $< flow/qbank/views.tcl $(QBANK_COMMON) constraints/qbank_func.sdc
+
+$(QBANK_BUILD)/views/qbank_%.lib: $(QBANK_BUILD)/views.stamp
+	QBANK_VIEW_CORNER=$* $(QBANK_OPENROAD) flow/qbank/views.tcl > $(QBANK_LOGS)/7_views_$*.log 2>&1
+
+$(QBANK_BUILD)/views/qbank.lef: $(QBANK_BUILD)/views/qbank_typical.lib

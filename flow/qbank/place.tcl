@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/platform.tcl
+source flow/common/scan.tcl
 read_db build/qbank/3_pdn.odb
 setup_linked_design
-read_sdc constraints/qbank_func.sdc
+read_flow_constraints
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
@@ -22,17 +23,30 @@ proc report_slow_setup {step} {
 # Port buffers
 # ============================================================================
 
-# Every switching port gets its own buffer beside the pin. buffer_ports
-# leaves out scan_en, which the SDC holds by case analysis.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets scan_en] \
-    -buffer_name input_scan_en -net_name scan_en_buffered
 
 # ============================================================================
 # Global placement
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density 0.60
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+scan_stitch_chains {clk {0 1 2 3} ring_clk {4}} build/qbank/scan_chains.txt
+
+# The scan inputs reached no logic before stitching, so they have no port
+# buffer yet.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} continue
+    set index [regsub -all {[^0-9]} [$bterm getName] {}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name input_scan_in_$index -net_name scan_in_buffered_$index
+}
 
 estimate_parasitics -placement
 repair_design
