@@ -1,0 +1,74 @@
+.. ============================================================================
+.. bench.rst: testbench, mutant and coverage runs
+.. ============================================================================
+
+=================================
+Testbench, mutants and coverage
+=================================
+
+1. First full bench run
+=======================
+
+The first run of the twelve bench runs on the complete RTL (commit 4e0b842)
+passed nine and failed three.
+
+==============  =============================================================
+Run             Finding
+==============  =============================================================
+fullqueue       ``push_ready`` held high until 1,080 tasks, above the bench's
+                capacity of 1,072. The bench still held the capacity of a
+                prefetch depth of 6; the depth is 7, and the bench was
+                corrected.
+corereset       ``drain_valid`` high in cycles 3 and 4 of a reset, and a
+                record sent with one of the first initial credits never got
+                its credit back.
+shortreset      the same two faults after a two-cycle pulse
+==============  =============================================================
+
+The lost credit was a design fault. An initial credit and the credit of a
+freed landing entry fell due in the same cycle, and the register that drives
+``trav_credit`` took only one of them. The landing FIFO now counts the
+credits owed and returns them one a cycle. ``drain_valid`` comes from the
+banks, which register their reset twice, so the specification now gives
+cycle 5 for it. After both fixes (commit b0ad0f2) all twelve runs pass.
+
+=================================  ======  ======
+Figure                             Goal    Bench
+=================================  ======  ======
+refill_tasks_per_cycle             >= 8    8.00
+sustained_tasks_per_cycle          >= 1.98 2.00
+refill_latency_cycles              <= 6    5
+droop_block_cycles                 <= 2    2
+hit records a cycle, random        --      3.25
+hit records a cycle, distinct      --      4.00
+=================================  ======  ======
+
+2. Mutants
+==========
+
+The first mutant run caught 24 of 30 drawn over all modules, short of the 26
+needed, and 18 of 20 in control logic. Three survivors sat in logic that only
+a sender ignoring the stop, merged ring writes or a one-edge reset pulse
+reaches. The specification now states the outcome of each case and the bench
+tests it. The second run (commit 90d9ce8) caught 27 of 30 and 19 of 20. The
+run after the allocator change (commit c67bf1e) passed with the same four
+survivors listed below.
+
+==========================================  =================================================
+Survivor                                    Why no legal test at the ports shows it
+==========================================  =================================================
+hit SRAM write enable stuck at 1            extra writes rewrite the last word with the data
+                                            it already holds
+hit write clock-gate enable stuck at 1      the write data register loads values that are
+                                            never written
+read_landing without its reset (bank 0)     differs only in the first cycle of a bank reset,
+                                            which lasts at least 50 cycles
+status acknowledge cleared to 1 (bank 1)    delays the first counter copy after a ring reset
+                                            by two ring cycles, within the 8 allowed
+==========================================  =================================================
+
+3. Coverage
+===========
+
+All runs together reach 100% of lines (522 of 522) and of branches (191 of
+191), with no exclusion.

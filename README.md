@@ -1,0 +1,82 @@
+<!-- ========================================================================
+     README.md: Sipingblade-RQS, ray-task queue scheduler
+     ======================================================================== -->
+
+# Sipingblade-RQS
+
+Sipingblade-RQS is the ray-task work queue scheduler of one GPU shader core,
+implemented in ASAP7 for 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It takes ray
+tasks from two spawn ports into one queue striped over eight queue banks and
+returns up to eight tasks a cycle to the lanes of a warp whose rays have
+retired. Hit records from four traversal return ports are sorted into eight
+hit queues, one per shader class. The top level `rqs` holds the shared logic,
+a thermal and droop sensor black box (`tdsensor`) and eight copies of the
+hardened partition `qbank`, each with six two-port 128 x 64 register files.
+
+![Routed qbank partition](runs/qbank_routed.png)
+
+The picture shows the routed partition `qbank` (run qbank-route-1, commit
+70f2b11): the six register files stand on the north edge as three mirrored
+pairs, and every signal pin is on the south (spine) edge.
+
+## Status
+
+The design is **not signed off**. The partition `qbank` is routed, streamed to
+GDS and passes every check of the sign-off command except the record of its
+figures, which is being added. The top `rqs` is synthesised and placed; its
+clock tree, routing, GDS, sign-off and flat timing across both levels have not
+been run. RTL freeze has not been declared.
+
+The table gives the specification's targets against the measured figures.
+Figures come from commit 70f2b11 unless the run column says otherwise.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps at sign-off; rqs not routed | qbank-route-1 |
+| Hold at FF | met | qbank +5.5 ps | qbank-route-1 |
+| Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
+| Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
+| Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
+| Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
+| Prefetch depth | 4 to 7 | 7 | synthesis |
+| qbank size | about 20,000 cells | 13,227 synthesised, 16,801 placed | qbank-route-1 |
+| rqs own logic | about 18,000 cells | 30,124 synthesised | rqs synthesis |
+| Partition utilisation | 52% | 52% sized, 57.5% routed | qbank-route-1 |
+| SLVT share | at most 35% of cells | qbank 19.7% synthesised | slvt_share |
+| Partition IR drop | 1.0% of the 3% per rail | 0.68% | qbank-route-1 |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | not run | |
+| Top channels | at most 12 um | 10 um | rqs floorplan |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
+| Coverage | 90% of lines and branches | 100%, 100% | bench |
+
+## Building and testing
+
+The project needs the installed `signoff` command, which is the sign-off of
+this design, with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys,
+Verilator, Icarus Verilog, KLayout and rumur. The test command, which CI runs
+through `.ci/run`, is
+
+    make ci
+
+It runs the testbench and the mutants through `signoff`, the partition flow
+through placement, the project's own checks and early sign-off of both
+levels, and ends with a line giving the passed and failed steps.
+
+| Command | Result |
+|---|---|
+| `make qbank-place`, `make qbank-final`, `make qbank-views` | partition databases, GDS and views in build/qbank |
+| `make rqs-place` | top databases in build/rqs |
+| `make bench`, `make mutants` | the testbench and mutant checks |
+| `make checks` | own checks: floorplan, placed database, four-state simulation, SLVT share |
+| `make model` | the Murphi models (outside CI) |
+
+Each stage saves a database and is redone only when the content of its
+inputs changes.
+
+## Documents
+
+- doc/specification.rst: the specification, floorplan and clocking
+- doc/interface.rst: ports, registers and cycle rules
+- doc/integration.rst: integration notes and partition budgets
+- doc/design_review.rst: review findings and the tests that cover them
+- runs/index.rst: implementation runs and their records
