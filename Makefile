@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci views signoff bench mutants early checks check-floorplan check-placed \
-        check-four-state check-slvt FORCE
+        check-four-state check-slvt check-scan FORCE
 .DEFAULT_GOAL := all
 
 all: views
@@ -23,7 +23,7 @@ include flow/rqs/flow.mk
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4
 SIGNOFF_OUT    := build/signoff-runs
 
-views: qbank-place rqs-place
+views: qbank-final qbank-views rqs-place
 
 # ============================================================================
 # Function
@@ -70,7 +70,21 @@ check-slvt: qbank-synth
 	scripts/slvt_share build/qbank/1_synth.v
 	! scripts/slvt_share --limit 1 build/qbank/1_synth.v
 
-checks: check-floorplan check-placed check-four-state check-slvt
+check-scan: qbank-final
+	scripts/scan_flush --work build/checks/scan_flush --chains build/qbank/scan_chains.txt build/qbank/6_final.v
+	! scripts/scan_flush --work build/checks/scan_flush_cut --cut 2 --chains build/qbank/scan_chains.txt build/qbank/6_final.v
+
+checks: check-floorplan check-placed check-four-state check-slvt check-scan
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# The top is not yet routed, so its run stops at the missing final database
+# and is reported as it stands.
+signoff: views checks
+	signoff run signoff/qbank.toml --out $(SIGNOFF_OUT)/qbank -j 8
+	signoff run signoff/rqs.toml --out $(SIGNOFF_OUT)/rqs -j 8
 
 # ============================================================================
 # Continuous integration
