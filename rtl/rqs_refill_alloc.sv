@@ -89,7 +89,9 @@ module rqs_refill_alloc
                 end
             end
         end
-        entry_rank = sum[GROUP_LEVELS];
+        for (int i = 0; i < LANES; i++) begin
+            entry_rank[i] = sum[GROUP_LEVELS][i];
+        end
     end
 
     // ========================================================================
@@ -190,10 +192,12 @@ module rqs_refill_alloc
     end
 
     always_ff @(posedge clk) begin
-        if (head_load) begin
-            head_rank <= entry_rank;
-        end else if (reserve) begin
-            head_rank <= rank_left;
+        for (int i = 0; i < LANES; i++) begin
+            if (head_load) begin
+                head_rank[i] <= entry_rank[i];
+            end else if (reserve) begin
+                head_rank[i] <= rank_left[i];
+            end
         end
     end
 
@@ -258,7 +262,7 @@ module rqs_refill_alloc
     // The mask is read from these steps
     for (genvar i = 0; i < LANES; i++) begin : g_rank_step
         if ((i % GROUP) != 0) begin : g_inside
-            rank_steps_by_one: assert property (@(posedge clk) disable iff (core_reset) head_valid |-> (head_rank[i] == head_rank[i-1]) || (head_rank[i] == head_rank[i-1] + RANK_BITS'(1)));
+            rank_steps_by_one: assert property (@(posedge clk) disable iff (core_reset) !head_valid || (head_rank[i] == head_rank[i-1]) || (head_rank[i] == head_rank[i-1] + RANK_BITS'(1)));
         end
     end
 

@@ -52,37 +52,6 @@ set utilisation_margin          1.0
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 
 # ============================================================================
-# Faults for the negative test
-# ============================================================================
-
-switch -- $fault {
-    "" {}
-    macro_orient {
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                $inst setOrient R180
-                break
-            }
-        }
-    }
-    pin_side {
-        set bterm [lindex [$block getBTerms] 0]
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set width  [expr {[$box xMax] - [$box xMin]}]
-                set height [expr {[$box yMax] - [$box yMin]}]
-                $box destroy
-                odb::dbBox_create $bpin [$box getTechLayer] 100 [expr {[[$block getDieArea] yMax] / 2}] \
-                    [expr {100 + $width}] [expr {[[$block getDieArea] yMax] / 2 + $height}]
-            }
-        }
-    }
-    default {
-        error "unknown fault $fault"
-    }
-}
-
-# ============================================================================
 # Common figures
 # ============================================================================
 
@@ -153,6 +122,31 @@ proc flow_top_layer {level} {
         }
     }
     return $top
+}
+
+# ============================================================================
+# Faults for the negative test
+# ============================================================================
+
+switch -- $fault {
+    "" {}
+    macro_orient {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+                $inst setOrient R180
+                break
+            }
+        }
+    }
+    pin_side {
+        set bterm [lindex [signal_ports] 0]
+        place_pin -pin_name [$bterm getName] -layer M4 -location [list 0 [expr {[um [[$block getDieArea] yMax]] / 2}]] \
+            -pin_size {0.024 0.2} -force_to_die_boundary
+    }
+    default {
+        error "unknown fault $fault"
+    }
 }
 
 set top_layer $target($level,top_layer)
