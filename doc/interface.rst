@@ -220,6 +220,14 @@ register at edge p+3 and pops the prefetch head at edge p+4. A grant therefore
 never finds an empty prefetch head. The lag is the least that works, since a
 task made visible one cycle earlier could be popped before it is written.
 
+A task that reaches an empty SRAM while an older read is still landing is
+written to the SRAM to keep its order, and lands in the prefetch two edges
+later than a bypassed task. Its grant still finds it, because such a read can
+only come from an SRAM backlog, which keeps the prefetch full, so at least
+D-2 older tasks (five) stand ahead of it. This holds for a prefetch depth of 4
+or more while each bank receives at most one push every three cycles. With
+two push ports and eight banks a bank receives at most one every four.
+
 3.5 Droop block
 ---------------
 

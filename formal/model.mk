@@ -1,5 +1,5 @@
 # ============================================================================
-# model.mk: rumur checks of the credit link and refill models
+# model.mk: rumur checks of the queue and credit link models
 # ============================================================================
 
 FORMAL_DIR     ?= formal
@@ -9,7 +9,7 @@ MODEL_CC       ?= gcc
 MODEL_CFLAGS    = -O2 -mcx16
 MODEL_THREADS   = 2
 MODEL_TIMEOUT   = 300
-MODELS          = credit_link refill_pipeline
+MODELS          = credit_link bank_path refill_pipeline
 
 .PHONY: model
 model: $(MODELS:%=$(FORMAL_BUILD)/%.pass)

@@ -133,4 +133,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -format full_clock_expanded > build/qbank/5_cts_hold.rpt
 report_design_area
 
+# Buffers added by repair reach the grid only through the stored rules
+global_connect
+
 write_db build/qbank/5_cts.odb

@@ -78,6 +78,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
 report_design_area
 report_cell_usage -verbose -file build/qbank/4_place_cells.rpt
 
+# Buffers added by repair reach the grid only through the stored rules
+global_connect
+
 write_db build/qbank/4_place.odb
 
 # Supply straps hidden, so that the placement shows
