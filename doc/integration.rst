@@ -45,9 +45,10 @@ specification, section 4.2). The landing FIFO depth covers that reaction time
 with two entries to spare for crossbar conflicts, so a slower sender still
 works but loses rate.
 
-A record sent without a credit is a protocol error, and the unit drops it. A
-sender must never assume a credit that it has not counted, for example after
-a reset of its own.
+A record sent without a credit is a protocol error. The unit drops it when
+the landing FIFO is full, and otherwise the port's credit count stays wrong
+until the next core reset. A sender must never assume a credit that it has
+not counted, for example after a reset of its own.
 
 2.2 Class stop
 --------------
@@ -65,11 +66,13 @@ stops every class on one stop bit can deadlock the core.
 The senders share ``rst_n`` with the unit, and both ends restart with no
 credits. The unit returns the initial credits of every port one a cycle,
 starting a fixed number of cycles after its ports open (the interface
-specification, section 7.1). A sender's own reset synchroniser and release
-may lag the unit's, but the sender must be out of reset and counting credits
-by the first of those cycles. A credit returned before the sender counts is
-lost for good, and the port then runs short until the next reset. A sender
-must not keep credits across a core reset.
+specification, section 7.1). A sender must hold its credit count at zero
+until cycle 3 of the reset, so that no credit returned before the unit's
+reset acts is kept. Its own reset synchroniser and release may lag the
+unit's, but the sender must be out of reset and counting credits by the
+first cycle of the initial credits. A credit returned before the sender
+counts is lost for good, and the port then runs short until the next reset.
+A sender must not keep credits across a core reset.
 
 2.4 Order and timing
 --------------------
@@ -219,32 +222,44 @@ corner's delay.
 ==========================
 
 The budgets of the ``qbank`` ports are derived in the specification, section
-9.2, and hold for all eight placements. The final figures are taken from the
-partition flow and the top's flat timing. They are listed below.
+9.2, and hold for all eight placements. Each is the delay outside the
+partition, counted from the mean clock arrival at its registers at the slow
+corner. The constrained budgets are listed below.
 
-====================  ====  ======================  ===============================
-Partition ports       Dir   Budget outside          Worst slack, u_bank0 to 7
-====================  ====  ======================  ===============================
-``task_data``         out   to be filled from the   to be filled from the partition
-                            partition flow          flow
-``grant``             in    to be filled from the   to be filled from the partition
-                            partition flow          flow
-``stall``             in    to be filled from the   to be filled from the partition
-                            partition flow          flow
-``push_*``            in    to be filled from the   to be filled from the partition
-                            partition flow          flow
-hit feed              in    to be filled from the   to be filled from the partition
-                            partition flow          flow
-skid credit and stop  out   to be filled from the   to be filled from the partition
-                            partition flow          flow
-``drain_*``           both  to be filled from the   to be filled from the partition
-                            partition flow          flow
-core resets           in    to be filled from the   to be filled from the partition
-                            partition flow          flow
-core scan chains      both  to be filled from the   to be filled from the partition
-                            partition flow          flow
-ring ports            both  to be filled from the   to be filled from the partition
-                            partition flow          flow
-====================  ====  ======================  ===============================
+=====================================  ====  ========  ===========================
+Partition ports                        Dir   Outside   Checked by
+=====================================  ====  ========  ===========================
+``task_data``                          out   400 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``drain_valid``, ``drain_hit``         out   750 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``drain_ready``                        in    750 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``grant``                              in    410 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``stall``                              in    470 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``hit_valid``, ``hit_data``            in    440 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``hit_free``, ``hit_stop``             out   450 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``push_*``                             in    350 ps    partition sign-off, flat
+                                                       timing (not yet run)
+``core_reset``, ``ring_reset_core``    in    330 ps    partition sign-off, flat
+                                                       timing (not yet run)
+core scan chains 0 to 3                both  770 ps    partition sign-off, flat
+                                                       timing (not yet run)
+ring ports, ``ring_reset``,            both  5,500 ps  partition sign-off, flat
+``core_reset_ring``, ``bank_index``,                   timing (not yet run)
+ring scan chain
+=====================================  ====  ========  ===========================
 
-The groups are those of the specification, section 9.2.
+Every input's minimum delay is 15 ps, a top register's fastest
+clock-to-output with no flight, and every output's is 0. In shift mode every
+port takes 3,300 ps in and out.
+
+The partition's sign-off met every budget, with a worst setup slack of
++5.4 ps at the slow corner and a worst hold slack of +5.5 ps at the fast
+corner over all paths. The worst slack of each group has not been broken
+down. Flat timing across the eight placements, which checks the top's side
+of every budget, has not yet been run.

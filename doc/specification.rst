@@ -91,8 +91,12 @@ needs one.
 The reservation is a one-cycle loop. From the remaining mask, the lanes left
 L and the visible tasks A, the allocator forms n = min(8, L, A), gives bank b
 the lane at the position of the ((b - H) mod 8)-th set bit, clears the n
-lowest set bits and advances the head H by n. A 32-bit prefix count serves
-all eight banks in that cycle. The lane index, the slot valid bits, the beat
+lowest set bits and advances the head H by n. Each lane's rank within its
+group of eight lanes is computed by a three-level prefix tree as the request
+enters the buffer. The reservation finds the k-th set bit from those ranks
+and the lanes of the groups before it, and it clears the n lowest bits by
+lowering the ranks, so no 32-lane prefix count stands in the loop or on the
+path from ``refill_req_mask``. The lane index, the slot valid bits, the beat
 valid bit and the last flag do not visit the banks. They travel at the top in
 a two-stage delay line beside the grant flight, so only the 256-bit task
 returns from each bank.
@@ -207,9 +211,8 @@ while the SRAM holds tasks. The hand-off at the end of the SRAM contents needs
 one more. When a push arrives while the last SRAM task is being read, it is
 written into the SRAM, read one cycle later and popped right after that task,
 which at D = 3 finds the head empty. The least depth is therefore four, the
-lower end of the accepted range. The planned depth is six, and the first
-synthesis fixes it within 4 to 7. CAP in the interface specification follows
-the value chosen.
+lower end of the accepted range. The depth is 7, chosen at synthesis as
+section 12.1 describes, so CAP is 1,080 tasks.
 
 4. Hit return
 =============
@@ -441,7 +444,8 @@ synchroniser. The top has four ``clk`` chains and one ``ring_clk`` chain, and
 each bank has four and one, which gives the 45 chains of the interface
 specification, section 8. The chains invert because SDFH has an inverted
 output only. The top's ``clk`` chains are the longest, at about 2,500
-flip-flops each, against about 950 in a bank. In shift mode both clocks run
+flip-flops each. A bank's four ``clk`` chains hold 951 flip-flops each and
+its ``ring_clk`` chain 94. In shift mode both clocks run
 at 100 MHz from their own pins.
 
 8. Floorplan
@@ -450,28 +454,40 @@ at 100 MHz from their own pins.
 8.1 Partition size
 ------------------
 
-The partition is sized for the specification's 20,000 cells at 52%
-utilisation, with macros counted in. The estimate is listed below.
+The partition is sized from its synthesised netlist at 52% utilisation, with
+the macros counted in. The flip-flops are swapped for scan flip-flops before
+the outline is drawn, so the area includes their larger cells. The figures
+are listed below.
 
 ============================================================  =================
 Item                                                          Area
 ============================================================  =================
 six SRAM macros, 8.36 x 33.6 um each                          1,685 um2
-3,800 scan flip-flops, SDFHx1 at 0.365 um2                    1,385 um2
-16,200 other cells at 0.092 um2 on average (estimate)         1,490 um2
-total                                                         4,560 um2
-outline at 52% utilisation                                    8,770 um2
-chosen outline, 98.5 x 89 um                                  8,767 um2
+standard cells after synthesis, scan flip-flops included      2,190 um2
+total                                                         3,875 um2
+core at 52% utilisation                                       7,452 um2
+outline, 92.708 x 81.120 um                                   7,520 um2
 ============================================================  =================
 
-The width is set by the macros. They stand along the outer edge as three
-mirrored pairs (task 0 and 1, task 2 and 3, hit 0 and 1), each pair facing a
-10 um pin channel, which takes 3 x (8.36 + 10 + 8.36) = 80.2 um. The west
-macro of each pair is mirrored about the y axis, so that both pin edges face
-the channel with its write registers and hold buffers. Four gaps of 4.6 um
-at the ends and between the pairs give 98.5 um, and the area then gives a
-height of 89 um. About 53 um remain between the macros and the spine edge
-for the logic.
+The height follows from that core area at the width to height ratio of the
+first estimate (98.5 x 89 um). It is rounded to a step of 2.16 um, which is
+common to the 0.27 um rows and the 0.048 um M4 tracks of the macro pins,
+because the macros stand on the north edge. The macros start at 47.52 um and
+end at the outline at 81.12 um. The width is then a whole number of sites
+plus one macro width, 92.708 um. The lowest two rows carry the pins, so the
+core is 92.664 x 80.460 um.
+
+The macros stand as three mirrored pairs, from west to east hit 0 and 1,
+task 0 and 1, and task 2 and 3. The pairs stand back to back, because their
+backs carry no pins, and the rest of the width goes into the three pin
+channels inside the pairs, (92.708 - 6 x 8.36) / 3 = 14.2 um each, which hold
+the write registers and hold buffers. The west macro of each pair is
+mirrored about the y axis, so that both pin edges face the channel. The hit
+pair stands at the west end over the drain and hit pins, because
+``drain_ready`` leaves little time inside the bank. About 47 um remain
+between the macros and the spine edge for the logic.
+
+Section 12.1 gives the utilisation after routing.
 
 8.2 Die outline, spine and channels
 -----------------------------------
@@ -482,19 +498,22 @@ The main sizes are listed below.
 ======================================  =======================================
 Item                                    Size
 ======================================  =======================================
-die                                     440 x 314 um, 1.40 : 1
-partition                               98.5 x 89 um
+die                                     416.832 x 298.240 um, 1.40 : 1
+partition                               92.708 x 81.120 um
 spine                                   full width, 120 um high
 channels between partitions             10 um, three per row
 margins on all four edges               8 um
 sensor                                  22 x 16 um with a 4 um halo
 ======================================  =======================================
 
-The height is 2 x 89 + 120 + 2 x 8 = 314 um. At 1.40 : 1 the width is
-440 um, which leaves 440 - 16 - 4 x 98.5 = 30 um for three channels of
-10 um, within the 12 um limit. A channel carries only the south-edge signals
-(147 wires) and the clock trunk, and its 10 um hold about 450 vertical tracks
-on M3, M5 and M7 at a 70% routable share. The margins hold the port buffers.
+The die outline follows from the partition outline. Its width is
+2 x 8 + 4 x 92.708 + 3 x 10 = 416.832 um and its height
+2 x 8 + 2 x 81.120 + 120 = 298.240 um. The partitions are placed on the
+site grid, so a channel or margin differs from its nominal size by at most
+0.11 um, and every channel stays within the 12 um limit. A channel carries
+only the south-edge signals (147 wires) and the clock trunk, and its 10 um
+hold about 450 vertical tracks on M3, M5 and M7 at a 70% routable share.
+The margins hold the port buffers.
 
 The north row holds ``u_bank0`` to ``u_bank3`` from west to east, unrotated.
 The south row holds ``u_bank4`` to ``u_bank7``, mirrored about the x axis, so
@@ -551,30 +570,36 @@ sensor leaves free.
 -----------------
 
 Die pins stand on M4 and M6 on the west and east edges and on M5 and M7 on
-the north and south edges, at a pitch of two tracks, which gives about 18.2
-pins per um on either pair. The pin counts are listed below.
+the south edge, at a pitch of two tracks, which gives about 18.2 pins per um.
+The north pins stand on M7 alone, on the tracks that the M7 power straps
+leave free, so that each wire can drop straight down over its partition.
+The straps take about 28% of those tracks, which leaves about 11.3 places
+per um. The pin counts are listed below.
 
 =====  ===========================  =====  ===============  ============  =====
 Edge   Ports                        Pins   Span             Places        Use
 =====  ===========================  =====  ===============  ============  =====
 west   ``refill_``                  2,133  150 um           2,730         78%
-east   ``trav_``                    540    120 um           2,180         25%
-north  ``push_``, ``drain_``        1,556  424 um           7,720         20%
-south  clocks, resets, ``ring_``,   147    424 um           7,720         2%
+east   ``trav_``                    540    200 um           3,640         15%
+north  ``push_``, ``drain_``        1,556  401 um           4,530         34%
+south  clocks, resets, ``ring_``,   147    357 um           6,500         2%
        ``scan_``
 =====  ===========================  =====  ===============  ============  =====
 
-The west pins cover the 120 um of the spine's end and 15 um of the margin
-beside ``u_bank0`` and ``u_bank4``. The wires from those outer pins rise to M7
-in the margin and run over the banks' west edges to the spine. The drain pins
-of each column stand above it, and the push pins stand above ``u_bank1`` and
-``u_bank2`` near the push registers.
+The west pins cover the 120 um of the spine's end and 15 um beside each
+row. The wires from those outer pins rise to M7 in the margin and run over
+the banks' west edges to the spine. The east pins cover the spine's end and
+40 um beside each row. On the north edge the drain pins of the two west
+columns stand over the west part of the edge and those of the two east
+columns over the east part, with the push pins between them over
+``u_bank1`` and ``u_bank2``, near the push registers. The south pins leave
+10 um clear on either side of the clock pins.
 
-Each partition has 1,105 signal pins, all on its spine edge on M3 and M5 at a
-pitch of two tracks, which gives 24.3 pins per um and 2,390 places along
-98.5 um, 46% used. The groups stand in a fixed order from west to east (task
-return, drain, grant and stall, hit input, push input), with the clock pin
-mid-way along the edge and the ring, scan and reset pins at its east end.
+Each partition has 1,105 signal pins, all on its spine edge on M3 and M5 at
+a pitch of two tracks, which gives 24.3 pins per um and about 2,250 places
+along 92.7 um, 49% used. The groups stand in a fixed order from west to east
+(task return, drain, grant and stall, hit input, push input), with the clock
+pin mid-way along the edge and the ring, scan and reset pins at its east end.
 Task returns at the west end keep that bank's widest bus off the cuts east of
 it. The supply pins are on M6.
 
@@ -636,7 +661,7 @@ Partition ports        Dir   Outside  Inside   Longest top path
                                                multiplexer
 ``grant``              in    410 ps   668 ps   398 um from the west end to
                                                ``u_bank3``
-``stall``              in    460 ps   618 ps   416 um to ``u_bank3``, 40 ps of
+``stall``              in    470 ps   608 ps   416 um to ``u_bank3``, 40 ps of
                                                fanout to every bank
 ``push_*``             in    350 ps   728 ps   266 um from the spine centre to
                                                ``u_bank3``, 40 ps of fanout
@@ -654,15 +679,17 @@ core scan chains       both  770 ps   308 ps   317 um to the south pins, and
 ring ports             both  5.5 ns   4.5 ns   one ring hop, at most 200 um
 =====================  ====  =======  =======  ================================
 
-The ring
-budgets in and out add up to more than a period plus the longest hop, so
-any two nodes that meet their own budgets meet the hop between them. The
-ring resets, the ring scan chain and the ``bank_index`` strap take the ring
+The flights were taken from the first estimate of the floorplan, whose die
+was 440 x 314 um. The built die is smaller on both axes, so every flight is
+shorter than its budget assumes and the budgets stand. The ring budgets in
+and out add up to more than a period plus the longest hop, so any two nodes
+that meet their own budgets meet the hop between them. The ring resets, the ring scan chain and the ``bank_index`` strap take the ring
 budget. The minimum delays are a top register's fastest clock-to-output with
 no flight, which covers the nearest placement. The partition's own clock
 insertion is taken out at the top, as section 10 describes, so that both ends
-of every crossing are timed from the same mean arrival. The final figures are
-recorded in the integration notes.
+of every crossing are timed from the same mean arrival. The budgets as
+constrained, and how far they have been checked, are given in the
+integration notes, section 10.
 
 10. Clock tree
 ==============
@@ -671,13 +698,14 @@ recorded in the integration notes.
 ``u_bank6``, which is the centre of the die. A trunk rises through that
 channel to the spine and divides east and west along the spine's centre
 line. The partitions' clock pins stand mid-way along their spine edges, at
-54 um and 163 um on either side of the centre, so the taps of the two rows
-and of the two halves are symmetric. The top's leaf clusters sit at the west
+about 51 um and 154 um on either side of the centre, so the taps of the two
+rows and of the two halves are symmetric. The top's leaf clusters sit at the west
 end (about 4,600 flip-flops), the centre (about 1,000) and the east end
 (about 4,300).
 
 Each partition's insertion delay from its clock pin to its registers is
-measured on its routed database. The top taps each partition pin earlier by
+measured on its routed database, and section 12.1 gives the figures. The
+top taps each partition pin earlier by
 that amount, so that partition and top registers on port paths meet within
 the sign-off window around the mean arrival. ``ring_clk`` follows the same
 route with a tree of its own at low priority. In shift mode both clocks run
@@ -734,49 +762,67 @@ because M9 is thin and a point source would overstate the drop. The
 sign-off IR run gives the voltage at each pin, and a project script holds
 both quiet rails to 1% at the sensor's M4 pins.
 
-12. Size estimates
-==================
+12. Size
+========
 
-The flip-flops are counted from the units above. The estimates per level are
-listed below, with the figures that the first synthesis must supply.
+12.1 Partition
+--------------
 
-=========  =========================================  =======  ========  =====
-Level      Main flip-flop groups                      Flops    Cells     Spec
-=========  =========================================  =======  ========  =====
-``qbank``  push register 514, prefetch 6 x 256,       3,800    12,000    20,000
-           task and grant registers 257, hit input             to
-           and skid 645, drain stage 258, SRAM write           17,000
-           stage 400, ring node 150
-``rqs``    output register and skid 4,196, landing    10,000   about     18,000
-           FIFOs 3,168, crossbar registers 1,032,              25,000
-           push input 514, broadcast 528, allocator,
-           ring, sensor interface and resets 560
-=========  =========================================  =======  ========  =====
+The measured figures of ``qbank`` are listed below. The specification's
+figure is about 20,000 cells per partition.
 
-The cell estimates include a buffer at every port (1,105 in a bank, 4,376 at
-the top) and hold buffers. The top is above the specification's figure, mainly
-through the crossbar and broadcast registers and the port buffers. The whole
-unit comes to between about 120,000 and 160,000 cells and 48 macros. Figures
-not yet known are listed below, each to be replaced by the measured value.
+==============================================  ===============================
+Figure                                          Value
+==============================================  ===============================
+cells after synthesis                           13,227 (3,898 flip-flops,
+                                                19 clock gates) and six
+                                                register files
+``PREFETCH_DEPTH``                              7
+placed cells after scan, clock tree and         16,801
+routing
+cell area after routing                         2,565 um2
+macro area                                      1,685 um2
+outline                                         92.708 x 81.120 um
+utilisation                                     52% as sized, 57.5% after
+                                                routing
+clock insertion delay, mean arrival             258 ps slow, 186 ps typical,
+                                                145 ps fast
+SLVT share after synthesis                      19.7% of cells
+==============================================  ===============================
 
-==========================================  ===================================
-Figure                                      Value
-==========================================  ===================================
-``qbank`` cells after synthesis             to be measured at the first
-                                            synthesis
-``rqs`` cells after synthesis               to be measured at the first
-                                            synthesis
-``PREFETCH_DEPTH``                          to be measured at the first
-                                            synthesis, within 4 to 7
-partition utilisation and outline           to be measured at the first
-                                            synthesis, fixed at RTL freeze
-die outline                                 to be measured at the first
-                                            synthesis, fixed at RTL freeze
-partition clock insertion delay             to be measured on the first routed
-                                            partition
-SLVT share                                  to be measured at the first
-                                            synthesis
-==========================================  ===================================
+The prefetch depth is the one within the accepted range of 4 to 7 that comes
+nearest the specified 20,000 cells. At depth 6 the partition synthesised to
+12,415 cells, so every depth in the range stays below that figure and the
+largest is the nearest. The outline is derived in section 8.1. Between
+synthesis and the routed database the cell area grows through the scan
+chaining, the clock tree, timing repair and 1,730 hold buffers.
+
+12.2 Top
+--------
+
+The top's own logic, with the partitions and the sensor as black boxes,
+synthesised to 30,124 cells. Its units are listed below.
+
+==============================================================  ===============
+Unit                                                            Cells
+==============================================================  ===============
+refill output stage                                             11,219
+hit crossbar                                                    5,174
+landing FIFOs, four of 1,487                                    5,948
+allocator                                                       3,668
+push path                                                       2,307
+lane delay line, ring controller, sensor interface and resets   1,808
+total                                                           30,124
+==============================================================  ===============
+
+The total is above the specification's 18,000 cells, mainly through the
+2,048-bit output register and its skid, the landing FIFOs and the crossbar
+registers. It stays within the sign-off ceiling of 36,000 cells, which is
+twice the specification's figure.
+
+The die outline is 416.832 x 298.240 um. It follows from the partition
+outline with 10 um channels, 8 um margins and a 120 um spine, as section 8.2
+derives.
 
 13. Verification and sign-off
 =============================
@@ -791,55 +837,128 @@ task leaves exactly once, in index order and with the assigned lane, that
 every record reaches its class in port order, and that every accepted request
 ends in one last transfer. Assertions in the RTL check the prefetch head at
 every grant, the SRAM counts and the prefetch occupancy. ``qbank`` is tested
-where it stands, through this testbench. Its runs are listed below.
+where it stands, through this testbench. Each run is selected by its
+``+test`` argument, and the runs are listed below.
 
-================  =============================================================
-Run               Content
-================  =============================================================
-``workload``      sustained random traffic on every port, gives the refill
-                  rates, the hit rate under random classes and the activity
-                  for power
-``backtoback``    back-to-back requests with full and partial masks
-``latency``       single requests into an idle unit
-``droop``         droop alerts during refill, with the block on and off
-``stalls``        random ready and valid patterns on every port
-``hitclass``      one class held by ``drain_ready`` while the others run,
-                  and distinct classes at one record a cycle a port
-``nearfull``      pushes at two a cycle into a nearly full queue during a
-                  long refill stall
-``bypass``        a bank streaming its last SRAM task while pushes arrive
-``corereset``     core reset alone in mid-traffic, short pulses, and a
-                  transfer on every port in the first cycle allowed
-``ringreset``     ring reset alone in mid-traffic and a frame in the first
-                  cycle allowed
-``ring``          reads and writes of every ring register
-``vectors``       directed cases from the reference model, among them zero
-                  masks and requests into an empty queue
-================  =============================================================
+==============  ===============================================================
+Run             Content
+==============  ===============================================================
+``workload``    full masks from a well-filled queue, pushes at two a cycle
+                with continuous requests, hit writeback with random and with
+                distinct classes, then every interface busy at random
+``refill``      latency from an idle unit, back-to-back requests of every
+                mask kind, requests that find few or no tasks
+``droop``       block delay, no beat while blocked, resumption after the
+                alert falls, the block on and off, alerts of one to three
+                cycles
+``stalls``      random valid and ready on every port
+``hitstop``     ``drain_ready[3]`` low while the ports send classes 3 and 5,
+                classes held under random traffic, and each class held in
+                turn while one port ignores its stop
+``fullqueue``   pushes until the queue is full, then 200 cycles of refill
+                stall with requests pending and pushes at two a cycle
+``bypass``      48 trials of a queue of 48 to 71 tasks drained by full beats
+                while one to four pushes arrive at a swept offset
+``corereset``   ``rst_n`` alone in mid-traffic, one sender counting credits
+                from the latest cycle allowed, and transfers in the first
+                cycles the ports allow
+``shortreset``  ``rst_n`` pulses of two cycles and of a single sampled edge,
+                ring settings seen at the sensor again, frames in flight
+``ringreset``   ``ring_rst_n`` alone during queue traffic, frames on the
+                first rising edges, defaults read back and used by the core
+``ringregs``    every register of every node, absent addresses and nodes,
+                frames in consecutive cycles, merged writes
+``replay``      a case written by the reference model
+==============  ===============================================================
 
-The testbench prints the figures ``refill_tasks_per_cycle``,
-``sustained_tasks_per_cycle``, ``refill_latency_cycles`` and
-``droop_block_cycles``, which the sign-off holds to the specification's
-goals.
+The testbench prints the figures listed below, and the sign-off holds the
+first four to the specification's goals.
+
+=====================================  ==============  ========  ==============
+Figure                                 Goal            Measured  Run
+=====================================  ==============  ========  ==============
+``refill_tasks_per_cycle``             at least 8      8.00      ``workload``
+``sustained_tasks_per_cycle``          at least 1.98   2.00      ``workload``
+``refill_latency_cycles``              at most 6       5         ``refill``
+``droop_block_cycles``                 at most 2       2         ``droop``
+hit records a cycle, random classes    reported        3.25      ``workload``
+hit records a cycle, distinct classes  reported        4.00      ``workload``
+=====================================  ==============  ========  ==============
+
+Mutants are drawn from the RTL and each must make some run fail or hang.
+The latest run caught 27 of 30 drawn over all modules and 19 of 20 in
+control logic, against the 26 and 14 required. The four survivors cannot
+change a port under legal inputs, and the run records list them with the
+reason. All runs together reach 100% of the lines and branches of the RTL,
+with no exclusion.
 
 13.2 Model checking
 -------------------
 
-The credit link and the refill pipeline are model-checked in Murphi before
-their RTL is written, each at the smallest size at which requests collide. The
-credit model steps one ``clk`` edge per rule, with two ports, two classes,
-landing FIFOs of three entries, a two-entry skid and a hit queue scaled down
-so that the room above the stop level keeps the bound of section 4.4. A record
-or credit that its receiver does not expect is an error. The pipeline model
-follows the refill and push paths cycle by cycle with two banks, a small SRAM,
-the request buffer, the allocator, the grant and task registers, the prefetch
-buffer and its read stage, and only the stalls and bypasses stated here. Both
-check ownership of every task and record, data, order and freedom from
-deadlock. They leave out task contents, the ring and the sensor, and they
-model the droop alert and ``refill_task_ready`` as free inputs. Their results,
-and any choice that their writing forced, are to be recorded here when the
-models have run, and each counterexample becomes a directed case of the
-testbench.
+The credit link and the refill pipeline are model-checked in Murphi, each at
+the smallest size at which requests collide. A record or credit that its
+receiver does not expect is an error, and a state with no way forward is a
+deadlock.
+
+The credit link model steps one ``clk`` edge per rule and holds every
+register and pin of the link. These are the senders with their own resets,
+the landing FIFOs with their owed credits and ``trav_credit``, the crossbar
+with its round-robin priority, the bank skid credits, ``hit_free``,
+``hit_stop`` and ``trav_stop``, the hit queue, and the unit's reset
+synchroniser and stretch. Its sizes are listed below beside the design's.
+
+======================================  ===============  ======================
+Size                                    Model            Design
+======================================  ===============  ======================
+traversal ports                         2                4
+classes                                 2                8
+landing FIFO entries per port           3                6
+skid entries and credits per bank       1                4
+stop level                              2                80
+room above the stop level               16               53
+reset stretch                           1 cycle          48 cycles
+ports open to first initial credit      2 cycles         16 cycles
+======================================  ===============  ======================
+
+The room above the stop follows the rule of section 4.4 for the model's
+sizes (every landing entry, two records in transit and four cycles of starts
+on every port). Class 0's ``drain_ready`` is a free input, low for ever
+included, while class 1 drains whenever it holds a record, so class 0 stands
+for a blocked class of either number. ``rst_n`` and the senders' resets
+change freely between edges within the deadlines of the interface
+specification. The model checks that the records of each port and class
+stay in order with none lost or doubled, that every port's credits are
+conserved outside reset, that no stop is raised while the unit is in reset,
+and that no state deadlocks. It leaves out record contents, the ring, the
+sensor and senders that ignore the stop, which the ``hitstop`` run covers.
+
+The model passed with 6,959,380 states in 218 s on two threads and no error.
+Its writing and runs settled two rules:
+
+* An initial credit and the credit of a freed landing entry that fell due in
+  one cycle lost one credit, because the ``trav_credit`` register took only
+  one of them. The testbench found the same fault. The landing FIFO now
+  counts the credits owed and returns one a cycle.
+* A sender that left its own reset before the unit's reset acted kept a
+  stale credit returned before the reset. The interface specification,
+  section 7.1, now obliges the sender to hold its count at zero until
+  cycle 3.
+
+The first model of the whole refill path could not finish within five
+minutes, so it was split in two. The bank path model (two banks, depth 7, an
+SRAM of two or three words) checks the push register, the bypass and SRAM
+path, the read stage, the prefetch and the pop. It showed that a task written
+to an empty SRAM behind a read in flight lands two edges after a bypassed
+one, and that its grant still finds it only because a bank receives at most
+one push every four cycles, which keeps at least five older tasks ahead of it
+(the interface specification, section 3.4). At a push every other cycle a
+bank the failure is reachable at any depth, and at three or four cycles it is
+unreachable for depths of 4 and more. The refill pipeline model (two banks,
+four-lane masks) checks the request buffer, the reservation, the delay line,
+the output register, its skid and the stall, and shows that the oldest
+request ends within six edges with ready held high. Both pass in under two
+minutes. They leave out the droop block, the ring, the core reset of the
+refill pipeline and all task contents.
 
 13.3 Sign-off
 -------------
@@ -854,4 +973,7 @@ from the final netlists and parasitics, the utilisation, channel widths and
 pin sides, the SLVT share, the sensor's quiet IR drop, a scan shift
 simulation through every chain and a short four-state simulation in which no
 control output is unknown after reset. Until the whole run passes, every miss
-stands on the pending list with its figure.
+stands on the pending list with its figure. The partition has been through
+the sign-off command, and at its first run every check passed except the
+record of its figures. The top's sign-off, flat timing across both levels
+and the sensor's quiet IR check have not yet been run.
