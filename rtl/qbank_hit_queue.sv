@@ -252,23 +252,33 @@ module qbank_hit_queue
     // Checks
     // ------------------------------------------------------------------------
 
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     sram_count_limit: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         sram_count <= 8'd128
     );
 
     skid_no_overflow: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~skid_load | skid_pop | ~skid_valid[SKID_CREDITS-1]
     );
 
     drain_no_overflow: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~read_landing | drain_pop | ~drain_entry_valid[DRAIN_DEPTH-1]
     );
 
     no_read_while_written: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~(read_enable & write_enable) | (read_address != write_address)
     );
 

@@ -90,13 +90,23 @@ module qbank_shift_buffer #(
     // Checks
     // ------------------------------------------------------------------------
 
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     no_overflow: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~load | ~shifted_valid[DEPTH-1]
     );
 
     no_underflow: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~pop | entry_valid[0]
     );
 

@@ -177,23 +177,33 @@ module qbank_task_fifo
     // Checks
     // ------------------------------------------------------------------------
 
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     grant_finds_head: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~pop | prefetch_valid[0]
     );
 
     sram_count_limit: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         sram_count <= 8'd128
     );
 
     claims_limit: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         claims <= 3'(DEPTH)
     );
 
     no_read_while_written: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !checks_armed)
         ~(read_enable & push_valid) | (read_address != write_address)
     );
 

@@ -106,6 +106,16 @@ module rqs_hit_land
     // Assertions
     // ========================================================================
 
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Credit rule model: credits the sender holds as the unit returned them
     logic [COUNT_BITS-1:0] sender_credits;
     logic                  send_allowed;
@@ -123,9 +133,9 @@ module rqs_hit_land
         end
     end
 
-    count_within_depth: assert property (@(posedge clk) disable iff (core_reset) count <= COUNT_BITS'(LANDING_DEPTH));
-    pop_only_from_head: assert property (@(posedge clk) disable iff (core_reset) !pop || head_valid);
-    overflow_only_on_broken_rule: assert property (@(posedge clk) disable iff (core_reset) !(trav_valid && full) || !send_allowed || rule_broken);
-    credits_conserved: assert property (@(posedge clk) disable iff (core_reset) rule_broken || ((4'(count) + 4'(sender_credits) + 4'(trav_credit) + 4'(owed)) <= 4'(LANDING_DEPTH)));
+    count_within_depth: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) count <= COUNT_BITS'(LANDING_DEPTH));
+    pop_only_from_head: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !pop || head_valid);
+    overflow_only_on_broken_rule: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !(trav_valid && full) || !send_allowed || rule_broken);
+    credits_conserved: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) rule_broken || ((4'(count) + 4'(sender_credits) + 4'(trav_credit) + 4'(owed)) <= 4'(LANDING_DEPTH)));
 
 endmodule

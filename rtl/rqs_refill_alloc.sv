@@ -256,13 +256,23 @@ module rqs_refill_alloc
     // Assertions
     // ========================================================================
 
-    available_never_negative: assert property (@(posedge clk) disable iff (core_reset) !available_next[OCCUPANCY_BITS]);
-    available_within_capacity: assert property (@(posedge clk) disable iff (core_reset) available <= OCCUPANCY_BITS'(CAPACITY));
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    available_never_negative: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !available_next[OCCUPANCY_BITS]);
+    available_within_capacity: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) available <= OCCUPANCY_BITS'(CAPACITY));
 
     // The mask is read from these steps
     for (genvar i = 0; i < LANES; i++) begin : g_rank_step
         if ((i % GROUP) != 0) begin : g_inside
-            rank_steps_by_one: assert property (@(posedge clk) disable iff (core_reset) !head_valid || (head_rank[i] == head_rank[i-1]) || (head_rank[i] == head_rank[i-1] + RANK_BITS'(1)));
+            rank_steps_by_one: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !head_valid || (head_rank[i] == head_rank[i-1]) || (head_rank[i] == head_rank[i-1] + RANK_BITS'(1)));
         end
     end
 

@@ -131,6 +131,16 @@ module rqs_refill_out
     // Assertions
     // ========================================================================
 
-    skid_never_overflows: assert property (@(posedge clk) disable iff (core_reset) !(skid_valid && deliver && !output_load));
+    // Checks start once the reset has been seen, because a random start can
+    // hold any state until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    skid_never_overflows: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !(skid_valid && deliver && !output_load));
 
 endmodule
