@@ -6,8 +6,9 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
 export TMPDIR := /tmp
 
-.PHONY: all ci views signoff bench mutants early checks check-floorplan check-placed \
-        check-four-state check-slvt check-scan FORCE
+.PHONY: all ci views signoff bench mutants early checks \
+        check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
+        check-placed-qbank check-placed-rqs FORCE
 .DEFAULT_GOAL := all
 
 all: views
@@ -49,18 +50,29 @@ early: qbank-place rqs-synth
 # ============================================================================
 
 # Each check also runs once on a damaged input, where it must fail.
-check-floorplan: qbank-place
+check-floorplan-qbank: qbank-place
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=macro_orient $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=pin_side $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
-check-placed: qbank-place
+check-floorplan-rqs: rqs-place
+	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+check-placed-qbank: qbank-place
 	mkdir -p build/checks
 	cp build/qbank/4_place.odb build/checks/qbank_place.odb
 	ODB=build/checks/qbank_place.odb SDC=constraints/qbank_func.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
 	sed 's/^set_case_analysis 0 \[get_ports scan_en\]/&\nset_input_delay 10 -clock clk [get_ports no_such_port]/' \
 	    constraints/qbank_func.sdc > build/checks/unmatched.sdc
 	! ODB=build/checks/qbank_place.odb SDC=build/checks/unmatched.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
+	grep -v 'task_data\*\]' constraints/qbank_func.sdc > build/checks/unconstrained.sdc
+	! ODB=build/checks/qbank_place.odb SDC=build/checks/unconstrained.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
+
+check-placed-rqs: rqs-place
+	mkdir -p build/checks
+	cp build/rqs/4_place.odb build/checks/rqs_place.odb
+	EXTRA_LIBS="$(RQS_VIEWS)/qbank_slow.lib views/tdsensor_ss.lib" ODB=build/checks/rqs_place.odb \
+	    SDC=constraints/rqs_func.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
 
 check-four-state:
 	scripts/four_state
@@ -74,7 +86,8 @@ check-scan: qbank-final
 	scripts/scan_flush --work build/checks/scan_flush --chains build/qbank/scan_chains.txt build/qbank/6_final.v
 	! scripts/scan_flush --work build/checks/scan_flush_cut --cut 2 --chains build/qbank/scan_chains.txt build/qbank/6_final.v
 
-checks: check-floorplan check-placed check-four-state check-slvt check-scan
+checks: check-floorplan-qbank check-floorplan-rqs check-placed-qbank check-placed-rqs \
+        check-four-state check-slvt check-scan
 
 # ============================================================================
 # Sign-off of every level
@@ -97,8 +110,8 @@ ci:
 	    "four_state=$(MAKE) check-four-state" \
 	    "qbank_place=$(MAKE) qbank-place" \
 	    "slvt=$(MAKE) check-slvt" \
-	    "floorplan=$(MAKE) check-floorplan" \
-	    "placed=$(MAKE) check-placed" \
+	    "floorplan=$(MAKE) check-floorplan-qbank" \
+	    "placed=$(MAKE) check-placed-qbank" \
 	    "early=$(MAKE) early"
 
 FORCE:

@@ -20,9 +20,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The sensor's three views carry the same figures, so it is derated as a
-# block with a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */tdsensor]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */tdsensor]
+# block with a typical view only. The derate names the instance, which is
+# there whether or not its Liberty is loaded.
+set_timing_derate -early 0.90 -cell_delay [get_cells u_sensor]
+set_timing_derate -late  1.10 -cell_delay [get_cells u_sensor]
 
 # Every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]

@@ -264,9 +264,9 @@ if {$level eq "rqs"} {
         [format "%.2f : 1 (%.1f x %.1f um), target %.2f" $aspect [um [$die dx]] [um [$die dy]] $target(rqs,aspect)]
 
     for {set bank 0} {$bank < 8} {incr bank} {
-        set inst($bank) [$block findInst u_bank$bank]
+        set bank_inst($bank) [$block findInst u_bank$bank]
     }
-    set missing [expr {[lsearch -exact [array get inst] NULL] >= 0}]
+    set missing [expr {[lsearch -exact [array get bank_inst] NULL] >= 0}]
     judge banks/present [expr {!$missing}] "u_bank0 to u_bank7"
 
     set sensor [$block findInst u_sensor]
@@ -276,15 +276,15 @@ if {$level eq "rqs"} {
         set rows_ok 1
         set orient_ok 1
         for {set bank 0} {$bank < 4} {incr bank} {
-            set north [$inst($bank) getBBox]
-            set south [$inst([expr {$bank + 4}]) getBBox]
+            set north [$bank_inst($bank) getBBox]
+            set south [$bank_inst([expr {$bank + 4}]) getBBox]
             if {[$north yMin] <= [$south yMax]} { set rows_ok 0 }
             if {$bank > 0} {
-                if {[$north xMin] <= [[$inst([expr {$bank - 1}]) getBBox] xMin]} { set rows_ok 0 }
-                if {[$south xMin] <= [[$inst([expr {$bank + 3}]) getBBox] xMin]} { set rows_ok 0 }
+                if {[$north xMin] <= [[$bank_inst([expr {$bank - 1}]) getBBox] xMin]} { set rows_ok 0 }
+                if {[$south xMin] <= [[$bank_inst([expr {$bank + 3}]) getBBox] xMin]} { set rows_ok 0 }
             }
-            if {[$inst($bank) getOrient] ne "R0"} { set orient_ok 0 }
-            if {[$inst([expr {$bank + 4}]) getOrient] ne "MX"} { set orient_ok 0 }
+            if {[$bank_inst($bank) getOrient] ne "R0"} { set orient_ok 0 }
+            if {[$bank_inst([expr {$bank + 4}]) getOrient] ne "MX"} { set orient_ok 0 }
         }
         judge banks/rows $rows_ok "banks 0 to 3 north and 4 to 7 south, west to east"
         judge banks/orientation $orient_ok "north row R0, south row MX"
@@ -292,7 +292,7 @@ if {$level eq "rqs"} {
         set wide {}
         foreach row {{0 1 2 3} {4 5 6 7}} {
             foreach west [lrange $row 0 2] east [lrange $row 1 3] {
-                set gap [um [expr {[[$inst($east) getBBox] xMin] - [[$inst($west) getBBox] xMax]}]]
+                set gap [um [expr {[[$bank_inst($east) getBBox] xMin] - [[$bank_inst($west) getBBox] xMax]}]]
                 if {$gap > $target(rqs,channel)} {
                     lappend wide [format "u_bank%d-u_bank%d %.1f" $west $east $gap]
                 }
@@ -303,11 +303,11 @@ if {$level eq "rqs"} {
 
         # Sensor in the spine, within the x span of bank 2
         set box [$sensor getBBox]
-        set spine_low  [[$inst(6) getBBox] yMax]
-        set spine_high [[$inst(2) getBBox] yMin]
+        set spine_low  [[$bank_inst(6) getBBox] yMax]
+        set spine_high [[$bank_inst(2) getBBox] yMin]
         set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set in_spine [expr {[$box yMin] >= $spine_low && [$box yMax] <= $spine_high \
-            && $centre_x >= [[$inst(2) getBBox] xMin] && $centre_x <= [[$inst(2) getBBox] xMax]}]
+            && $centre_x >= [[$bank_inst(2) getBBox] xMin] && $centre_x <= [[$bank_inst(2) getBBox] xMax]}]
         judge sensor/place $in_spine "in the spine between u_bank2 and u_bank6"
 
         set halo [expr {round($target(rqs,sensor_halo) * $dbu)}]

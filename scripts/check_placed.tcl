@@ -4,6 +4,18 @@
 # Run by openroad with ODB and SDC in the environment.
 
 source flow/common/platform.tcl
+
+# Hardened blocks and black boxes need their timing views, or every path
+# through them reads as unconstrained. Their slow views serve both corners,
+# since only the constraints are judged here.
+if {[info exists ::env(EXTRA_LIBS)]} {
+    foreach view $::env(EXTRA_LIBS) {
+        foreach corner {slow fast} {
+            read_liberty -corner $corner $view
+        }
+    }
+}
+
 read_db $::env(ODB)
 setup_linked_design
 
@@ -44,10 +56,21 @@ sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 sta::redirect_file_end
 set handle [open $setup_log]
-set setup_text [string trim [read $handle]]
+set setup_lines [split [string trim [read $handle]] \n]
 close $handle
-judge sdc/check_setup [expr {$setup_text eq ""}] \
-    [expr {$setup_text eq "" ? "no unconstrained endpoint, unclocked register or loop" : [lrange [split $setup_text \n] 0 5]}]
+
+# An endpoint that only a set_max_delay bounds (an asynchronous input's first
+# synchroniser stage) counts as constrained, as sign-off counts it.
+set findings {}
+foreach line $setup_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning:*unconstrained endpoint*" $line]} continue
+    set pins [get_pins -quiet $line]
+    if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} continue
+    lappend findings $line
+}
+judge sdc/check_setup [expr {[llength $findings] == 0}] \
+    [expr {[llength $findings] == 0 ? "no unconstrained endpoint, unclocked register or loop" : [lrange $findings 0 5]}]
 
 # ============================================================================
 # Macros

@@ -9,10 +9,17 @@ design_settings
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
+# M1 holds the cell pins and rails, and M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The router writes its report only where routing cells overflow, so an
+# empty one stands for none
 file mkdir build/rqs/reports
+file delete build/rqs/reports/5_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file build/rqs/reports/5_congestion.rpt
+if {![file exists build/rqs/reports/5_congestion.rpt]} {
+    close [open build/rqs/reports/5_congestion.rpt w]
+}
 
 # ============================================================================
 # Spine cuts

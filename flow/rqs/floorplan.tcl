@@ -151,6 +151,47 @@ proc spread_pins {names edge layers from to} {
     }
 }
 
+# Spread pins over the M7 tracks of the north edge that no M7 strap covers,
+# so that each pin's wire can drop straight down over its partition
+proc spread_north_pins {names from to} {
+    global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
+    set block [ord::get_db_block]
+    set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+    set die_y  [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set clearance 0.1
+    set straps [list 0 $m7_strap_width [expr {$m7_strap_width + $m7_strap_spacing}] \
+        [expr {2 * $m7_strap_width + $m7_strap_spacing}]]
+
+    set tracks {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x [ord::dbu_to_microns [expr {$origin + $index * $step}]]
+        if {$x < $from || $x > $to} continue
+        set phase [expr {fmod($x - $core_x - $m7_strap_offset + $m7_strap_width / 2 + 10 * $m7_strap_pitch, \
+                              $m7_strap_pitch)}]
+        set clear 1
+        foreach {west east} $straps {
+            if {$phase > $west - $clearance && $phase < $east + $clearance} { set clear 0 }
+        }
+        if {$phase > $m7_strap_pitch - $clearance} { set clear 0 }
+        if {$clear} { lappend tracks $x }
+    }
+
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M7] getWidth]]
+    set share [expr {[llength $tracks] / double([llength $names])}]
+    if {$share < 1} {
+        error "spread_north_pins: [llength $names] pins for [llength $tracks] clear tracks"
+    }
+    set index 0
+    foreach name $names {
+        set x [lindex $tracks [expr {int(($index + 0.5) * $share)}]]
+        place_pin -pin_name $name -layer M7 -location [list $x $die_y] -pin_size [list $width 0.4] \
+            -force_to_die_boundary -placed_status
+        incr index
+    }
+}
+
 proc bus {name first last} {
     set bits {}
     for {set bit $first} {$bit <= $last} {incr bit} {
@@ -159,7 +200,9 @@ proc bus {name first last} {
     return $bits
 }
 
-# West: refill, slots of the north banks above the request, south banks below
+# West: refill, slots of the north banks above the request, south banks
+# below. The pins cover the spine's end and 15 um beside each row, because
+# wires from pins beside a partition have only M7 to reach the spine by.
 set west {}
 for {set slot 0} {$slot < 4} {incr slot} {
     lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
@@ -171,7 +214,7 @@ for {set slot 4} {$slot < 8} {incr slot} {
     lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
     lappend west {*}[bus refill_task_data [expr {256 * $slot}] [expr {256 * $slot + 255}]]
 }
-spread_pins [lreverse $west] west {M4 M6} 2.0 [expr {$die_height - 2.0}]
+spread_pins [lreverse $west] west {M4 M6} [expr {$spine_bottom - 15}] [expr {$spine_top + 15}]
 
 # North: drain of each column's two banks over that column, push in the middle
 proc drain_pins {bank} {
@@ -182,7 +225,7 @@ set north {}
 foreach bank {0 4 1 5} { lappend north {*}[drain_pins $bank] }
 lappend north {*}[bus push_valid 0 1] {*}[bus push_ready 0 1] {*}[bus push_task 0 511]
 foreach bank {2 6 3 7} { lappend north {*}[drain_pins $bank] }
-spread_pins $north north {M7} $margin [expr {$die_width - $margin}]
+spread_north_pins $north $margin [expr {$die_width - $margin}]
 
 # East: traversal ports around the spine
 set east {}

@@ -6,7 +6,6 @@ RQS_BUILD   := build/rqs
 RQS_ORFS    := $(RQS_BUILD)/orfs
 RQS_RESULTS := $(RQS_ORFS)/results/asap7/rqs/base
 RQS_LOGS    := $(RQS_BUILD)/logs
-RQS_VIEWS   := $(RQS_BUILD)/qbank
 
 # The partitions enter synthesis by their Liberty view alone
 RQS_TOP_RTL ?= $(sort $(wildcard rtl/rqs*.sv))
@@ -15,39 +14,60 @@ RQS_RTL     := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv,$(RQS_TOP_RTL)) rtl/cl
 RQS_SENSOR  := views/tdsensor.lef views/tdsensor_ss.lib views/tdsensor_tt.lib views/tdsensor_ff.lib
 RQS_COMMON  := flow/rqs/setup.tcl
 
-RQS_QBANK_VIEWS := $(RQS_VIEWS)/qbank.lef $(RQS_VIEWS)/qbank_ss.lib $(RQS_VIEWS)/qbank_tt.lib \
-                   $(RQS_VIEWS)/qbank_ff.lib
+# ============================================================================
+# Partition views
+# ============================================================================
 
-RQS_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+# The routed partition's views once its flow has written all four, and until
+# then an abstract of the placed partition under the same file names. The
+# choice is made when make starts, so one build never mixes the two.
+RQS_FINAL_VIEWS    := build/qbank/views
+RQS_ABSTRACT_VIEWS := $(RQS_BUILD)/qbank
+RQS_VIEW_FILES     := qbank.lef qbank_slow.lib qbank_typical.lib qbank_fast.lib
+
+ifeq ($(words $(wildcard $(addprefix $(RQS_FINAL_VIEWS)/,$(RQS_VIEW_FILES)))),4)
+RQS_VIEWS     := $(RQS_FINAL_VIEWS)
+RQS_VIEW_DEPS :=
+else
+RQS_VIEWS     := $(RQS_ABSTRACT_VIEWS)
+RQS_VIEW_DEPS  = $(RQS_ABSTRACT_VIEWS)/views.stamp
+endif
+export RQS_VIEWS
+
+RQS_QBANK_VIEWS := $(addprefix $(RQS_VIEWS)/,$(RQS_VIEW_FILES))
+
+RQS_THREADS  := 4
+RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
 .PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion
 
-qbank-abstract: $(RQS_QBANK_VIEWS)
+qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
 rqs-floorplan:  $(RQS_BUILD)/2_floorplan.odb
 rqs-pdn:        $(RQS_BUILD)/3_pdn.odb
 rqs-place:      $(RQS_BUILD)/4_place.odb
 
 # ============================================================================
-# Partition views
+# Placed-partition abstract
 # ============================================================================
 
-# The placed partition gives the final views. Until it exists, the views are
-# written from its floorplan, whose pins and outline are already fixed.
+# Written from the placed partition, or from its floorplan before that, whose
+# pins and outline are already fixed. The stamp changes only with its inputs.
 RQS_QBANK_DB := $(firstword $(wildcard build/qbank/4_place.odb build/qbank/2_floorplan.odb))
 
 ifneq ($(RQS_QBANK_DB),)
-$(RQS_VIEWS)/views.stamp: FORCE
+$(RQS_ABSTRACT_VIEWS)/inputs.stamp: FORCE
 	scripts/stamp $@ $(RQS_QBANK_DB) constraints/qbank_func.sdc flow/rqs/qbank_views.tcl
 
-$(RQS_QBANK_VIEWS) &: $(RQS_VIEWS)/views.stamp
-	mkdir -p $(RQS_VIEWS) $(RQS_LOGS)
-	for corner in ss tt ff; do \
+$(RQS_ABSTRACT_VIEWS)/views.stamp: $(RQS_ABSTRACT_VIEWS)/inputs.stamp
+	mkdir -p $(RQS_ABSTRACT_VIEWS) $(RQS_LOGS)
+	for corner in slow typical fast; do \
 	    QBANK_DB=$(RQS_QBANK_DB) CORNER=$$corner \
 	        $(RQS_OPENROAD) flow/rqs/qbank_views.tcl > $(RQS_LOGS)/qbank_views_$$corner.log 2>&1; \
 	done
+	touch $@
 else
-$(RQS_QBANK_VIEWS):
+$(RQS_ABSTRACT_VIEWS)/views.stamp:
 	@echo "qbank-abstract: build/qbank holds no floorplan or placed database yet" >&2
 	@exit 1
 endif
@@ -60,7 +80,10 @@ endif
 # outright. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 RQS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-$(RQS_BUILD)/synth.stamp: $(RQS_QBANK_VIEWS) FORCE
+# The views are hashed, never made from here, so the partition's own flow
+# is not started by the top.
+$(RQS_BUILD)/synth.stamp: $(RQS_VIEW_DEPS) FORCE
+	@echo "rqs: partition views from $(RQS_VIEWS)"
 	scripts/stamp $@ $(RQS_RTL) $(RQS_SENSOR) $(RQS_QBANK_VIEWS) constraints/rqs_func.sdc \
 	    flow/rqs/config.mk flow/rqs/flow.mk
 
@@ -72,9 +95,9 @@ $(RQS_BUILD)/1_synth.v: $(RQS_BUILD)/synth.stamp
 	    RQS_ROOT=$(CURDIR) \
 	    RQS_RTL="$(addprefix $(CURDIR)/,$(RQS_RTL))" \
 	    RQS_QBANK_LEF=$(CURDIR)/$(RQS_VIEWS)/qbank.lef \
-	    RQS_QBANK_LIB=$(CURDIR)/$(RQS_VIEWS)/qbank_ss.lib \
+	    RQS_QBANK_LIB=$(CURDIR)/$(RQS_VIEWS)/qbank_slow.lib \
 	    DONT_USE_CELLS="$(RQS_DONT_USE)" \
-	    NUM_CORES=$(THREADS) \
+	    NUM_CORES=$(RQS_THREADS) \
 	    clean_synth synth > $(RQS_LOGS)/1_synth.log 2>&1
 	cp $(RQS_RESULTS)/1_2_yosys.v $@
 
@@ -113,6 +136,10 @@ $(RQS_BUILD)/4_place.odb: $(RQS_BUILD)/place.stamp
 # Reports
 # ============================================================================
 
-# Global route of the placed top, for congestion and the spine's wire count
+# Global route of the placed top, for congestion and the spine's wire count,
+# and the overflowing routing cells drawn over the placement
 rqs-congestion: $(RQS_BUILD)/4_place.odb
 	$(RQS_OPENROAD) flow/rqs/congestion.tcl > $(RQS_LOGS)/5_congestion.log 2>&1
+	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/4_place.def \
+	    -rd congestion=$(RQS_BUILD)/reports/5_congestion.rpt -rd out=$(RQS_BUILD)/5_congestion.png \
+	    -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/5_congestion_image.log 2>&1

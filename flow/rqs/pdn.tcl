@@ -78,7 +78,8 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4 -spacing 2.58  -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -spacing 2.156 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
+    -spacing $m7_strap_spacing -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_pitch -spacing $mesh_spacing \
     -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $bump_pitch -spacing $mesh_spacing \

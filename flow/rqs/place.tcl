@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl: logic regions, placement and repair of the rqs top
+# place.tcl: guided placement, repair and legalisation of the rqs top
 # ============================================================================
 
 source flow/rqs/setup.tcl
@@ -17,83 +17,149 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# ============================================================================
-# Logic regions
-# ============================================================================
-
-# Each unit of the top is kept to its stretch of the spine, so that the grant
-# and return buses start at the west end, the push broadcast in the middle and
-# the hit feeds at the east end. The stretches follow the partitions and the
-# sensor, found by name.
-proc inst_box {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-lassign [inst_box u_bank4] - - bank4_east spine_bottom
-lassign [inst_box u_bank0] - spine_top - -
-lassign [inst_box u_bank1] bank1_west - bank1_east -
-lassign [inst_box u_bank2] bank2_west - - -
-lassign [inst_box u_bank3] bank3_west - - -
-lassign [inst_box u_sensor] sensor_west sensor_south - sensor_north
-set die_east [um [[$block getDieArea] xMax]]
-
-set spine_low  [expr {$spine_bottom + 2}]
-set spine_high [expr {$spine_top - 2}]
-set regions [dict create \
-    west   [list 1.08 $spine_low $bank1_west $spine_high] \
-    centre [list [expr {$bank1_east - 40}] $spine_low [expr {$bank2_west + 20}] $spine_high] \
-    east   [list $bank3_west $spine_low [expr {$die_east - 1.08}] $spine_high] \
-    sensor [list [expr {$sensor_west - 44}] [expr {$sensor_south - 24}] \
-                 [expr {$sensor_west - 4}] [expr {$sensor_north + 24}]]]
-
-# Units by their instance names in the top RTL
-set units [dict create \
-    u_refill_alloc west   u_refill_delay west   u_refill_out west \
-    u_push         centre \
-    g_land*        east   u_hit_xbar     east \
-    u_sensor_if    sensor u_ring_top     sensor]
-
-dict for {region_name box} $regions {
-    lassign $box x1 y1 x2 y2
-    set region($region_name) [odb::dbRegion_create $block $region_name]
-    $region($region_name) setRegionType INCLUSIVE
-    odb::dbBox_create $region($region_name) [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
-    set group($region_name) [odb::dbGroup_create $region($region_name) $region_name]
-    set members($region_name) 0
-}
-foreach inst [$block getInsts] {
-    set unit [lindex [split [$inst getName] /] 0]
-    dict for {pattern region_name} $units {
-        if {![string match $pattern $unit]} continue
-        $group($region_name) addInst $inst
-        incr members($region_name)
-        break
-    }
-}
-dict for {region_name box} $regions {
-    puts [format "region %-7s %s: %d cells" $region_name $box $members($region_name)]
-    if {$members($region_name) == 0} {
-        odb::dbGroup_destroy $group($region_name)
-        odb::dbRegion_destroy $region($region_name)
-    }
+proc report_setup {step} {
+    estimate_parasitics -placement
+    puts "setup after $step:"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
 }
 
 # ============================================================================
-# Placement
+# Port buffers
 # ============================================================================
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Timing- and routability-driven modes diverged with the four regions (GPL-0305)
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+# Each port buffer is held at its pin during global placement, so that the
+# outside driver and load see only the pin's stub. Left free, the buffers
+# were drawn towards their logic, and a refill request bit then ran 150 um
+# unbuffered from the pin (160 ps at the port).
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), \
+                     [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), \
+                     [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus LOCKED
+    lappend port_buffers $buffer
+}
+puts "[llength $port_buffers] port buffers held at their pins"
 
+# ============================================================================
+# Unit stretches
+# ============================================================================
+
+# Each unit is held to its stretch of the spine during global placement
+# only: the request and output stage at the west end, the push registers and
+# reset unit in the middle, the ring and sensor interface west of the
+# sensor, the landing FIFOs and crossbar at the east end. Left free, the
+# reset unit was pulled apart by its die-wide fanout, and its own counter
+# then missed by 295 ps. The stretches are taken from the
+# partitions and the sensor, found by name.
+proc inst_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lassign [inst_box u_bank4]  - - - spine_bottom
+lassign [inst_box u_bank0]  - spine_top - -
+lassign [inst_box u_bank1]  bank1_west - bank1_east -
+lassign [inst_box u_bank3]  bank3_west - - -
+lassign [inst_box u_sensor] sensor_west sensor_south - sensor_north
+set core_west [um [$core xMin]]
+set core_east [um [$core xMax]]
+
+set spine_low  [expr {$spine_bottom + 2}]
+set spine_high [expr {$spine_top - 2}]
+set ring_west  [expr {$sensor_west - 30}]
+set regions [dict create \
+    west   [list $core_west $spine_low $bank1_west $spine_high] \
+    centre [list [expr {($bank1_west + $bank1_east) / 2}] $spine_low [expr {$ring_west - 2}] $spine_high] \
+    ring   [list $ring_west [expr {$sensor_south - 20}] [expr {$sensor_west - 5}] [expr {$sensor_north + 20}]] \
+    east   [list $bank3_west $spine_low $core_east $spine_high]]
+
+set units [dict create \
+    u_refill_alloc west   u_refill_delay west   u_refill_out west \
+    u_push         centre u_reset        centre \
+    u_sensor_if    ring   u_ring_top     ring \
+    g_land*        east   u_hit_xbar     east]
+
+dict for {name box} $regions {
+    lassign $box x1 y1 x2 y2
+    set region($name) [odb::dbRegion_create $block $name]
+    $region($name) setRegionType INCLUSIVE
+    odb::dbBox_create $region($name) [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group($name) [odb::dbGroup_create $region($name) $name]
+    set members($name) 0
+}
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /] 0]
+    dict for {pattern name} $units {
+        if {![string match $pattern $unit]} continue
+        $group($name) addInst $inst
+        incr members($name)
+        break
+    }
+}
+dict for {name box} $regions {
+    puts [format "stretch %-7s %-40s %6d cells" $name [lmap value $box {format %.1f $value}] $members($name)]
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# The spine is set by its wires, so the cells are spread thinly over their
+# stretches to leave room for the buses between them.
+global_placement -density 0.45 -pad_left 1 -pad_right 1
+
+# The stretches and port buffers are released before repair, so that
+# buffers may go wherever their nets need them and legalisation moves cells
+# by a few sites only.
+dict for {name box} $regions {
+    odb::dbGroup_destroy $group($name)
+    odb::dbRegion_destroy $region($name)
+}
+foreach buffer $port_buffers {
+    $buffer setPlacementStatus PLACED
+}
+report_setup "global placement"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Long wires are buffered even where no pin limit binds: a partition's input
+# has no transition limit in its view, and a scan input 250 um away was left
+# unbuffered with a 1.9 ns transition. Below 150 um, the limit added 7,300
+# buffers for nothing.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_design -max_wire_length 150
+report_setup "repair_design"
 
-detailed_placement
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+report_setup "repair_timing"
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+detailed_placement -max_displacement {20 10}
 optimize_mirroring
 check_placement -verbose
+
+# New port and repair buffers get their supply pins
+global_connect
 
 # ============================================================================
 # Reports
@@ -102,13 +168,19 @@ check_placement -verbose
 file mkdir build/rqs/reports
 estimate_parasitics -placement
 set report build/rqs/reports/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > $report
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_setup "legalisation"
+
+# As signed off in functional mode, with scan enable held low
+set_case_analysis 0 [get_ports scan_en]
+report_setup "legalisation, scan_en held low"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > build/rqs/reports/4_place_timing_func.rpt
 report_design_area
 
 set vt_count [dict create L 0 R 0 SL 0]

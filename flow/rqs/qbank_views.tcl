@@ -8,7 +8,7 @@ set_thread_count 4
 suppress_message STA 1212
 
 set corner $::env(CORNER)
-set tag    [dict get {ss SS tt TT ff FF} $corner]
+set tag    [dict get {slow SS typical TT fast FF} $corner]
 set views  build/rqs/qbank
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -39,7 +39,7 @@ read_sdc $views/qbank_views.sdc
 estimate_parasitics -placement
 write_timing_model -library_name qbank_$corner -cell_name qbank $views/qbank_$corner.lib
 
-if {$corner eq "ss"} {
+if {$corner eq "slow"} {
     # The partition routes on M1 to M6, so those layers are closed over it
     write_abstract_lef -bloat_occupied_layers $views/qbank.lef
 }

@@ -6,7 +6,11 @@ set_thread_count 4
 suppress_message STA 1212
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set views    build/rqs/qbank
+
+# Partition views as chosen by flow.mk: the routed partition's, or the
+# placed-partition abstract until those exist
+set views [expr {[info exists ::env(RQS_VIEWS)] ? $::env(RQS_VIEWS) : "build/rqs/qbank"}]
+puts "qbank views: $views"
 
 # ============================================================================
 # Physical views
@@ -29,7 +33,20 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty views/tdsensor_ss.lib
-read_liberty $views/qbank_ss.lib
+read_liberty $views/qbank_slow.lib
+
+# ============================================================================
+# Grid straps shared with the pins
+# ============================================================================
+
+# M7 straps of the core grid: a VDD strap centred at the offset from the
+# core's west edge, then a VSS strap one spacing further east, every pitch.
+# North pins stand clear of them, because over a partition M7 is the only
+# vertical layer left.
+set m7_strap_width   0.544
+set m7_strap_spacing 2.156
+set m7_strap_pitch   5.4
+set m7_strap_offset  1.2
 
 # ============================================================================
 # Parasitics and cell choice, once a design is loaded
