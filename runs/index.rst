@@ -18,6 +18,7 @@ Run                Commit    Stage reached   WNS (ps)   TNS (ps)   Hold      Ove
 qbank-place-1      cb07bec   placement       +7.6       0          --        --        --     3,676        qbank_place.rst
 qbank-route-1      70f2b11   sign-off        +5.4       0          +5.5      0         0      4,250        qbank_route.rst
 rqs-place-1        449806e   global place    -172.0     -1,520     --        --        --     --           rqs_place.rst
+rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --     --           rqs_place.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
 Area counts standard cells and macros. The runs of the testbench, the

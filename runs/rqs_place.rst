@@ -2,9 +2,9 @@
 .. rqs_place.rst: first placement attempt of the top
 .. ============================================================================
 
-=====================================
-rqs-place-1: first top placement
-=====================================
+=========================================
+rqs-place-1 and 2: placing the top level
+=========================================
 
 The top was synthesised with the partitions and the sensor as black boxes
 (30,124 cells) and placed on a 399.12 x 293.92 um die drawn from the placed
@@ -46,3 +46,44 @@ Flops                              150          234
 
 The bench passes on the new allocator, and two million random cycles in
 lockstep with the old one showed no difference at any output.
+
+3. Second placement: guidance instead of fences
+===============================================
+
+The detailed placer treated every region as a fence for the cells outside
+it, and the four regions covered nearly the whole spine, so about 9,500 port
+and repair buffers had to be searched out of them one by one. The regions now
+guide global placement only and are removed before repair, and
+``detailed_placement -max_displacement {20 10}`` finishes in seconds with an
+average move of 0.6 um. The units still stand where the data flow puts them:
+request buffer, allocator and output stage west, push and reset centre, ring
+controller and sensor interface west of the sensor, landing FIFOs and
+crossbar east.
+
+Most of the -172 ps was placement. The placer had pulled the buffer of the
+``refill_req_mask[0]`` port about 150 um towards the allocator, which left
+30.9 fF on the pin net. Port buffers are now held at their pins during global
+placement. The reset unit, which belonged to no region, is now at the centre.
+
+The first global route overflowed by 68,114, 60,625 of it on M3, in stripes
+at the M7 strap pitch over banks 0, 1 and 3 and in the west margin. Over a
+partition only M7 runs vertically, and north pins under M7 straps had no
+track to come down on. North pins now use strap-free M7 tracks only, and the
+2,133 west pins cover the spine's end and 15 um beside each row.
+
+=================================  ==============  ==============
+Figure                             rqs-place-1     rqs-place-2
+=================================  ==============  ==============
+WNS at SS after placement (ps)     -172.0          +8.9
+TNS (ps)                           -1,520          0
+Legalisation                       stopped >13 min seconds
+Global-route overflow              68,114          0
+Standard cells                     --              43,478
+SLVT share                         --              22.0%
+Spine cut east of bank 0           --              3,157 wires on 7,708 tracks
+Spine cut over the sensor          --              2,738 wires on 7,708 tracks
+=================================  ==============  ==============
+
+The worst path after the second placement runs from ``refill_req_mask[0]``
+into the allocator's ranks with +8.9 ps. Only the ideal-clock slow corner
+was timed; the clock tree, hold and routing of the top have not run.

@@ -13,39 +13,46 @@ hit queues, one per shader class. The top level `rqs` holds the shared logic,
 a thermal and droop sensor black box (`tdsensor`) and eight copies of the
 hardened partition `qbank`, each with six two-port 128 x 64 register files.
 
-![Routed qbank partition](runs/qbank_routed.png)
+![Placed rqs top level](runs/rqs_placed.png)
 
-The picture shows the routed partition `qbank` (run qbank-route-1, commit
-70f2b11): the six register files stand on the north edge as three mirrored
-pairs, and every signal pin is on the south (spine) edge.
+The picture shows the placed top (run rqs-place-2, commit 9fa5bb6): the
+partitions in two rows, the south row mirrored, and the spine between them
+with the refill logic at the west end (blue), the push registers near the
+centre (green), the sensor (red) with the ring controller and sensor
+interface west of it (magenta), and the landing FIFOs and crossbar at the east
+end (orange). The routed partition is in runs/qbank_routed.png.
 
 ## Status
 
-The design is **not signed off**. The partition `qbank` is routed, streamed to
-GDS and passes every check of the sign-off command except the record of its
-figures, which is being added. The top `rqs` is synthesised and placed; its
-clock tree, routing, GDS, sign-off and flat timing across both levels have not
-been run. RTL freeze has not been declared.
+The design is **not signed off**. The partition `qbank` is routed, streamed
+to GDS and gets SIGNOFF PASS from the sign-off command (flow of commit 70f2b11, its
+figures recorded in runs/signoff.csv at commit c13a6cb). The top `rqs` is synthesised and placed
+with zero global-route overflow; its scan insertion, clock tree, routing,
+GDS and sign-off, the flat timing across both levels and the sensor's
+quiet-supply IR check have not been run. Every open item stands in
+signoff/pending with its reason. RTL freeze has not been declared.
 
-The table gives the specification's targets against the measured figures.
-Figures come from commit 70f2b11 unless the run column says otherwise.
+The table gives the specification's targets against the measured figures,
+each with the run that gave it (runs/index.rst lists the runs and commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps at sign-off; rqs not routed | qbank-route-1 |
-| Hold at FF | met | qbank +5.5 ps | qbank-route-1 |
+| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps signed off; rqs +8.9 ps placed, ideal clock | qbank-route-1, rqs-place-2 |
+| Hold at FF | met | qbank +5.5 ps; rqs not run | qbank-route-1 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
-| qbank size | about 20,000 cells | 13,227 synthesised, 16,801 placed | qbank-route-1 |
-| rqs own logic | about 18,000 cells | 30,124 synthesised | rqs synthesis |
+| qbank size | about 20,000 cells | 13,227 synthesised, 16,801 routed | qbank-route-1 |
+| rqs own logic | about 18,000 cells | 30,260 synthesised, 43,478 placed | rqs-place-2 |
+| Die | about 1.4 : 1, long side east-west | 416.83 x 298.24 um, 1.40 : 1 | rqs-place-2 |
 | Partition utilisation | 52% | 52% sized, 57.5% routed | qbank-route-1 |
-| SLVT share | at most 35% of cells | qbank 19.7% synthesised | slvt_share |
+| SLVT share | at most 35% of cells | qbank 19.7% synthesised, rqs 22.0% placed | slvt_share, rqs-place-2 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% | qbank-route-1 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | not run | |
-| Top channels | at most 12 um | 10 um | rqs floorplan |
+| Top channels | at most 12 um | 10 um | rqs-place-2 |
+| Spine routing | no overflow | 0 at global route | rqs-place-2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
