@@ -6,6 +6,7 @@
     "rtl/cdc_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_128x64.sv",
+    "rtl/check_arm.sv",
     "rtl/qbank_shift_buffer.sv",
     "rtl/qbank_push_reg.sv",
     "rtl/qbank_task_fifo.sv",

@@ -252,15 +252,13 @@ module qbank_hit_queue
     // Checks
     // ------------------------------------------------------------------------
 
-    // Checks start once the reset has been seen, because a random start can
-    // hold any state until then
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    check_arm u_check_arm (
+        .clk   (clk),
+        .reset (reset),
+        .armed (checks_armed)
+    );
 
     sram_count_limit: assert property (
         @(posedge clk) disable iff (reset || !checks_armed)

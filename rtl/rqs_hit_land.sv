@@ -106,15 +106,13 @@ module rqs_hit_land
     // Assertions
     // ========================================================================
 
-    // Checks start once the reset has been seen, because a random start can
-    // hold any state until then
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    check_arm u_check_arm (
+        .clk   (clk),
+        .reset (core_reset),
+        .armed (checks_armed)
+    );
 
     // Credit rule model: credits the sender holds as the unit returned them
     logic [COUNT_BITS-1:0] sender_credits;

@@ -125,15 +125,13 @@ module rqs_hit_xbar
     // Assertions
     // ========================================================================
 
-    // Checks start once the reset has been seen, because a random start can
-    // hold any state until then
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    check_arm u_check_arm (
+        .clk   (clk),
+        .reset (core_reset),
+        .armed (checks_armed)
+    );
 
     for (genvar c = 0; c < CLASSES; c++) begin : g_check
         skid_credits_within_range: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) credits[c] <= CREDIT_BITS'(SKID_CREDITS));

@@ -142,15 +142,13 @@ module rqs_push
     // Assertions
     // ========================================================================
 
-    // Checks start once the reset has been seen, because a random start can
-    // hold any state until then
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    check_arm u_check_arm (
+        .clk   (clk),
+        .reset (core_reset),
+        .armed (checks_armed)
+    );
 
     occupancy_within_capacity: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) occupancy <= OCCUPANCY_BITS'(CAPACITY));
     pops_never_exceed_occupancy: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !remaining[OCCUPANCY_BITS]);

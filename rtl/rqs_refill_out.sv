@@ -131,15 +131,13 @@ module rqs_refill_out
     // Assertions
     // ========================================================================
 
-    // Checks start once the reset has been seen, because a random start can
-    // hold any state until then
-    logic checks_armed = 1'b0;
+    logic checks_armed;
 
-    always_ff @(posedge clk) begin
-        if (core_reset) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    check_arm u_check_arm (
+        .clk   (clk),
+        .reset (core_reset),
+        .armed (checks_armed)
+    );
 
     skid_never_overflows: assert property (@(posedge clk) disable iff (core_reset || !checks_armed) !(skid_valid && deliver && !output_load));
 
