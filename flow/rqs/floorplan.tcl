@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/rqs/setup.tcl
+source flow/common/scan.tcl
 
 read_verilog build/rqs/1_synth.v
 link_design rqs
@@ -13,6 +14,13 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# SI stays open until placement stitches the chains
+scan_swap_flops
 
 # ============================================================================
 # Outline

@@ -39,13 +39,15 @@ RQS_QBANK_VIEWS := $(addprefix $(RQS_VIEWS)/,$(RQS_VIEW_FILES))
 RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
-.PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion
+.PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route
 
 qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
 rqs-floorplan:  $(RQS_BUILD)/2_floorplan.odb
 rqs-pdn:        $(RQS_BUILD)/3_pdn.odb
 rqs-place:      $(RQS_BUILD)/4_place.odb
+rqs-cts:        $(RQS_BUILD)/5_cts.odb
+rqs-route:      $(RQS_BUILD)/6_groute.odb
 
 # ============================================================================
 # Placed-partition abstract
@@ -131,6 +133,23 @@ $(RQS_BUILD)/4_place.odb: $(RQS_BUILD)/place.stamp
 	$(RQS_OPENROAD) flow/rqs/place.tcl > $(RQS_LOGS)/4_place.log 2>&1
 	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/4_place.def \
 	    -rd out=$(RQS_BUILD)/4_place.png -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/4_place_image.log 2>&1
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+$(RQS_BUILD)/cts.stamp: $(RQS_BUILD)/4_place.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/cts.tcl constraints/rqs_func.sdc $(RQS_SENSOR) \
+	    $(RQS_QBANK_VIEWS)
+
+$(RQS_BUILD)/5_cts.odb: $(RQS_BUILD)/cts.stamp
+	$(RQS_OPENROAD) flow/rqs/cts.tcl > $(RQS_LOGS)/5_cts.log 2>&1
+
+$(RQS_BUILD)/route.stamp: $(RQS_BUILD)/5_cts.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/route.tcl constraints/rqs_func.sdc
+
+$(RQS_BUILD)/6_groute.odb: $(RQS_BUILD)/route.stamp
+	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_groute.log 2>&1
 
 # ============================================================================
 # Reports

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/rqs/setup.tcl
+source flow/common/scan.tcl
 read_db build/rqs/3_pdn.odb
 design_settings
 read_sdc constraints/rqs_func.sdc
@@ -10,6 +11,11 @@ read_sdc constraints/rqs_func.sdc
 # Scan enable is left free here, so that its net is buffered and repaired
 # like any other. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
+
+# Once the chains are stitched the enable reaches every flop's SE pin.
+# Sign-off holds it constant in both modes, so those pins stay untimed here
+# and the net is buffered for slew and load alone.
+set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
@@ -132,6 +138,29 @@ dict for {name box} $regions {
 foreach buffer $port_buffers {
     $buffer setPlacementStatus PLACED
 }
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Hierarchical names put a slash ahead of each synchroniser's first stage
+scan_stitch_chains {clk {0 1 2 3} ring_clk {4}} build/rqs/scan_chains.txt */stage1*
+
+# The top's own scan inputs reached no logic before stitching, so they have
+# no port buffer yet. Each goes beside its pin, like the other port buffers.
+foreach number {0 1 2 3 4} {
+    set bterm [$block findBTerm scan_in\[$number\]]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name input_scan_in_$number -net_name scan_in_buffered_$number
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 report_setup "global placement"
 
 # ============================================================================

@@ -24,16 +24,34 @@ read_lef views/tdsensor.lef
 read_lef $views/qbank.lef
 
 # ============================================================================
-# Timing views, slow corner
+# Timing views
 # ============================================================================
 
-foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] 0]
+# A stage that repairs hold names its corners in timing_corners before
+# sourcing this file. Without them, the slow corner alone is loaded.
+if {![info exists timing_corners]} {
+    foreach vt {LVT RVT SLVT} {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] 0]
+        }
+    }
+    read_liberty views/tdsensor_ss.lib
+    read_liberty $views/qbank_slow.lib
+} else {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        set tag    [dict get {slow SS typical TT fast FF} $corner]
+        set sensor [dict get {slow ss typical tt fast ff} $corner]
+        foreach vt {LVT RVT SLVT} {
+            foreach family {AO INVBUF OA SEQ SIMPLE} {
+                read_liberty -corner $corner \
+                    [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*] 0]
+            }
+        }
+        read_liberty -corner $corner views/tdsensor_$sensor.lib
+        read_liberty -corner $corner $views/qbank_$corner.lib
     }
 }
-read_liberty views/tdsensor_ss.lib
-read_liberty $views/qbank_slow.lib
 
 # ============================================================================
 # Grid straps shared with the pins
