@@ -19,6 +19,8 @@ qbank-place-1      cb07bec   placement       +7.6       0          --        -- 
 qbank-route-1      70f2b11   sign-off        +5.4       0          +5.5      0         0      4,250        qbank_route.rst
 rqs-place-1        449806e   global place    -172.0     -1,520     --        --        --     --           rqs_place.rst
 rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --     --           rqs_place.rst
+rqs-place-3        86883dd   placement       -86.9      -158.5     --        --        --     69,344       rqs_place.rst
+rqs-cts-1          86883dd   clock tree      -800.1     -66,926    -236.7    --        --     --           rqs_place.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
 Area counts standard cells and macros. The runs of the testbench, the

@@ -87,3 +87,39 @@ Spine cut over the sensor          --              2,738 wires on 7,708 tracks
 The worst path after the second placement runs from ``refill_req_mask[0]``
 into the allocator's ranks with +8.9 ps. Only the ideal-clock slow corner
 was timed; the clock tree, hold and routing of the top have not run.
+
+4. Scan at the top and the first clock tree
+===========================================
+
+Run rqs-place-3 (commit 86883dd) adds the top's scan insertion: 10,107 flops
+become scan flops and five chains are stitched (four of about 2,495 flops on
+``clk``, one of 128 on ``ring_clk``). ``scan_en`` reaches every SE pin, which
+alone gave -1,634 ps until the flow cut it from timing (sign-off holds it
+constant in each mode). The placement then ends at -86.9 ps and -158.5 ps
+TNS, from two paths only.
+
+=============================================  ==========
+Path at SS, placement parasitics               Slack (ps)
+=============================================  ==========
+end of chain 3 to ``scan_out[3]``              -86.9
+end of chain 1 to ``scan_out[1]``              -71.5
+every other path                               +9.7 or more
+=============================================  ==========
+
+The chains end far from their pins on the south edge, and the limits time
+``scan_out`` against the core clock with a 500 ps budget in functional mode,
+so a false path is not open to the flow. The next run orders each chain so
+that it ends beside its pin.
+
+The first clock tree (rqs-cts-1) put the partitions on the builder's macro
+tree, and the builder added 98 buffers to balance them against the top's
+registers. Delay added at the macro tree's root moved the clock gates too,
+since they hang on that tree, and left the registers at 894 ps of insertion
+at SS against 636 ps at the partition pins. The offset of 259 ps matched the
+partition's own insertion of 258 ps, but the insertion was far too large:
+before repair, setup was -800.1 ps and hold -236.7 ps at SS. That run was
+stopped. A second attempt, which trims each partition's clock pin with its own
+buffers, stopped with a segmentation fault inside ``insert_buffer`` while it
+named the new cells; the closing notes report the same crash without
+``-buffer_name`` and ``-net_name``. No clock-tree database of the top exists
+yet.

@@ -27,9 +27,11 @@ end (orange). The routed partition is in runs/qbank_routed.png.
 The design is **not signed off**. The partition `qbank` is routed, streamed
 to GDS and gets SIGNOFF PASS from the sign-off command (flow of commit 70f2b11, its
 figures recorded in runs/signoff.csv at commit c13a6cb). The top `rqs` is synthesised and placed
-with zero global-route overflow; its scan insertion, clock tree, routing,
-GDS and sign-off, the flat timing across both levels and the sensor's
-quiet-supply IR check have not been run. Every open item stands in
+with zero global-route overflow (+8.9 ps at SS before its own scan chains,
+commit 9fa5bb6). With the top's chains stitched (commit 86883dd) the placement
+misses by 86.9 ps on two chain ends far from their `scan_out` pins. Its
+clock tree, routing, GDS and sign-off, the flat timing across both levels and
+the sensor's quiet-supply IR check have not been run. Every open item stands in
 signoff/pending with its reason. RTL freeze has not been declared.
 
 The table gives the specification's targets against the measured figures,
@@ -37,7 +39,7 @@ each with the run that gave it (runs/index.rst lists the runs and commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps signed off; rqs +8.9 ps placed, ideal clock | qbank-route-1, rqs-place-2 |
+| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps signed off; rqs +8.9 ps placed without its chains, -86.9 ps with them | qbank-route-1, rqs-place-2, rqs-place-3 |
 | Hold at FF | met | qbank +5.5 ps; rqs not run | qbank-route-1 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
