@@ -32,16 +32,16 @@ credits owed and returns them one a cycle. ``drain_valid`` comes from the
 banks, which register their reset twice, so the specification now gives
 cycle 5 for it. After both fixes (commit b0ad0f2) all twelve runs pass.
 
-=================================  ======  ======
-Figure                             Goal    Bench
-=================================  ======  ======
-refill_tasks_per_cycle             >= 8    8.00
-sustained_tasks_per_cycle          >= 1.98 2.00
-refill_latency_cycles              <= 6    5
-droop_block_cycles                 <= 2    2
-hit records a cycle, random        --      3.25
-hit records a cycle, distinct      --      4.00
-=================================  ======  ======
+=================================  =======  ======
+Figure                             Goal     Bench
+=================================  =======  ======
+refill_tasks_per_cycle             >= 8     8.00
+sustained_tasks_per_cycle          >= 1.98  2.00
+refill_latency_cycles              <= 6     5
+droop_block_cycles                 <= 2     2
+hit records a cycle, random        --       3.25
+hit records a cycle, distinct      --       4.00
+=================================  =======  ======
 
 2. Mutants
 ==========

@@ -76,7 +76,7 @@ Figure                             rqs-place-1     rqs-place-2
 =================================  ==============  ==============
 WNS at SS after placement (ps)     -172.0          +8.9
 TNS (ps)                           -1,520          0
-Legalisation                       stopped >13 min seconds
+Legalisation                       over 13 min     seconds
 Global-route overflow              68,114          0
 Standard cells                     --              43,478
 SLVT share                         --              22.0%
