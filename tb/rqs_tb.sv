@@ -358,7 +358,7 @@ module rqs_tb;
     endfunction
 
     // ========================================================================
-    // Source helpers
+    // Source tasks
     // ========================================================================
     task automatic offer_task(int port, logic [255:0] value);
         push_offer[port]              = value;
@@ -1023,7 +1023,7 @@ module rqs_tb;
     end
 
     // ========================================================================
-    // Scenario helpers
+    // Scenario tasks
     // ========================================================================
     task automatic wait_cycles(int count);
         repeat (count) @(core_sampled);
@@ -1137,7 +1137,7 @@ module rqs_tb;
             fail("outputs still valid after all work returned");
     endtask
 
-    // Ring access helpers
+    // Ring access tasks
     task automatic ring_queue_frame(logic [24:0] frame, output int id);
         id           = ring_next_id;
         ring_next_id = ring_next_id + 1;
