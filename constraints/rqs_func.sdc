@@ -76,11 +76,19 @@ set_output_delay {*}$core_outside -max 722 $east_outputs
 set_output_delay {*}$core_outside -min 0   $east_outputs
 
 # ============================================================================
-# clk: scan ports, held to the core clock while shift is off
+# clk: core scan chains and scan enable
 # ============================================================================
 
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The ring chains (the top's chain 4 and the fifth chain of each partition)
+# are clocked by ring_clk and are timed with the ring ports below.
+set ring_chains {4 9 14 19 24 29 34 39 44}
+set scan_inputs  [get_ports scan_en]
+set scan_outputs {}
+for {set chain 0} {$chain < 45} {incr chain} {
+    if {$chain in $ring_chains} continue
+    lappend scan_inputs  [get_ports scan_in\[$chain\]]
+    lappend scan_outputs [get_ports scan_out\[$chain\]]
+}
 
 set_input_delay  {*}$core_outside -max 500 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
@@ -93,6 +101,10 @@ set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_frame[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_frame[*]}]
+foreach chain $ring_chains {
+    lappend ring_inputs  [get_ports scan_in\[$chain\]]
+    lappend ring_outputs [get_ports scan_out\[$chain\]]
+}
 
 set_input_delay  {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0    $ring_inputs

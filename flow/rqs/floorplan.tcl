@@ -251,7 +251,12 @@ place_pin -pin_name clk      -layer M5 -location [list [on_track M5 $clock_x x] 
 place_pin -pin_name ring_clk -layer M5 -location [list [on_track M5 [expr {$clock_x + 2}] x] 0] \
     -pin_size {0.024 0.4} -force_to_die_boundary -placed_status
 
-set scan [list scan_en {*}[bus scan_in 0 44] {*}[bus scan_out 0 44]]
+# The top's own chains run from and back to the spine centre, so their pins
+# stand in the centre channel beside the clocks. Placed 100 um west of the
+# channel, a chain end ran 220 um round a partition and missed by 87 ps.
+set top_scan [list {*}[bus scan_in 0 4] {*}[bus scan_out 0 4]]
+spread_pins $top_scan south {M5 M7} [expr {$clock_x - 4.5}] [expr {$clock_x - 0.5}]
+set scan [list scan_en {*}[bus scan_in 5 44] {*}[bus scan_out 5 44]]
 spread_pins $scan south {M5 M7} 20 [expr {$clock_x - 10}]
 set ring [list rst_n ring_rst_n ring_in_valid {*}[bus ring_in_frame 0 24] ring_out_valid \
     {*}[bus ring_out_frame 0 24]]

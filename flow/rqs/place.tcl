@@ -4,6 +4,7 @@
 
 source flow/rqs/setup.tcl
 source flow/common/scan.tcl
+source flow/rqs/scan_loops.tcl
 read_db build/rqs/3_pdn.odb
 design_settings
 read_sdc constraints/rqs_func.sdc
@@ -60,6 +61,22 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers $buffer
 }
 puts "[llength $port_buffers] port buffers held at their pins"
+
+# Each clock port gets a root buffer at its pin, so the weak outside driver
+# sees only the stub. Left to repair, the clk net got two wire buffers in
+# the channel ahead of the tree, and the port's own edge took 92 ps.
+set clock_roots {}
+foreach clock {clk ring_clk} {
+    set bterm [$block findBTerm $clock]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name clkbuf_port_$clock -net_name ${clock}_root
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}] [$core yMin]
+    $buffer setPlacementStatus LOCKED
+    lappend clock_roots $buffer
+}
 
 # ============================================================================
 # Unit stretches
@@ -143,8 +160,13 @@ foreach buffer $port_buffers {
 # Scan chains
 # ============================================================================
 
-# Hierarchical names put a slash ahead of each synchroniser's first stage
-scan_stitch_chains {clk {0 1 2 3} ring_clk {4}} build/rqs/scan_chains.txt */stage1*
+# Every chain leaves from the mouth of the centre channel, where its pins
+# are, and comes back to it. Hierarchical names put a slash ahead of each
+# synchroniser's first stage.
+lassign [inst_box u_bank5] - - bank5_east hub_y
+lassign [inst_box u_bank6] bank6_west - - -
+scan_stitch_loops {clk {0 1 2 3} ring_clk {4}} build/rqs/scan_chains.txt */stage1* \
+    [expr {($bank5_east + $bank6_west) / 2}] $hub_y
 
 # The top's own scan inputs reached no logic before stitching, so they have
 # no port buffer yet. Each goes beside its pin, like the other port buffers.
@@ -171,6 +193,12 @@ report_setup "global placement"
 # has no transition limit in its view, and a scan input 250 um away was left
 # unbuffered with a 1.9 ns transition. Below 150 um, the limit added 7,300
 # buffers for nothing.
+# The clock nets are left to the tree builder
+set clock_nets {}
+foreach buffer $clock_roots {
+    lappend clock_nets [get_nets [[[$buffer findITerm Y] getNet] getName]]
+}
+set_dont_touch $clock_nets
 estimate_parasitics -placement
 repair_design -max_wire_length 150
 report_setup "repair_design"
@@ -183,6 +211,10 @@ report_setup "repair_timing"
 # Legalisation
 # ============================================================================
 
+unset_dont_touch $clock_nets
+foreach buffer $clock_roots {
+    $buffer setPlacementStatus PLACED
+}
 detailed_placement -max_displacement {20 10}
 optimize_mirroring
 check_placement -verbose
