@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci views signoff bench mutants early checks \
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
-        check-placed-qbank check-placed-rqs FORCE
+        check-placed-qbank check-placed-rqs check-sensor-ir FORCE
 .DEFAULT_GOAL := all
 
 all: views
@@ -24,15 +24,15 @@ include flow/rqs/flow.mk
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4
 SIGNOFF_OUT    := build/signoff-runs
 
-views: qbank-final qbank-views rqs-place
+views: qbank-final qbank-views rqs-final
 
 # ============================================================================
 # Function
 # ============================================================================
 
 bench:
-	signoff run signoff/rqs.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rqs-bench -j 8
-	signoff run signoff/qbank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/qbank-bench -j 8
+	signoff run signoff/rqs.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/rqs-bench -j 8
+	signoff run signoff/qbank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/qbank-bench -j 8
 
 mutants:
 	signoff run signoff/rqs.toml --only mutants --out $(SIGNOFF_OUT)/rqs-mutants -j 8
@@ -85,6 +85,21 @@ check-slvt: qbank-synth
 check-scan: qbank-final
 	scripts/scan_flush --work build/checks/scan_flush --chains build/qbank/scan_chains.txt build/qbank/6_final.v
 	! scripts/scan_flush --work build/checks/scan_flush_cut --cut 2 --chains build/qbank/scan_chains.txt build/qbank/6_final.v
+
+# The sensor's quiet rails against 1%, from the top's sign-off voltage files.
+# The damaged runs drop one rail's files, then add 7 mV to VDD_SNS.
+SENSOR_IR_DAMAGED := build/checks/sensor_ir/damaged
+
+check-sensor-ir:
+	scripts/sensor_ir $(SIGNOFF_OUT)/rqs
+	rm -rf $(SENSOR_IR_DAMAGED)
+	mkdir -p $(SENSOR_IR_DAMAGED)
+	cp $(SIGNOFF_OUT)/rqs/ir/VDD_SNS.*.csv $(SENSOR_IR_DAMAGED)/
+	! scripts/sensor_ir --ir $(SENSOR_IR_DAMAGED) --layout $(SIGNOFF_OUT)/rqs/layout/final.def
+	cp $(SIGNOFF_OUT)/rqs/ir/VSS_SNS.*.csv $(SENSOR_IR_DAMAGED)/
+	awk -F, -v OFS=, 'NR > 1 { $$6 = sprintf("%.6f", $$6 - 0.007) } 1' \
+	    $(SIGNOFF_OUT)/rqs/ir/VDD_SNS.voltage.csv > $(SENSOR_IR_DAMAGED)/VDD_SNS.voltage.csv
+	! scripts/sensor_ir --ir $(SENSOR_IR_DAMAGED) --layout $(SIGNOFF_OUT)/rqs/layout/final.def
 
 checks: check-floorplan-qbank check-floorplan-rqs check-placed-qbank check-placed-rqs \
         check-four-state check-slvt check-scan

@@ -42,3 +42,54 @@ sdc  = ["constraints/rqs_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rqs_shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift both resets are held inactive and every flop takes its scan input"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "outside resets, each released through a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_reset_q"]
+reason = "core reset copied into the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.ring_reset"]
+reason = "ring reset copied into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_top.u_config_crossing.request_toggle", "u_ring_top.u_temp_crossing.request_toggle"]
+reason = "request toggles of the configuration and temperature crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_top.u_config_crossing.acknowledge_toggle", "u_ring_top.u_temp_crossing.acknowledge_toggle"]
+reason = "acknowledge toggles of the configuration and temperature crossings"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_top.u_config_crossing.held_data", "u_ring_top.u_temp_crossing.held_data"]
+reason = "held configuration and temperature words, taken on the synchronised request toggle"
