@@ -1,89 +1,74 @@
 # ============================================================================
-# cts.tcl: rqs clock trees, partition taps and repair
+# cts.tcl: rqs clock trees, partition trunk and repair
 # ============================================================================
 
 set timing_corners {slow fast}
 source flow/rqs/setup.tcl
 source flow/common/scan.tcl
+source flow/rqs/stage.tcl
 read_db build/rqs/4_place.odb
 design_settings
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-proc read_flow_constraints {} {
-    uplevel #0 {read_sdc constraints/rqs_func.sdc}
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-}
 read_flow_constraints
 
-proc report_corner_slack {step} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line "$corner corner after $step:"
-        foreach {check side} {setup max hold min} {
-            append line [format " %s WNS %s ps TNS %s ps," $check \
-                [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
-                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
-        }
-        puts [string trimright $line ,]
-    }
-}
-
-# Mean of the early and late clk arrival at a pin, in ps, by corner
-proc pin_arrival {name} {
-    set pin    [get_pins $name]
-    set vertex [lindex [$pin vertices] 0]
-    set found  [::clock_arrival::at_vertex $vertex rise 1]
-    set times  {}
-    dict for {corner seconds} [dict get $found clk] {
-        dict set times $corner [expr {$seconds * 1e12}]
-    }
-    return $times
-}
-
-proc bank_arrival {corner} {
-    set sum 0.0
-    for {set bank 0} {$bank < 8} {incr bank} {
-        set sum [expr {$sum + [dict get [pin_arrival u_bank$bank/clk] $corner]}]
-    }
-    return [expr {$sum / 8}]
-}
-
-proc register_arrival {corner} {
-    return [mean_clock_arrival clk $corner]
-}
-
 # ============================================================================
-# Sensor clock
+# Block clock pins
 # ============================================================================
 
-# The sensor would join the partitions on the macro tree, which is clocked
-# a partition's insertion ahead of the registers. Its clock pin leaves the
-# net for the build and is hung on the nearest register leaf afterwards.
+# The tree builder would put the partitions and the sensor on a macro tree
+# beside the register tree, and it hung the clock gates on that tree too,
+# which left the registers 894 ps behind the port. Their clk pins leave the
+# net for the build. The partitions then get a trunk of their own, fed like
+# the register tree from the root buffer at the clk pin, and the sensor a
+# register leaf.
+set port_loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+    error "expected one root buffer on the clk port, found [llength $port_loads] loads"
+}
+set clk_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set bank_clocks   {}
 set sensor_clocks {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && ![string match u_bank* [$inst getName]]} {
-        $iterm disconnect
+    if {![[$inst getMaster] isBlock]} continue
+    $iterm disconnect
+    if {[string match u_bank* [$inst getName]]} {
+        lappend bank_clocks $iterm
+    } else {
         lappend sensor_clocks $iterm
     }
 }
-puts "[llength $sensor_clocks] sensor clock pins held out of the tree"
+if {[llength $bank_clocks] != 8} {
+    error "expected eight partition clk pins on clk, found [llength $bank_clocks]"
+}
+puts "[llength $bank_clocks] partition and [llength $sensor_clocks] sensor clk pins held out of the tree"
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-# The partitions' clock pins stay on clk, so the tree builder gives them a
-# macro tree of their own beside the register tree.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets
+
+set register_roots {}
+foreach iterm [$clk_net getITerms] {
+    lappend register_roots $iterm
+}
+if {[llength $register_roots] != 1} {
+    error "expected one register tree root on clk, found [llength $register_roots]"
+}
+set register_root [lindex $register_roots 0]
+puts "register tree root [[$register_root getInst] getName]"
+
+# ============================================================================
+# Sensor clock
+# ============================================================================
 
 foreach iterm $sensor_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -112,116 +97,149 @@ foreach iterm $sensor_clocks {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
 }
 
+# ============================================================================
+# Partition trunk
+# ============================================================================
+
+# A balanced tree of three levels runs along the spine just north of the
+# sensor: a root over the centre channel, one buffer for each half and one
+# for each column of two partitions, whose pins face each other across the
+# spine. Its wires are equal by construction, so the eight pins see clk
+# within a few picoseconds.
+set trunk_index 0
+proc trunk_buffer {master x y input} {
+    global block trunk_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_trunk_$trunk_index]
+    set output [odb::dbNet_create $block clknet_trunk_$trunk_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr trunk_index
+    return $output
+}
+proc dbu {microns} { return [ord::microns_to_dbu $microns] }
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+set columns {}
+foreach iterm $bank_clocks {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {round([um $x])}] $iterm
+}
+if {[dict size $columns] != 4} {
+    error "partition clk pins stand in [dict size $columns] columns, not four"
+}
+set column_x [lsort -integer [dict keys $columns]]
+set sensor_box [[$block findInst u_sensor] getBBox]
+set trunk_y  [expr {[um [$sensor_box yMax]] + 4.0}]
+set half_x   [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+                   [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set centre_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
+
+set trunk_root [trunk_buffer BUFx12_ASAP7_75t_L $centre_x $trunk_y $clk_net]
+foreach half {0 1} {
+    set half_net [trunk_buffer BUFx12_ASAP7_75t_L [lindex $half_x $half] $trunk_y $trunk_root]
+    foreach x [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        set column_net [trunk_buffer BUFx8_ASAP7_75t_L $x $trunk_y $half_net]
+        foreach iterm [dict get $columns $x] {
+            $iterm connect $column_net
+        }
+    }
+}
+set trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
+puts [format "partition trunk at y %.1f um: root %.1f, halves %.1f %.1f, columns %s" \
+    $trunk_y $centre_x {*}$half_x $column_x]
+
+# ============================================================================
+# Partition insertion
+# ============================================================================
+
+# Each partition clocks its registers 258 ps at the slow corner after its
+# pin (its routed database, specification section 12.1), so its pin must
+# see clk that much ahead of the top's registers. The tree builder ignores
+# latencies set on pins, so the balance is made by buffers ahead of the
+# trunk or of the register tree, whichever is early.
+set insertion 258.0
+set tolerance 6.0
+
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ============================================================================
-# Partition taps
-# ============================================================================
-
-# Each partition clocks its registers 258 ps (slow corner) after its pin, so
-# its pin must see clk that much ahead of the top's registers. The tree
-# builder ignores latencies set on pins, so the balance is made by hand.
-# Buffers go ahead of each partition pin, or of the register tree's root
-# if the registers are the early ones.
-set insertion 258.0
-set tolerance 6.0
-
-# Nets from a clock pin back to the port, leaf first
-proc tree_path {iterm} {
-    set net  [$iterm getNet]
-    set path [list $net]
-    while {![llength [$net getBTerms]]} {
-        set inst  [[$net getFirstOutput] getInst]
-        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-        set net   [$input getNet]
-        lappend path $net
+# Mean of the early and late clk arrival at a pin, in ps, by corner
+proc pin_arrival {name} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set times  {}
+    dict for {corner seconds} [dict get [::clock_arrival::at_vertex $vertex rise 1] clk] {
+        dict set times $corner [expr {$seconds * 1e12}]
     }
-    return [lreverse $path]
+    return $times
 }
 
-# Buffers in a row ahead of each named clock pin, placed at the pin
-proc add_delay {pins count} {
-    global block
-    foreach name $pins {
-        set split [string last / $name]
-        set iterm [[$block findInst [string range $name 0 [expr {$split - 1}]]] \
-            findITerm [string range $name [expr {$split + 1}] end]]
-        lassign [$iterm getAvgXY] found x y
-        for {set index 0} {$index < $count} {incr index} {
-            set pin [get_pins $name]
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin
-            set buffer [[[$iterm getNet] getFirstOutput] getInst]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        }
+proc bank_arrival {corner} {
+    set sum 0.0
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set sum [expr {$sum + [dict get [pin_arrival u_bank$bank/clk] $corner]}]
+    }
+    return [expr {$sum / 8}]
+}
+
+proc tap_offset {{corner slow}} {
+    return [expr {[mean_clock_arrival clk $corner] - [bank_arrival $corner]}]
+}
+
+# Buffers in a row ahead of one clock pin
+set delay_index 0
+proc add_delay {iterm count {cell BUFx4_ASAP7_75t_L}} {
+    global block delay_index
+    set master [[ord::get_db] findMaster $cell]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set net    [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_delay_$delay_index]
+        set output [odb::dbNet_create $block clknet_delay_$delay_index]
+        $output setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr delay_index
     }
     estimate_parasitics -placement
 }
 
-proc tap_offset {} {
-    return [expr {[register_arrival slow] - [bank_arrival slow]}]
-}
-
-set register ""
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] &&
-        [scan_clock_root [$inst findITerm CLK]] eq "clk"} {
-        set register $inst
-        break
-    }
-}
-# Each tree's root is the first net where the two paths part
-set register_path [tree_path [$register findITerm CLK]]
-set bank_path     [tree_path [[$block findInst u_bank0] findITerm clk]]
-set index 0
-while {[lindex $register_path $index] eq [lindex $bank_path $index]} {
-    incr index
-}
-if {$index >= [llength $register_path] || $index >= [llength $bank_path]} {
-    error "partitions and registers share their whole clk path"
-}
-set register_root [[lindex $register_path $index] getName]
-set bank_root     [[lindex $bank_path $index] getName]
-puts "clk tree roots: registers $register_root, partitions $bank_root"
-if {$register_root eq $bank_root} {
-    error "partitions and registers share the clk tree root $register_root"
-}
-
 set offset [tap_offset]
-puts [format "clk before taps: registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
-    [register_arrival slow] [bank_arrival slow] $offset]
+puts [format "clk before balance: registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
+    [mean_clock_arrival clk slow] [bank_arrival slow] $offset]
 
 # One buffer measures the step, a batch takes the rest, and single buffers
 # trim the last few picoseconds.
-# The tree builder already balances the registers against the partitions'
-# own insertion, so the rest is normally a trim ahead of each partition pin.
-# Delay at the macro tree's root would also move the clock gates on it.
-set bank_pins {}
-for {set bank 0} {$bank < 8} {incr bank} {
-    lappend bank_pins u_bank$bank/clk
-}
-set root_pin [[[[$block findNet $register_root] getFirstOutput] getInst] getName]/A
-set tree [expr {$offset < $insertion ? [list $root_pin] : $bank_pins}]
-set sign [expr {$offset < $insertion ? 1 : -1}]
 if {abs($offset - $insertion) > $tolerance} {
-    add_delay $tree 1
-    set gain [expr {$sign * ([tap_offset] - $offset)}]
+    set late_side [expr {$offset > $insertion ? $trunk_input : $register_root}]
+    set sign      [expr {$offset > $insertion ? -1 : 1}]
+    set side_name [[$late_side getInst] getName]
+    add_delay $late_side 1
+    set gain   [expr {$sign * ([tap_offset] - $offset)}]
     set offset [tap_offset]
-    puts [format "clk delay on %s: %.1f ps a buffer, offset %.1f ps" $tree $gain $offset]
-    set count [expr {int(floor(abs($insertion - $offset) / max($gain, 1.0)))}]
+    puts [format "clk delay ahead of %s: %.1f ps a buffer, offset %.1f ps" $side_name $gain $offset]
+    if {$gain < 1.0} {
+        error "a delay buffer ahead of $side_name moved the offset by [format %.1f $gain] ps"
+    }
+    set count [expr {int(floor(abs($insertion - $offset) / $gain))}]
     if {$count > 0} {
-        add_delay $tree [expr {min($count, 30)}]
+        add_delay $late_side $count
         set offset [tap_offset]
-        puts [format "clk delay on %s: %d more buffers, offset %.1f ps" $tree $count $offset]
+        puts [format "clk delay ahead of %s: %d more buffers, offset %.1f ps" $side_name $count $offset]
     }
     set trim 0
     while {$sign * ($insertion - $offset) > $tolerance && $trim < 4} {
-        add_delay $tree 1
+        add_delay $late_side 1
         set offset [tap_offset]
-        puts [format "clk delay on %s: one more buffer, offset %.1f ps" $tree $offset]
+        puts [format "clk delay ahead of %s: one more buffer, offset %.1f ps" $side_name $offset]
         incr trim
     }
 }
@@ -229,8 +247,7 @@ if {abs($offset - $insertion) > $tolerance} {
 proc report_arrivals {step} {
     foreach corner {slow fast} {
         puts [format "clk at %s after %s: registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
-            $corner $step [register_arrival $corner] [bank_arrival $corner] \
-            [expr {[register_arrival $corner] - [bank_arrival $corner]}]]
+            $corner $step [mean_clock_arrival clk $corner] [bank_arrival $corner] [tap_offset $corner]]
     }
     for {set bank 0} {$bank < 8} {incr bank} {
         set times [pin_arrival u_bank$bank/clk]
@@ -242,7 +259,7 @@ proc report_arrivals {step} {
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_arrivals "taps"
+report_arrivals "balance"
 
 # ============================================================================
 # Timing repair
@@ -251,6 +268,64 @@ report_arrivals "taps"
 report_corner_slack "clock tree"
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
+
+# ============================================================================
+# Clock gate skew
+# ============================================================================
+
+# A clock gate is clocked a gated subtree ahead of its registers, so an
+# enable that arrives late from a port (trav_valid into the landing FIFOs)
+# misses setup at the gate. Buffers ahead of such a gate's clock pin move it
+# and its registers later, as far as the paths that leave those registers
+# allow.
+proc worst_slack_of {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            set load [$iterm getInst]
+            if {$load eq $gate} continue
+            set name [[$load getMaster] getName]
+            if {[string match BUF* $name]} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [$load getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+estimate_parasitics -placement
+set skewed 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set enable [get_pins [$gate getName]/ENA]
+    set slack  [worst_slack_of -to $enable]
+    if {$slack >= 0} continue
+    set registers [gated_clock_pins $gate]
+    set count 0
+    while {$slack < 0 && $count < 8} {
+        if {[worst_slack_of -from $registers] < 20} break
+        add_delay [$gate findITerm CLK] 1 BUFx2_ASAP7_75t_L
+        set slack [worst_slack_of -to $enable]
+        incr count
+    }
+    puts [format "clock gate %s: %d buffers ahead of CLK, enable slack %.1f ps" [$gate getName] $count $slack]
+    incr skewed
+}
+puts "$skewed clock gates missed setup at their enable"
 detailed_placement
 
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: rqs top from RTL through placement
+# flow.mk: rqs top from RTL to GDS
 # ============================================================================
 
 RQS_BUILD   := build/rqs
@@ -39,7 +39,8 @@ RQS_QBANK_VIEWS := $(addprefix $(RQS_VIEWS)/,$(RQS_VIEW_FILES))
 RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
-.PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route
+.PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route \
+        rqs-final
 
 qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
@@ -47,7 +48,8 @@ rqs-floorplan:  $(RQS_BUILD)/2_floorplan.odb
 rqs-pdn:        $(RQS_BUILD)/3_pdn.odb
 rqs-place:      $(RQS_BUILD)/4_place.odb
 rqs-cts:        $(RQS_BUILD)/5_cts.odb
-rqs-route:      $(RQS_BUILD)/6_groute.odb
+rqs-route:      $(RQS_BUILD)/6_route.odb
+rqs-final:      $(RQS_BUILD)/6_final.gds
 
 # ============================================================================
 # Placed-partition abstract
@@ -122,7 +124,7 @@ $(RQS_BUILD)/3_pdn.odb: $(RQS_BUILD)/pdn.stamp
 	$(RQS_OPENROAD) flow/rqs/pdn.tcl > $(RQS_LOGS)/3_pdn.log 2>&1
 
 $(RQS_BUILD)/place.stamp: $(RQS_BUILD)/3_pdn.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/place.tcl constraints/rqs_func.sdc
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/place.tcl flow/rqs/scan_loops.tcl constraints/rqs_func.sdc
 
 RQS_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 RQS_IMAGE_LEFS   := $(RQS_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -139,17 +141,50 @@ $(RQS_BUILD)/4_place.odb: $(RQS_BUILD)/place.stamp
 # ============================================================================
 
 $(RQS_BUILD)/cts.stamp: $(RQS_BUILD)/4_place.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/cts.tcl constraints/rqs_func.sdc $(RQS_SENSOR) \
-	    $(RQS_QBANK_VIEWS)
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/cts.tcl constraints/rqs_func.sdc \
+	    $(RQS_SENSOR) $(RQS_QBANK_VIEWS)
 
 $(RQS_BUILD)/5_cts.odb: $(RQS_BUILD)/cts.stamp
 	$(RQS_OPENROAD) flow/rqs/cts.tcl > $(RQS_LOGS)/5_cts.log 2>&1
 
 $(RQS_BUILD)/route.stamp: $(RQS_BUILD)/5_cts.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/route.tcl constraints/rqs_func.sdc
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/route.tcl constraints/rqs_func.sdc
 
-$(RQS_BUILD)/6_groute.odb: $(RQS_BUILD)/route.stamp
-	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_groute.log 2>&1
+$(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
+	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_route.log 2>&1
+
+$(RQS_BUILD)/final.stamp: $(RQS_BUILD)/6_route.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/final.tcl constraints/rqs_func.sdc
+
+$(RQS_BUILD)/6_final.odb: $(RQS_BUILD)/final.stamp
+	$(RQS_OPENROAD) flow/rqs/final.tcl > $(RQS_LOGS)/6_final.log 2>&1
+	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/6_final.def \
+	    -rd out=$(RQS_BUILD)/6_final.png -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/6_final_image.log 2>&1
+
+# ============================================================================
+# Stream out
+# ============================================================================
+
+# The partition's layout is merged from its own GDS. The layer file finds
+# its LEFs from the DEF's folder. The sensor is delivered as a black box and
+# the register files have no layout, so their empty cells are allowed.
+RQS_CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(RQS_BUILD)/6_final.gds: $(RQS_BUILD)/6_final.odb build/qbank/6_final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(RQS_BUILD)/rqs.lyt \
+	    --lef-files $(abspath $(RQS_IMAGE_LEFS)) \
+	    --reference-dir $(RQS_BUILD)
+	GDS_ALLOW_EMPTY='fake.*|tdsensor' klayout -zz \
+	    -rd design_name=rqs \
+	    -rd in_def=$(RQS_BUILD)/6_final.def \
+	    -rd in_files="$(RQS_CELL_GDS) build/qbank/6_final.gds" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(RQS_BUILD)/rqs.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(RQS_LOGS)/6_gds.log 2>&1
 
 # ============================================================================
 # Reports

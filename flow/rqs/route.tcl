@@ -1,9 +1,10 @@
 # ============================================================================
-# route.tcl: rqs global route and repair on the routes
+# route.tcl: rqs global route, repair and detailed route on M2 to M7
 # ============================================================================
 
 set timing_corners {slow fast}
 source flow/rqs/setup.tcl
+source flow/rqs/stage.tcl
 read_db build/rqs/5_cts.odb
 design_settings
 
@@ -11,23 +12,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set ::clock_tree_built 1
-read_sdc constraints/rqs_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_flow_constraints
 set_propagated_clock [all_clocks]
-
-proc report_corner_slack {step} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line "$corner corner after $step:"
-        foreach {check side} {setup max hold min} {
-            append line [format " %s WNS %s ps TNS %s ps," $check \
-                [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
-                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
-        }
-        puts [string trimright $line ,]
-    }
-}
 
 # ============================================================================
 # Global route
@@ -51,10 +37,6 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file build/rqs/reports/6_congestion_repair.rpt
 
-# ============================================================================
-# Reports
-# ============================================================================
-
 estimate_parasitics -global_routing
 report_corner_slack "global route repair"
 report_clock_skew
@@ -66,5 +48,27 @@ report_design_area
 puts "cells: [llength [$block getInsts]]"
 
 global_connect
-
 write_db build/rqs/6_groute.odb
+
+# Detailed routing starts only from nearly met timing. Global routing has
+# already stopped on any overflow.
+foreach {corner side limit} {slow max -20 fast min -10} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    if {$slack < $limit} {
+        error "$corner corner slack $slack ps at global route, below $limit ps"
+    }
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Eight threads for the router alone, which runs with nothing else
+set_thread_count 8
+detailed_route \
+    -droute_end_iter 64 \
+    -output_drc build/rqs/reports/6_route_drc.rpt \
+    -verbose 1
+set_thread_count 4
+
+write_db build/rqs/6_route.odb
