@@ -189,4 +189,15 @@ R21   In the partition, drain_ready enables   medium    Open weakness. The path 
                                                         drain_ready out of the
                                                         clock-gate enables is proposed
                                                         and would free about 100 ps.
+R22   At the top's first clock tree the       high      Each entry's clock gate opens on  bench runs (every landing
+      landing FIFOs' entry clock gates took             the free entry that the next      record checked at the hit
+      trav_valid in their enables. The port             record will take, from the write  ports), top sign-off
+      budget leaves 389 ps, the gates are               pointer and the full flag alone,
+      clocked about 180 ps ahead of the                 and the entry takes trav_class
+      registers' mean and need 60 ps of                 and trav_hit whenever it is
+      setup, so 22 gates missed by up to                open. trav_valid now reaches
+      129 ps at SS. Delaying the gates'                 only the pointer and count
+      clocks mended setup but put port                  registers.
+      registers 74 ps behind the mean
+      arrival.
 ====  ======================================  ========  ================================  ============================

@@ -632,10 +632,13 @@ east       722 ps           356 ps              landing FIFOs, credit register
 south      5 ns             4.97 ns             ring node registers
 =========  ===============  ==================  ===============================
 
-The scan ports are timed in functional mode against 500 ps outside the unit.
+The core chains' scan ports are timed in functional mode against 500 ps
+outside the unit, and the ring chains' scan ports with the ring ports.
 The east edge is the tightest. The landing FIFOs are written straight from the
 pins, and the credit and stop registers stand beside them, so nothing else
-shares the 356 ps. The records reach the banks from the crossbar's output
+shares the 356 ps. Each entry's clock gate is opened from the write pointer
+and the full flag alone, never from ``trav_valid``, because a gate is clocked
+about 180 ps ahead of its registers and needs 60 ps of setup. The records reach the banks from the crossbar's output
 register on a cycle of their own. On the west edge ``refill_task_ready`` is
 used raw and must reach the clock gate enables of the 2,098-bit output
 register and its skid within 634 ps.

@@ -46,9 +46,13 @@ module rqs_hit_land
         logic [2:0]          class_word;
         logic [HIT_BITS-1:0] hit_word;
 
+        // The gate opens on the free entry that the next record will take,
+        // whether a record arrives or not, so trav_valid never reaches a
+        // clock gate enable. Arriving 722 ps into the cycle, it missed the
+        // gate's setup by 129 ps at SS.
         clock_gate u_entry_gate (
             .clk       (clk),
-            .enable    (write && write_select[i]),
+            .enable    (write_select[i] && !full),
             .scan_en   (scan_en),
             .gated_clk (entry_clk[i])
         );

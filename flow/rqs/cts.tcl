@@ -192,9 +192,9 @@ proc tap_offset {{corner slow}} {
 
 # Buffers in a row ahead of one clock pin
 set delay_index 0
-proc add_delay {iterm count {cell BUFx4_ASAP7_75t_L}} {
+proc add_delay {iterm count} {
     global block delay_index
-    set master [[ord::get_db] findMaster $cell]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     lassign [[$iterm getInst] getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
         set net    [$iterm getNet]
@@ -268,64 +268,6 @@ report_arrivals "balance"
 report_corner_slack "clock tree"
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
-
-# ============================================================================
-# Clock gate skew
-# ============================================================================
-
-# A clock gate is clocked a gated subtree ahead of its registers, so an
-# enable that arrives late from a port (trav_valid into the landing FIFOs)
-# misses setup at the gate. Buffers ahead of such a gate's clock pin move it
-# and its registers later, as far as the paths that leave those registers
-# allow.
-proc worst_slack_of {args} {
-    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        return 1e6
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-proc gated_clock_pins {gate} {
-    set pins {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} continue
-            set load [$iterm getInst]
-            if {$load eq $gate} continue
-            set name [[$load getMaster] getName]
-            if {[string match BUF* $name]} {
-                lappend nets [[$load findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins [get_pins [$load getName]/CLK]
-            }
-        }
-    }
-    return $pins
-}
-
-estimate_parasitics -placement
-set skewed 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set enable [get_pins [$gate getName]/ENA]
-    set slack  [worst_slack_of -to $enable]
-    if {$slack >= 0} continue
-    set registers [gated_clock_pins $gate]
-    set count 0
-    while {$slack < 0 && $count < 8} {
-        if {[worst_slack_of -from $registers] < 20} break
-        add_delay [$gate findITerm CLK] 1 BUFx2_ASAP7_75t_L
-        set slack [worst_slack_of -to $enable]
-        incr count
-    }
-    puts [format "clock gate %s: %d buffers ahead of CLK, enable slack %.1f ps" [$gate getName] $count $slack]
-    incr skewed
-}
-puts "$skewed clock gates missed setup at their enable"
 detailed_placement
 
 estimate_parasitics -placement
