@@ -56,15 +56,15 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
+# The register tree may have a second root for its clock gates, which the
+# tree builder treats as macros
 set register_roots {}
 foreach iterm [$clk_net getITerms] {
-    lappend register_roots $iterm
+    if {[$iterm getIoType] eq "INPUT"} {
+        lappend register_roots $iterm
+    }
 }
-if {[llength $register_roots] != 1} {
-    error "expected one register tree root on clk, found [llength $register_roots]"
-}
-set register_root [lindex $register_roots 0]
-puts "register tree root [[$register_root getInst] getName]"
+puts "register tree roots: [lmap iterm $register_roots {[$iterm getInst] getName}]"
 
 # ============================================================================
 # Sensor clock
@@ -190,21 +190,24 @@ proc tap_offset {{corner slow}} {
     return [expr {[mean_clock_arrival clk $corner] - [bank_arrival $corner]}]
 }
 
-# Buffers in a row ahead of one clock pin
+# Buffers in a row ahead of a set of clock pins, each at the driver of the
+# net it splits, so the wires beyond keep their delay
 set delay_index 0
-proc add_delay {iterm count} {
+proc add_delay {iterms count} {
     global block delay_index
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    lassign [[$iterm getInst] getLocation] x y
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     for {set step 0} {$step < $count} {incr step} {
-        set net    [$iterm getNet]
+        set net    [[lindex $iterms 0] getNet]
         set buffer [odb::dbInst_create $block $master clkbuf_delay_$delay_index]
         set output [odb::dbNet_create $block clknet_delay_$delay_index]
         $output setSigType CLOCK
-        $iterm disconnect
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        $iterm connect $output
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr delay_index
@@ -219,10 +222,10 @@ puts [format "clk before balance: registers %.1f ps, partition pins %.1f ps, off
 # One buffer measures the step, a batch takes the rest, and single buffers
 # trim the last few picoseconds.
 if {abs($offset - $insertion) > $tolerance} {
-    set late_side [expr {$offset > $insertion ? $trunk_input : $register_root}]
-    set sign      [expr {$offset > $insertion ? -1 : 1}]
-    set side_name [[$late_side getInst] getName]
-    add_delay $late_side 1
+    set early_side [expr {$offset > $insertion ? [list $trunk_input] : $register_roots}]
+    set sign       [expr {$offset > $insertion ? -1 : 1}]
+    set side_name  [expr {$offset > $insertion ? "the partition trunk" : "the register tree"}]
+    add_delay $early_side 1
     set gain   [expr {$sign * ([tap_offset] - $offset)}]
     set offset [tap_offset]
     puts [format "clk delay ahead of %s: %.1f ps a buffer, offset %.1f ps" $side_name $gain $offset]
@@ -231,13 +234,13 @@ if {abs($offset - $insertion) > $tolerance} {
     }
     set count [expr {int(floor(abs($insertion - $offset) / $gain))}]
     if {$count > 0} {
-        add_delay $late_side $count
+        add_delay $early_side $count
         set offset [tap_offset]
         puts [format "clk delay ahead of %s: %d more buffers, offset %.1f ps" $side_name $count $offset]
     }
     set trim 0
-    while {$sign * ($insertion - $offset) > $tolerance && $trim < 4} {
-        add_delay $late_side 1
+    while {$sign * ($insertion - $offset) > max($tolerance, $gain / 2) && $trim < 4} {
+        add_delay $early_side 1
         set offset [tap_offset]
         puts [format "clk delay ahead of %s: one more buffer, offset %.1f ps" $side_name $offset]
         incr trim

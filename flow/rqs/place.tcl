@@ -64,11 +64,13 @@ puts "[llength $port_buffers] port buffers held at their pins"
 
 # Each clock port gets a root buffer at its pin, so the weak outside driver
 # sees only the stub. Left to repair, the clk net got two wire buffers in
-# the channel ahead of the tree, and the port's own edge took 92 ps.
+# the channel ahead of the tree, and the port's own edge took 92 ps. The
+# root is a cell outside the tree builder's list, which otherwise takes the
+# tree as built and skips it (CTS-0105).
 set clock_roots {}
 foreach clock {clk ring_clk} {
     set bterm [$block findBTerm $clock]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
         -buffer_name clkbuf_port_$clock -net_name ${clock}_root
     set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
     set pin    [[lindex [$bterm getBPins] 0] getBBox]
