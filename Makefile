@@ -8,7 +8,8 @@ export TMPDIR := /tmp
 
 .PHONY: all ci views signoff bench mutants early checks \
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
-        check-placed-qbank check-placed-rqs check-sensor-ir FORCE
+        check-placed-qbank check-placed-rqs check-sensor-ir check-flat-timing check-scan-rqs \
+        signoff-qbank signoff-rqs FORCE
 .DEFAULT_GOAL := all
 
 all: views
@@ -101,6 +102,34 @@ check-sensor-ir:
 	    $(SIGNOFF_OUT)/rqs/ir/VDD_SNS.voltage.csv > $(SENSOR_IR_DAMAGED)/VDD_SNS.voltage.csv
 	! scripts/sensor_ir --ir $(SENSOR_IR_DAMAGED) --layout $(SIGNOFF_OUT)/rqs/layout/final.def
 
+# Flat timing of the top with its eight partitions, from the sign-off runs'
+# extracted parasitics. The damaged run drops every hundredth net of the
+# partition's fast-corner parasitics, which must be reported, not read as zero.
+FLAT_DAMAGED := build/checks/flat_timing/damaged
+
+check-flat-timing:
+	scripts/flat_timing
+	rm -rf $(FLAT_DAMAGED)
+	mkdir -p $(FLAT_DAMAGED)
+	awk '/^\*D_NET/ { count++; drop = (count % 100 == 0) } !drop; /^\*END/ { drop = 0 }' \
+	    $(SIGNOFF_OUT)/qbank/parasitics/FF.spef > $(FLAT_DAMAGED)/FF.spef
+	! scripts/flat_timing --corners FF --bank-spef-dir $(FLAT_DAMAGED) \
+	    --work build/checks/flat_timing/damaged_run
+
+# Scan flush of the final top with the partitions' chains spliced in at
+# their scan ports. The damaged runs cut one top chain and one partition chain.
+SCAN_RQS_CHAINS := --chains build/rqs/scan_chains.txt \
+                   --chains build/qbank/scan_chains.txt@5,10,15,20,25,30,35,40
+SCAN_RQS_NETS   := build/rqs/6_final.v build/qbank/6_final.v views/tdsensor.v
+
+check-scan-rqs: qbank-final rqs-final
+	scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs \
+	    $(SCAN_RQS_CHAINS) $(SCAN_RQS_NETS)
+	! scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs_cut --cut 2 \
+	    $(SCAN_RQS_CHAINS) $(SCAN_RQS_NETS)
+	! scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs_cut_bank --cut 17 \
+	    $(SCAN_RQS_CHAINS) $(SCAN_RQS_NETS)
+
 checks: check-floorplan-qbank check-floorplan-rqs check-placed-qbank check-placed-rqs \
         check-four-state check-slvt check-scan
 
@@ -108,11 +137,21 @@ checks: check-floorplan-qbank check-floorplan-rqs check-placed-qbank check-place
 # Sign-off of every level
 # ============================================================================
 
-# The top is not yet routed, so its run stops at the missing final database
-# and is reported as it stands.
-signoff: views checks
+signoff-qbank: qbank-final qbank-views
 	signoff run signoff/qbank.toml --out $(SIGNOFF_OUT)/qbank -j 8
+
+signoff-rqs: views
 	signoff run signoff/rqs.toml --out $(SIGNOFF_OUT)/rqs -j 8
+
+# Each level runs to its verdict, and the checks that read its results run
+# after both, so one failing level still leaves every figure written. Make
+# fails at the end if any of them failed.
+signoff: views
+	status=0; \
+	$(MAKE) signoff-qbank || status=1; \
+	$(MAKE) signoff-rqs || status=1; \
+	$(MAKE) checks check-sensor-ir check-flat-timing check-scan-rqs || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
