@@ -48,6 +48,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner build/rqs/6_final.spef
 }
 
+# The port budgets follow the registers' clock arrival with these parasitics
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
 file mkdir build/rqs/reports
 report_corner_slack "detailed route"
 report_clock_skew

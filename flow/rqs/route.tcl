@@ -11,9 +11,15 @@ design_settings
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read, so it is read again whenever the parasitics
+# change. Read with none, it took the arrival without wire delay.
 set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
+proc read_timed_constraints {} {
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+}
+read_timed_constraints
 
 # ============================================================================
 # Global route
@@ -24,7 +30,10 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file build/rqs/reports/6_congestion.rpt
 
 estimate_parasitics -global_routing
+read_timed_constraints
 report_corner_slack "global route"
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/6_groute_before_setup.rpt
 
 # ============================================================================
 # Repair on global routes
@@ -38,6 +47,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/rqs/reports/6_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+read_timed_constraints
 report_corner_slack "global route repair"
 report_clock_skew
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
