@@ -52,12 +52,16 @@ early: qbank-place rqs-synth
 
 # Each check also runs once on a damaged input, where it must fail.
 check-floorplan-qbank: qbank-place
+	LEVEL=qbank STAGE=floorplan ODB=build/qbank/2_floorplan.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=qbank STAGE=floorplan ODB=build/qbank/2_floorplan.odb FAULT=cells_removed \
+	    $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=macro_orient $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=qbank STAGE=place ODB=build/qbank/4_place.odb FAULT=pin_side $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 check-floorplan-rqs: rqs-place
 	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb FAULT=channel_wide $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 check-placed-qbank: qbank-place
 	mkdir -p build/checks

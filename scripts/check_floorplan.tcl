@@ -51,6 +51,19 @@ set utilisation_margin          1.0
 
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
 
+# Faults that change the figures below are applied before they are taken:
+# cells_removed drops every tenth standard cell, so the partition's
+# utilisation falls short of its target.
+if {$fault eq "cells_removed"} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER} && [incr count] % 10 == 0} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # ============================================================================
 # Common figures
 # ============================================================================
@@ -130,6 +143,16 @@ proc flow_top_layer {level} {
 
 switch -- $fault {
     "" {}
+    cells_removed {}
+    channel_wide {
+        # The east partition of each row moves 4 um further east
+        foreach name {u_bank3 u_bank7} {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x + round(4.0 * $dbu)}] $y
+        }
+    }
     macro_orient {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} {

@@ -69,19 +69,4 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# ============================================================================
-# Reports
-# ============================================================================
-
-proc report_corner_slack {step} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set line "$corner corner after $step:"
-        foreach {check side} {setup max hold min} {
-            append line [format " %s WNS %s ps TNS %s ps," $check \
-                [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
-                [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
-        }
-        puts [string trimright $line ,]
-    }
-}
+source flow/common/stages.tcl

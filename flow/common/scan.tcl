@@ -234,12 +234,7 @@ proc scan_stitch_chains {domains chain_file {first_stage *.stage1*}} {
             set row [expr {int($sum_y / [llength $points] / $band)}]
             lappend ranked [list $branch $row [expr {$row % 2 ? -$x : $x}]]
         }
-        set ranked [lsort -real -index 2 $ranked]
-        set ranked [lsort -integer -index 1 $ranked]
-        set rank {}
-        foreach entry $ranked {
-            dict set rank [lindex $entry 0] [dict size $rank]
-        }
+        set rank [scan_rank $ranked]
         set ordered {}
         foreach entry $units {
             lappend ordered [linsert $entry end [dict get $rank [lindex $entry 3]]]
@@ -267,7 +262,12 @@ proc scan_stitch_chains {domains chain_file {first_stage *.stage1*}} {
         lappend chains [lindex $numbers end] $clock $chain
     }
 
-    # Connections, from scan_in through SI and QN to scan_out
+    scan_connect $block $chains $chain_file
+}
+
+# Connects each chain from scan_in through SI and QN to scan_out and lists
+# it in the chain file. chains is a flat list of number, clock and flops.
+proc scan_connect {block chains chain_file} {
     set report [open $chain_file w]
     foreach {number clock chain} $chains {
         set previous [scan_input_net $block scan_in\[$number\]]
@@ -295,4 +295,15 @@ proc scan_stitch_chains {domains chain_file {first_stage *.stage1*}} {
         }
     }
     close $report
+}
+
+# Ranks of entries {name band position}: by band, then by position along it
+proc scan_rank {entries} {
+    set entries [lsort -real -index 2 $entries]
+    set entries [lsort -integer -index 1 $entries]
+    set rank {}
+    foreach entry $entries {
+        dict set rank [lindex $entry 0] [dict size $rank]
+    }
+    return $rank
 }

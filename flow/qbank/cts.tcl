@@ -102,20 +102,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_corner_slack "clock tree"
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
-detailed_placement
 
 # The register files need about 50 ps of hold at each input, which the
 # hold repair meets with buffers beside their pin edge.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+repair_after_clock_tree
 
 # ============================================================================
 # Reports
@@ -124,13 +114,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack repair
 report_clock_skew
-foreach corner {slow fast} {
-    puts [format "clk mean arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
-}
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/qbank/5_cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/qbank/5_cts_hold.rpt
+report_clock_arrival
+report_worst_paths build/qbank/5_cts
 report_design_area
 
 # Buffers added by repair reach the grid only through the stored rules

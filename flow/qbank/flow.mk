@@ -9,7 +9,7 @@ QBANK_LOGS    := $(QBANK_BUILD)/logs
 
 QBANK_RTL     := rtl/rqs_pkg.sv $(sort $(wildcard rtl/qbank*.sv)) rtl/clock_gate.sv \
                  rtl/cdc_sync.sv rtl/cdc_handshake.sv rtl/sram_128x64.sv rtl/check_arm.sv
-QBANK_COMMON  := flow/common/platform.tcl
+QBANK_COMMON  := flow/common/platform.tcl flow/common/stages.tcl
 
 # Thread count fixed so that placement repeats exactly
 QBANK_THREADS  := 4

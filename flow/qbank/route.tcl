@@ -35,29 +35,14 @@ global_route -end_incremental -congestion_report_file build/qbank/6_congestion_r
 
 estimate_parasitics -global_routing
 report_corner_slack "global route repair"
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/qbank/6_groute_setup.rpt
+report_worst_paths build/qbank/6_groute
 write_db build/qbank/6_groute.odb
-
-# Detailed routing starts only from nearly met timing. Global routing has
-# already stopped on any overflow.
-foreach {corner side limit} {slow max -20 fast min -10} {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-    if {$slack < $limit} {
-        error "$corner corner slack $slack ps at global route, below $limit ps"
-    }
-}
+route_slack_gate
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-# Eight threads for the router alone, which runs with nothing else
-set_thread_count 8
-detailed_route \
-    -droute_end_iter 64 \
-    -output_drc build/qbank/6_route_drc.rpt \
-    -verbose 1
-set_thread_count 4
+run_detailed_route build/qbank/6_route_drc.rpt
 
 write_db build/qbank/6_route.odb

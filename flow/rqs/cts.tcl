@@ -269,18 +269,7 @@ report_arrivals "balance"
 # ============================================================================
 
 report_corner_slack "clock tree"
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
-detailed_placement
-
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-detailed_placement
-optimize_mirroring
-check_placement -verbose
+repair_after_clock_tree
 
 # ============================================================================
 # Reports
@@ -291,10 +280,7 @@ report_corner_slack repair
 report_arrivals repair
 report_clock_skew
 file mkdir build/rqs/reports
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/5_cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/5_cts_hold.rpt
+report_worst_paths build/rqs/reports/5_cts
 report_design_area
 puts "cells: [llength [$block getInsts]]"
 

@@ -12,7 +12,7 @@ RQS_TOP_RTL ?= $(sort $(wildcard rtl/rqs*.sv))
 RQS_RTL     := rtl/rqs_pkg.sv $(filter-out rtl/rqs_pkg.sv,$(RQS_TOP_RTL)) rtl/clock_gate.sv \
                rtl/cdc_sync.sv rtl/cdc_handshake.sv rtl/check_arm.sv views/tdsensor.v
 RQS_SENSOR  := views/tdsensor.lef views/tdsensor_ss.lib views/tdsensor_tt.lib views/tdsensor_ff.lib
-RQS_COMMON  := flow/rqs/setup.tcl flow/common/scan.tcl
+RQS_COMMON  := flow/rqs/setup.tcl flow/common/scan.tcl flow/common/stages.tcl
 
 # ============================================================================
 # Partition views

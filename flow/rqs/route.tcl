@@ -50,35 +50,18 @@ estimate_parasitics -global_routing
 read_timed_constraints
 report_corner_slack "global route repair"
 report_clock_skew
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/6_groute_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/6_groute_hold.rpt
+report_worst_paths build/rqs/reports/6_groute
 report_design_area
 puts "cells: [llength [$block getInsts]]"
 
 global_connect
 write_db build/rqs/6_groute.odb
-
-# Detailed routing starts only from nearly met timing. Global routing has
-# already stopped on any overflow.
-foreach {corner side limit} {slow max -20 fast min -10} {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-    if {$slack < $limit} {
-        error "$corner corner slack $slack ps at global route, below $limit ps"
-    }
-}
+route_slack_gate
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-# Eight threads for the router alone, which runs with nothing else
-set_thread_count 8
-detailed_route \
-    -droute_end_iter 64 \
-    -output_drc build/rqs/reports/6_route_drc.rpt \
-    -verbose 1
-set_thread_count 4
+run_detailed_route build/rqs/reports/6_route_drc.rpt
 
 write_db build/rqs/6_route.odb

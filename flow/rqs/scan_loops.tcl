@@ -63,12 +63,7 @@ proc scan_loop_order {units hub_x hub_y band} {
         set angle [expr {atan2($dy, $dx)}]
         lappend ranked [list $branch $ring [expr {$ring % 2 ? -$angle : $angle}]]
     }
-    set ranked [lsort -real -index 2 $ranked]
-    set ranked [lsort -integer -index 1 $ranked]
-    set rank {}
-    foreach entry $ranked {
-        dict set rank [lindex $entry 0] [dict size $rank]
-    }
+    set rank [scan_rank $ranked]
 
     set keyed {}
     foreach entry $entries {
@@ -152,37 +147,14 @@ proc scan_stitch_loops {domains chain_file first_stage hub_x hub_y} {
         lappend chains [lindex $numbers end] $clock [scan_loop_order $wedge $hub_x $hub_y $band]
     }
 
-    # From scan_in through SI and QN to scan_out
-    set report [open $chain_file w]
+    scan_connect $block $chains $chain_file
+
+    # How far each chain's ends lie from the hub
     foreach {number clock chain} $chains {
-        set previous [scan_input_net $block scan_in\[$number\]]
-        foreach inst $chain {
-            [$inst findITerm SI] connect $previous
-            set output [$inst findITerm QN]
-            if {[$output getNet] eq "NULL"} {
-                $output connect [odb::dbNet_create $block [$inst getName]_scan]
-            }
-            set previous [$output getNet]
-        }
-
-        set sink [scan_output_sink $block scan_out\[$number\]]
-        set tie  [$sink getNet]
-        $sink disconnect
-        $sink connect $previous
-        if {$tie ne "NULL"} {
-            scan_sweep $tie
-        }
-
         lassign [[lindex $chain 0] getLocation] first_x first_y
         lassign [[lindex $chain end] getLocation] last_x last_y
-        puts [format "scan: chain %d on %s, %d flops, ends %.1f and %.1f um from the hub" \
-            $number $clock [llength $chain] \
+        puts [format "scan: chain %d ends %.1f and %.1f um from the hub" $number \
             [ord::dbu_to_microns [expr {abs($first_x - $hub_x) + abs($first_y - $hub_y)}]] \
             [ord::dbu_to_microns [expr {abs($last_x - $hub_x) + abs($last_y - $hub_y)}]]]
-        puts $report "chain $number $clock [llength $chain]"
-        foreach inst $chain {
-            puts $report "    [string map [list \\ {}] [$inst getName]]"
-        }
     }
-    close $report
 }

@@ -4,6 +4,7 @@
 
 set_thread_count 4
 suppress_message STA 1212
+source flow/common/stages.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
