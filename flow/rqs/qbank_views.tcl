@@ -15,10 +15,10 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_db $::env(QBANK_DB)
 
 foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz] 0]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib.gz
     }
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib] 0]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -29,28 +29,32 @@ read_lef $views/qbank.lef
 # ============================================================================
 
 # A stage that repairs hold names its corners in timing_corners before
-# sourcing this file. Without them, the slow corner alone is loaded.
-if {![info exists timing_corners]} {
+# sourcing this file. Without them, the slow corner alone is loaded. Each
+# library is named by the release that the platform uses, since the kit
+# ships two releases of some views.
+proc read_cell_libraries {corner} {
+    set tag    [dict get {slow SS typical TT fast FF} $corner]
+    set sensor [dict get {slow ss typical tt fast ff} $corner]
+    set lib    $::platform/lib/NLDM
+    set scene  [expr {$::corner_scenes ? [list -corner $corner] : {}}]
     foreach vt {LVT RVT SLVT} {
-        foreach family {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*] 0]
+        foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty {*}$scene $lib/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${release}.lib.gz
         }
+        read_liberty {*}$scene $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty views/tdsensor_ss.lib
-    read_liberty $views/qbank_slow.lib
+    read_liberty {*}$scene views/tdsensor_$sensor.lib
+    read_liberty {*}$scene $::views/qbank_$corner.lib
+}
+
+if {![info exists timing_corners]} {
+    set corner_scenes 0
+    read_cell_libraries slow
 } else {
+    set corner_scenes 1
     define_corners {*}$timing_corners
     foreach corner $timing_corners {
-        set tag    [dict get {slow SS typical TT fast FF} $corner]
-        set sensor [dict get {slow ss typical tt fast ff} $corner]
-        foreach vt {LVT RVT SLVT} {
-            foreach family {AO INVBUF OA SEQ SIMPLE} {
-                read_liberty -corner $corner \
-                    [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*] 0]
-            }
-        }
-        read_liberty -corner $corner views/tdsensor_$sensor.lib
-        read_liberty -corner $corner $views/qbank_$corner.lib
+        read_cell_libraries $corner
     }
 }
 
