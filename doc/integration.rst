@@ -162,7 +162,15 @@ released in any order.
 
 The unit has 45 scan chains, each of which inverts. In shift mode
 ``scan_en`` is high and both clocks run at the shift frequency, and
-``scan_en`` must be low in functional mode.
+``scan_en`` must be low in functional mode. Chains 4, 9, 14 and so on to 44
+are clocked by ``ring_clk`` (the top's chain 4 and the fifth chain of each
+partition); the rest are clocked by ``clk``. The top's five chains start and
+end in the centre channel beside their pins, and each partition's five
+chains pass through its own scan ports. In functional mode the ``clk``
+chains' ports and ``scan_en`` are timed with 500 ps outside the unit against
+``clk``, and the ``ring_clk`` chains' ports with 5,000 ps against
+``ring_clk``, so the chip's test wiring needs no constraint of its own in
+that mode.
 
 8. Supplies
 ===========

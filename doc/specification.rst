@@ -606,11 +606,12 @@ it. The supply pins are on M6.
 8.5 Sensor
 ----------
 
-The sensor sits in the spine between ``u_bank2`` and ``u_bank6``, east of
-their task return pins, with its signal and quiet supply pins on its west
-side on M4. No standard cell stands within 4 um of its outline. It is centred
-between the two quiet bump sites, about 9 um from each, as section 11.3
-derives.
+The sensor sits in the spine between ``u_bank2`` and ``u_bank6``, 10 um east
+of their task return pins, centred in the spine's height, with its signal and
+quiet supply pins on its west side on M4. No standard cell stands within 4 um
+of its outline. The two quiet bump sites stand 2 um west of its west edge,
+20 um north and south of its centre, so that it is centred between them, as
+section 11.3 derives.
 
 9. Timing budgets
 =================
@@ -741,29 +742,27 @@ that is 7 mV and 14 mV.
 ------------------------
 
 ``VDD_SNS`` and ``VSS_SNS`` come from a dedicated bump pair and meet the
-digital grid nowhere inside the unit. The two quiet bump sites are fixed first
-in the bump map, and the sensor is centred between them, so with a 40 um pitch
-each site is (40 - 22) / 2 = 9 um from the outline. From each pad a quiet M9
-strap at least 4 um wide runs to a via stack just west of the outline, which
-comes down to the sensor's M4 pins through cut-outs in the digital straps. The
-budget is 1% at 1.2 mA, which is 7 mV or 5.8 ohm per rail from bump to pin.
-The worst rail is the one whose bump lies east of the sensor, and its path is
-listed below.
+digital grid nowhere inside the unit. The two quiet bump sites are fixed
+first in the bump map: one column 2 um west of the sensor's outline, where
+its supply pins are, with the sites one bump pitch (40 um) apart and the
+sensor centred between them. ``VDD_SNS`` takes the north site and
+``VSS_SNS`` the south one, so each rail's pin (6.4 um from the sensor's
+centre, on its own side) is the near one. The digital bumps continue the
+40 um grid from that column as a checkerboard.
 
-=======================================================  ======================
-Segment                                                  Resistance
-=======================================================  ======================
-M9 strap, 4 um wide, about 33 um, at 0.4 ohm a square    3.3 ohm
-via stack M9 to M4, 100 cuts a level                     0.5 ohm
-M4 landing to the pin, 2 um wide and 2 um long           0.5 ohm
-total                                                    4.3 ohm
-=======================================================  ======================
+Each pad is a 16 um footprint on M9, 12 um from the sensor's centre at its
+near edge. From it a quiet rail runs as two 2 um M9 straps, 3 um apart (M9
+allows no wider wire), down to a via stack beside the sensor's pin: M9 to M8
+through 2 x 81 cuts, an M8 bar, three M7 bars and the stack through M6 and M5
+to an M4 bar, 0.408 um high like the pin it enters. The digital straps on M5
+to M9 are cut back around each stack and strap. The budget is 1% at 1.2 mA,
+7 mV a rail from bump to pin. The M4 bar into the pin is the narrowest part
+of the path and carries most of the drop.
 
-That is about 5.2 mV, or 0.74% of the supply, and the near rail stays below
-0.3%. The bumps are modelled by their pad footprint rather than a point,
-because M9 is thin and a point source would overstate the drop. The
-sign-off IR run gives the voltage at each pin, and a project script holds
-both quiet rails to 1% at the sensor's M4 pins.
+The bumps are modelled by their pad footprint rather than a point, because
+M9 is thin and a point source would overstate the drop. The sign-off IR run
+gives the voltage at each pin, and a project script (``make
+check-sensor-ir``) holds both quiet rails to 1% at the sensor's M4 pins.
 
 12. Size
 ========

@@ -73,11 +73,16 @@ levels, and ends with a line giving the passed and failed steps.
 
 | Command | Result |
 |---|---|
-| `make qbank-place`, `make qbank-final`, `make qbank-views` | partition databases, GDS and views in build/qbank |
-| `make rqs-place` | top databases in build/rqs |
-| `make bench`, `make mutants` | the testbench and mutant checks |
-| `make checks` | own checks: floorplan, placed database, four-state simulation, SLVT share |
+| `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, top databases, GDS and layout picture in build/rqs |
+| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-final` | one level up to the named stage |
+| `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
+| `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
+| `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
+| `make check-sensor-ir`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, flat timing of both levels, scan flush of the final top |
 | `make model` | the Murphi models (outside CI) |
+
+Each own check also runs on a damaged input, where it must fail, and make
+stops if it passes there.
 
 Each stage saves a database and is redone only when the content of its
 inputs changes.
