@@ -39,8 +39,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
 # Repair on global routes
 # ============================================================================
 
+# Slew is repaired to 20% inside the limit: long nets that the global
+# routes put just inside it came out of detailed routing up to 13% over.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
