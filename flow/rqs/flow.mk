@@ -40,7 +40,7 @@ RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
 .PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route \
-        rqs-final
+        rqs-final rqs-groute
 
 qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
@@ -48,6 +48,7 @@ rqs-floorplan:  $(RQS_BUILD)/2_floorplan.odb
 rqs-pdn:        $(RQS_BUILD)/3_pdn.odb
 rqs-place:      $(RQS_BUILD)/4_place.odb
 rqs-cts:        $(RQS_BUILD)/5_cts.odb
+rqs-groute:     $(RQS_BUILD)/6_groute.odb
 rqs-route:      $(RQS_BUILD)/6_route.odb
 rqs-final:      $(RQS_BUILD)/6_final.gds
 
@@ -147,8 +148,15 @@ $(RQS_BUILD)/cts.stamp: $(RQS_BUILD)/4_place.odb FORCE
 $(RQS_BUILD)/5_cts.odb: $(RQS_BUILD)/cts.stamp
 	$(RQS_OPENROAD) flow/rqs/cts.tcl > $(RQS_LOGS)/5_cts.log 2>&1
 
-$(RQS_BUILD)/route.stamp: $(RQS_BUILD)/5_cts.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/route.tcl constraints/rqs_func.sdc
+$(RQS_BUILD)/groute.stamp: $(RQS_BUILD)/5_cts.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/groute.tcl constraints/rqs_func.sdc
+
+$(RQS_BUILD)/6_groute.odb: $(RQS_BUILD)/groute.stamp
+	$(RQS_OPENROAD) flow/rqs/groute.tcl > $(RQS_LOGS)/6_groute.log 2>&1
+
+$(RQS_BUILD)/route.stamp: $(RQS_BUILD)/6_groute.odb FORCE
+	scripts/stamp $@ $< $(RQS_BUILD)/reports/6_groute_slack.txt $(RQS_COMMON) flow/rqs/stage.tcl \
+	    flow/rqs/route.tcl
 
 $(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
 	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_route.log 2>&1

@@ -10,3 +10,36 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 }
+
+# The worst slack after repair on the global routes, which the detailed
+# route stage reads before it starts
+proc write_groute_slack {path} {
+    set stream [open $path w]
+    foreach {corner side} {slow max fast min} {
+        puts $stream [format "%s %s %.1f" $corner $side \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+    }
+    close $stream
+}
+
+# Setup at the slow corner within 20 ps and hold at the fast corner within
+# 10 ps, or the stage stops
+proc check_groute_slack {path} {
+    set stream [open $path]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    if {[llength $lines] != 2} {
+        error "$path: expected two slack lines, found [llength $lines]"
+    }
+    foreach line $lines {limit} {-20 -10} {
+        lassign $line corner side slack
+        if {![string is double -strict $slack]} {
+            error "$path: unreadable slack line '$line'"
+        }
+        puts "global route: $corner $side slack $slack ps, limit $limit ps"
+        if {$slack < $limit} {
+            error "$corner corner $side slack $slack ps at global route, below $limit ps"
+        }
+    }
+}
+

@@ -1,0 +1,61 @@
+# ============================================================================
+# groute.tcl: rqs global route and repair on M2 to M7
+# ============================================================================
+
+set timing_corners {slow fast}
+source flow/rqs/setup.tcl
+source flow/rqs/stage.tcl
+read_db build/rqs/5_cts.odb
+design_settings
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read, so it is read again whenever the parasitics
+# change. Read with none, it took the arrival without wire delay.
+set ::clock_tree_built 1
+proc read_timed_constraints {} {
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+}
+read_timed_constraints
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+file mkdir build/rqs/reports
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file build/rqs/reports/6_congestion.rpt
+
+estimate_parasitics -global_routing
+read_timed_constraints
+report_corner_slack "global route"
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/6_groute_before_setup.rpt
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Slew is repaired to 20% inside the limit: long nets that the global
+# routes put just inside it came out of detailed routing up to 13% over.
+global_route -start_incremental
+repair_design -slew_margin 20
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file build/rqs/reports/6_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+read_timed_constraints
+report_corner_slack "global route repair"
+report_clock_skew
+report_worst_paths build/rqs/reports/6_groute
+report_design_area
+puts "cells: [llength [$block getInsts]]"
+
+global_connect
+write_db build/rqs/6_groute.odb
+write_groute_slack build/rqs/reports/6_groute_slack.txt
