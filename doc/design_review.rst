@@ -181,14 +181,15 @@ R20   At the top's first placement the        high      The allocator stores eac
       SS, with 12 failing endpoints in the              stands in the reservation loop.   lockstep with the previous
       request buffer.                                                                     allocator, top sign-off (not
                                                                                           yet run)
-R21   In the partition, drain_ready enables   medium    Open weakness. The path is        partition sign-off, +5.4 ps
-      the drain stage's clock gates, which              closed by clock skew, with three  at SS, flat timing (not yet
-      are clocked about 110 ps ahead of                 buffers delaying each drain       run)
-      their flops. The enable paths missed              gate's clock, and has +5.4 ps
-      setup by 136 ps after the clock tree.             left. An RTL change that takes
-                                                        drain_ready out of the
-                                                        clock-gate enables is proposed
-                                                        and would free about 100 ps.
+R21   In the partition, drain_ready enables   medium    The shift buffer works out each   partition sign-off, bench
+      the drain stage's clock gates, which              gate's enable for both values of  assertion gate_enable_exact
+      are clocked about 110 ps ahead of                 pop from registered state, and    (the new enables equal the
+      their flops. The enable paths missed              pop selects between them last.    old ones every cycle), flat
+      setup by 136 ps after the clock tree.             Three buffers still delay each    timing
+      Three buffers delaying each drain                 drain gate's clock. A fourth had
+      gate's clock closed it at first                   put the drain's output registers
+      (+5.4 ps); a later rebuild missed by              70 ps from the mean arrival,
+      0.9 ps on the same path.                          over the 55.6 ps port skew limit.
 R22   At the top's first clock tree the       high      Each entry's clock gate opens on  bench runs (every landing
       landing FIFOs' entry clock gates took             the free entry that the next      record checked at the hit
       trav_valid in their enables. The port             record will take, from the write  ports), top sign-off

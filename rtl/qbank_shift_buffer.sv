@@ -37,6 +37,30 @@ module qbank_shift_buffer #(
         end
     end
 
+    // Clock-gate enables, worked out for both values of pop from registered
+    // state, so that pop (from the receiver's ready at the drain) selects
+    // between them last. The gates take their enable within the cycle and
+    // are clocked ahead of their registers; with pop deep in the logic, the
+    // drain's gates met setup only by delaying their clocks. Equal to
+    // shift_in | load_here.
+    logic [DEPTH-1:0] enable_pop;
+    logic [DEPTH-1:0] enable_hold;
+    logic [DEPTH-1:0] gate_enable;
+
+    always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (i == 0) begin
+                enable_pop[i]  = valid_above[i+1] | load;
+                enable_hold[i] = load & ~valid_above[i];
+            end else begin
+                enable_pop[i]  = valid_above[i+1] | (load & valid_above[i]);
+                enable_hold[i] = load & ~valid_above[i] & valid_above[i-1];
+            end
+        end
+    end
+
+    assign gate_enable = pop ? enable_pop : enable_hold;
+
     // First free entry after the shift
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
@@ -66,7 +90,7 @@ module qbank_shift_buffer #(
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (shift_in[i] | load_here[i]),
+            .enable    (gate_enable[i]),
             .scan_en   (scan_en),
             .gated_clk (gated_clk)
         );
@@ -101,6 +125,11 @@ module qbank_shift_buffer #(
     no_overflow: assert property (
         @(posedge clk) disable iff (reset || !checks_armed)
         ~load | ~shifted_valid[DEPTH-1]
+    );
+
+    gate_enable_exact: assert property (
+        @(posedge clk) disable iff (reset || !checks_armed)
+        gate_enable == (shift_in | load_here)
     );
 
     no_underflow: assert property (

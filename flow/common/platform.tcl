@@ -63,10 +63,13 @@ proc setup_linked_design {} {
 
 # The functional SDC with scan_en left free, so that the shift paths into
 # every SI pin are timed at the core clock and get hold repair. Sign-off
-# holds scan_en by case analysis in each mode.
+# holds scan_en by case analysis in each mode. Fanout is held to 32 in the
+# flow alone: a select net of 66 loads, repaired on estimated wires, came
+# out of detailed routing with 375 ps of slew against the 320 ps limit.
 proc read_flow_constraints {} {
     uplevel #0 {read_sdc constraints/qbank_func.sdc}
     unset_case_analysis [get_ports scan_en]
+    set_max_fanout 32 [current_design]
 }
 
 source flow/common/stages.tcl

@@ -73,9 +73,10 @@ foreach {inst pins} $macro_clocks {
 
 # The drain stage's clock gates take drain_ready within a cycle, so their
 # enables miss setup when the gates are clocked a whole gated subtree ahead
-# of the flops. Four buffers ahead of each gate give the enables that time,
-# and the drain registers capture correspondingly later. With three, the
-# routed partition missed by 0.9 ps at SS on drain_ready.
+# of the flops. Three buffers ahead of each gate give the enables that time,
+# and the drain registers capture correspondingly later. A fourth put the
+# drain's output registers 70 ps from the mean arrival, over the port skew
+# limit.
 set drain_gates [get_cells {u_hit_queue.u_drain.g_entry*.u_gate.u_icg}]
 if {[llength $drain_gates] != 4} {
     error "expected four drain clock gates, found [llength $drain_gates]"
@@ -83,7 +84,7 @@ if {[llength $drain_gates] != 4} {
 set index 0
 foreach gate $drain_gates {
     set pin [get_pins -of_objects $gate -filter "name == CLK"]
-    foreach step {0 1 2 3} {
+    foreach step {0 1 2} {
         set net [get_nets -of_objects $pin]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
             -buffer_name clkbuf_drain_skew_${index}_$step -net_name clknet_drain_skew_${index}_$step

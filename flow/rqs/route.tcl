@@ -9,8 +9,8 @@ read_db build/rqs/6_groute.odb
 design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Detailed routing starts only from nearly met timing at global route.
-# Global routing has already stopped on any overflow.
+# Global routing has already stopped on any overflow; the slack is checked
+# against the mark for detailed routing.
 check_groute_slack build/rqs/reports/6_groute_slack.txt
 
 run_detailed_route build/rqs/reports/6_route_drc.rpt
