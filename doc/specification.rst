@@ -608,8 +608,11 @@ it. The supply pins are on M6.
 
 The sensor sits in the spine between ``u_bank2`` and ``u_bank6``, 10 um east
 of their task return pins, centred in the spine's height, with its signal and
-quiet supply pins on its west side on M4. No standard cell stands within 4 um
-of its outline. The two quiet bump sites stand 2 um west of its west edge,
+quiet supply pins on its west side on M4. Its abstract obstructs M4 only east
+of a 1.1 um strip along that side, which holds the pins and no other metal of
+the sensor's; with obstructions between the pins the detailed router found no
+access point for ``trim[5]``. No standard cell stands within 4 um of its
+outline. The two quiet bump sites stand 2 um west of its west edge,
 20 um north and south of its centre, so that it is centred between them, as
 section 11.3 derives.
 

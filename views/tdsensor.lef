@@ -1,6 +1,9 @@
 # ============================================================================
 # tdsensor.lef: abstract of the thermal and droop sensor
 # ============================================================================
+# M4 is obstructed only east of x = 1.1 um: the west strip holds the pins
+# and no other metal. With obstructions between the pins, the detailed
+# router found no access point for trim[5] (DRT-0073).
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -184,27 +187,6 @@ MACRO tdsensor
       RECT 0.000 0.000 22.000 16.000 ;
     LAYER M4 ;
       RECT 1.100 0.000 22.000 16.000 ;
-      RECT 0.000 0.000 1.100 1.332 ;
-      RECT 0.000 1.860 1.100 3.012 ;
-      RECT 0.000 3.156 1.100 3.588 ;
-      RECT 0.000 3.732 1.100 4.164 ;
-      RECT 0.000 4.308 1.100 4.740 ;
-      RECT 0.000 4.884 1.100 5.316 ;
-      RECT 0.000 5.460 1.100 5.892 ;
-      RECT 0.000 6.036 1.100 6.468 ;
-      RECT 0.000 6.612 1.100 7.044 ;
-      RECT 0.000 7.188 1.100 7.620 ;
-      RECT 0.000 7.764 1.100 8.196 ;
-      RECT 0.000 8.340 1.100 8.772 ;
-      RECT 0.000 8.916 1.100 9.348 ;
-      RECT 0.000 9.492 1.100 9.924 ;
-      RECT 0.000 10.068 1.100 10.500 ;
-      RECT 0.000 10.644 1.100 11.076 ;
-      RECT 0.000 11.220 1.100 11.652 ;
-      RECT 0.000 11.796 1.100 12.228 ;
-      RECT 0.000 12.372 1.100 12.804 ;
-      RECT 0.000 12.948 1.100 14.148 ;
-      RECT 0.000 14.676 1.100 16.000 ;
   END
 END tdsensor
 
