@@ -21,7 +21,17 @@ rqs-place-1        449806e   global place    -172.0     -1,520     --        -- 
 rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --     --           rqs_place.rst
 rqs-place-3        86883dd   placement       -86.9      -158.5     --        --        --     69,344       rqs_place.rst
 rqs-cts-1          86883dd   clock tree      -800.1     -66,926    -236.7    --        --     --           rqs_place.rst
+qbank-route-2      f8d5891   sign-off        -0.9       -0.9       +4.9      0         0      4,241        qbank_route.rst
+qbank-route-3      b860b85   sign-off        met        0          met       0         0      --           qbank_route.rst
+qbank-route-4      1252f2f   sign-off        +14.7      0          +7.2      0         0      4,241        qbank_route.rst
+rqs-place-4        04dffcc   placement       +8.4       0          --        --        --     69,340       rqs_place.rst
+rqs-cts-2          04dffcc   clock tree      +2.3       0          +8.0      --        --     70,139       rqs_route.rst
+rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0         --     70,359       rqs_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
-Area counts standard cells and macros. The runs of the testbench, the
+Area counts standard cells and macros. qbank-route-3 failed on slew and
+port skew; its slack check passed, and its figures were not kept. The top's
+runs rqs-cts-2 and rqs-groute-1 read the partition views of qbank-route-2;
+the detailed route that followed rqs-groute-1 stopped in pin access
+(rqs_route.rst, section 4). The runs of the testbench, the
 mutants and the protocol models are recorded in bench.rst and models.rst.

@@ -123,3 +123,30 @@ buffers, stopped with a segmentation fault inside ``insert_buffer`` while it
 named the new cells; the closing notes report the same crash without
 ``-buffer_name`` and ``-net_name``. No clock-tree database of the top exists
 yet.
+
+5. Chains looped from the centre channel
+========================================
+
+Run rqs-place-4 stitches the top's chains from the centre channel, where
+their pins now stand: the flops of each clock domain are cut into wedges of
+near equal count by their angle from the channel's mouth, and each wedge is
+ordered by rings of distance from there, taking every second flop on the
+way out and the others on the way back, so that both ends should lie at the
+mouth. The ``clk`` chains are timed in functional mode with
+500 ps outside the unit, the ``ring_clk`` chain with the ring ports. Each
+clock port gets a BUFx16f root buffer at its pin.
+
+=============================================  ==========
+Figure                                         rqs-place-4
+=============================================  ==========
+WNS at SS after placement (ps)                 +8.4
+TNS (ps)                                       0
+Standard cells after placement                 43,817
+SLVT share                                     21.7%
+Chain ends from the hub (um), chains 0 to 4    112.5/116.7, 9.2/22.2, 116.4/117.8, 120.8/121.2, 5.7/6.1
+=============================================  ==========
+
+The run was made at commit 04dffcc; the partition views were those of run
+qbank-route-2. Three of the four ``clk`` chains still end more than 110 um
+from the hub, against the aim of the ordering, and the cause has not been
+traced; their ports meet the 500 ps budget all the same.

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. rqs_route.rst: the top's clock tree, global route and first detailed route
+.. ============================================================================
+
+=======================================================
+rqs-cts-2 and rqs-groute-1: the top's first route pass
+=======================================================
+
+The top was taken from its placement (rqs-place-4, commit 04dffcc, with the
+partition views of qbank-route-2) through the clock tree and global route
+with repair. Its detailed route stopped in pin access. No routed database,
+GDS or sign-off run of the top exists yet.
+
+1. Clock tree
+=============
+
+The partition pins are cut from ``clk`` before the tree is built, and a
+hand-built trunk of three levels at y = 161.1 um (the sensor's top edge plus
+4 um) feeds them from the centre channel: root at x = 208.5 um, halves at
+105.5 and 311.5 um, columns at 54, 157, 260 and 363 um. The registers get
+the tree builder's tree, with the clock gates on a second root. The offset
+between the two came out at 259.0 ps at SS before any balancing, against
+the partition's own insertion of 258 ps, so no delay buffer was added.
+
+=============================================  =================
+Figure (rqs-cts-2)                             Value
+=============================================  =================
+Register mean arrival, SS / FF (ps)            528.9 / 327.5
+Partition pin arrival, SS / FF (ps)            271.6 / 183.0
+Offset, SS / FF (ps)                           257.3 / 144.5
+Setup WNS at SS after repair (ps)              +2.3
+Hold WNS at SS / FF after repair (ps)          +11.1 / +8.0
+Setup WNS at FF after repair (ps)              +136.7
+Hold buffers                                   455
+Cells, taps included                           62,653
+Standard-cell and macro area                   70,139 um2, 57%
+=============================================  =================
+
+2. Global route
+===============
+
+Global routing on M2 to M7 took 27 minutes and ended with no overflow.
+
+=====  ===========  ======
+Layer  Direction    Usage
+=====  ===========  ======
+M2     horizontal   31.8%
+M3     vertical     29.8%
+M4     horizontal   34.4%
+M5     vertical     17.2%
+M6     horizontal   23.9%
+M7     vertical     3.8%
+=====  ===========  ======
+
+With global-route parasitics, setup at SS fell from +2.3 ps to -314.9 ps
+(TNS -12,072 ps), and to -63.5 ps at FF. Every failing path is a long wire
+between the centre of the spine and a partition or a north-edge pin:
+
+- ``push_task`` inputs: the port buffer and two hold buffers stand at the
+  north pin, and a third hold buffer (BUFx2) in the channel between
+  ``u_bank1`` and ``u_bank2`` drives 64 to 67 fF down to the push register
+  in the spine, with 507 ps of slew and 441 ps of wire delay.
+- ``push_task_b`` from the push register to the push pins of ``u_bank0``
+  and ``u_bank1``, 150 um and more to the west: 853 ps from an INVx4 over
+  its wire into a BUFx16f that repair had already added.
+
+These nets lie on M2 to M4, while M7 is 3.8% used. Placement estimated
+them with the platform's average wire resistance and a Steiner length; the
+global routes are longer and on the more resistive layers.
+
+3. Repair on the global routes
+==============================
+
+``repair_design`` added 600 buffers on 401 nets and ``repair_timing``
+brought setup at SS to -2.9 ps (one endpoint, ``u_bank7/drain_ready``).
+Hold repair then inserted 791 buffers on 897 endpoints, and setup fell back
+to -369.9 ps at SS and -101.3 ps at FF; hold ended at -5.4 ps at SS and
+-7.7 ps at FF. The worst paths are the same two families, through hold
+buffers that drive the long wires. The repair took about 90 minutes, most
+of it in ``repair_design``'s first pass over 56,044 nets.
+
+4. Detailed route
+=================
+
+With the stage's route mark missed, detailed routing was started by hand
+from the global-route database to see the next class of problem. It stopped
+in pin access: no access point for ``u_sensor/trim[5]`` (DRT-0073). Pin
+access alone takes 20 seconds on the placed top, which allowed these trials:
+
+========================================================  ============
+Trial                                                     trim[5]
+========================================================  ============
+as placed                                                 no access
+via-in-pin on M4 and M5 allowed                           no access
+quiet-supply straps and stack around the pin removed      no access
+digital straps around the pin removed                     no access
+sensor moved north by one pin pitch (0.576 um)            no access
+obstruction above the pin moved up one or two tracks      no access
+obstructions between the sensor's pins removed            access
+========================================================  ============
+
+The sensor abstract now keeps M4 free in its west 1.1 um strip apart from
+its pins (commit 68da121). A rebuild of the top from synthesis with that
+abstract and the partition views of qbank-route-4 was started at commit
+68da121 and had not reached global routing when this record was written.
+
+5. What the next run must change
+================================
+
+The long wires need the global router to put them on M6 and M7, and hold
+repair must not leave a weak buffer in front of them. A global route of the
+rqs-cts-2 database with ``global_route -resistance_aware`` was started to
+judge the first point; its result is in section 6 if it finished.
