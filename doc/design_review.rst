@@ -201,4 +201,18 @@ R22   At the top's first clock tree the       high      Each entry's clock gate 
       clocks mended setup but put port                  registers.
       registers 74 ps behind the mean
       arrival.
+R23   The top's first detailed route         high      The sensor abstract obstructs M4  pin access of the placed top
+      stopped in pin access: no access point            only east of its 1.1 um pin       (every pin reached), the top's
+      for u_sensor/trim[5]. Removing the                strip (specification, section     detailed route (not yet run
+      straps around the pin or moving the               8.5).                             with the mended abstract)
+      sensor did not help; the obstructions
+      between the pins did.
+R24   At the top's global route, setup fell   high      Open. The long nets must reach    the top's global route (a run
+      from +2.3 ps to -314.9 ps at SS on long           M6 and M7, and hold repair must   with resistance-aware layer
+      wires between the spine and the north             not leave a weak buffer ahead of  assignment was started), top
+      push pins and the west partitions,                a long wire.                      sign-off
+      which lie on M2 to M4 while M7 is 3.8%
+      used. Hold buffers (BUFx2) drive 64 to
+      67 fF of such wire, and after repair
+      setup was -369.9 ps.
 ====  ======================================  ========  ================================  ============================

@@ -463,10 +463,10 @@ are listed below.
 Item                                                          Area
 ============================================================  =================
 six SRAM macros, 8.36 x 33.6 um each                          1,685 um2
-standard cells after synthesis, scan flip-flops included      2,190 um2
-total                                                         3,875 um2
-core at 52% utilisation                                       7,452 um2
-outline, 92.708 x 81.120 um                                   7,520 um2
+standard cells after synthesis, scan flip-flops included      2,189 um2
+total                                                         3,874 um2
+core at 52% utilisation                                       7,451 um2
+outline, 92.654 x 81.120 um                                   7,516 um2
 ============================================================  =================
 
 The height follows from that core area at the width to height ratio of the
@@ -474,13 +474,13 @@ first estimate (98.5 x 89 um). It is rounded to a step of 2.16 um, which is
 common to the 0.27 um rows and the 0.048 um M4 tracks of the macro pins,
 because the macros stand on the north edge. The macros start at 47.52 um and
 end at the outline at 81.12 um. The width is then a whole number of sites
-plus one macro width, 92.708 um. The lowest two rows carry the pins, so the
-core is 92.664 x 80.460 um.
+plus one macro width, 92.654 um. The lowest two rows carry the pins, so the
+core is 92.610 x 80.460 um.
 
 The macros stand as three mirrored pairs, from west to east hit 0 and 1,
 task 0 and 1, and task 2 and 3. The pairs stand back to back, because their
 backs carry no pins, and the rest of the width goes into the three pin
-channels inside the pairs, (92.708 - 6 x 8.36) / 3 = 14.2 um each, which hold
+channels inside the pairs, (92.654 - 6 x 8.36) / 3 = 14.2 um each, which hold
 the write registers and hold buffers. The west macro of each pair is
 mirrored about the y axis, so that both pin edges face the channel. The hit
 pair stands at the west end over the drain and hit pins, because
@@ -498,8 +498,8 @@ The main sizes are listed below.
 ======================================  =======================================
 Item                                    Size
 ======================================  =======================================
-die                                     416.832 x 298.240 um, 1.40 : 1
-partition                               92.708 x 81.120 um
+die                                     416.616 x 298.240 um, 1.40 : 1
+partition                               92.654 x 81.120 um
 spine                                   full width, 120 um high
 channels between partitions             10 um, three per row
 margins on all four edges               8 um
@@ -507,7 +507,7 @@ sensor                                  22 x 16 um with a 4 um halo
 ======================================  =======================================
 
 The die outline follows from the partition outline. Its width is
-2 x 8 + 4 x 92.708 + 3 x 10 = 416.832 um and its height
+2 x 8 + 4 x 92.654 + 3 x 10 = 416.616 um and its height
 2 x 8 + 2 x 81.120 + 120 = 298.240 um. The partitions are placed on the
 site grid, so a channel or margin differs from its nominal size by at most
 0.11 um, and every channel stays within the 12 um limit. A channel carries
@@ -773,26 +773,27 @@ check-sensor-ir``) holds both quiet rails to 1% at the sensor's M4 pins.
 12.1 Partition
 --------------
 
-The measured figures of ``qbank`` are listed below. The specification's
-figure is about 20,000 cells per partition.
+The measured figures of ``qbank`` (run qbank-route-4, commit 1252f2f) are
+listed below. The specification's figure is about 20,000 cells per
+partition.
 
 ==============================================  ===============================
 Figure                                          Value
 ==============================================  ===============================
-cells after synthesis                           13,227 (3,898 flip-flops,
+cells after synthesis                           13,244 (3,898 flip-flops,
                                                 19 clock gates) and six
                                                 register files
 ``PREFETCH_DEPTH``                              7
-placed cells after scan, clock tree and         16,801
+placed cells after scan, clock tree and         16,904
 routing
-cell area after routing                         2,565 um2
+cell area after routing                         2,556 um2
 macro area                                      1,685 um2
-outline                                         92.708 x 81.120 um
-utilisation                                     52% as sized, 57.5% after
+outline                                         92.654 x 81.120 um
+utilisation                                     52.0% as sized, 57% after
                                                 routing
 clock insertion delay, mean arrival             258 ps slow, 186 ps typical,
                                                 145 ps fast
-SLVT share after synthesis                      19.7% of cells
+SLVT share after synthesis                      27.8% of cells
 ==============================================  ===============================
 
 The prefetch depth is the one within the accepted range of 4 to 7 that comes
@@ -800,7 +801,8 @@ nearest the specified 20,000 cells. At depth 6 the partition synthesised to
 12,415 cells, so every depth in the range stays below that figure and the
 largest is the nearest. The outline is derived in section 8.1. Between
 synthesis and the routed database the cell area grows through the scan
-chaining, the clock tree, timing repair and 1,730 hold buffers.
+chaining, the clock tree, timing repair and 1,880 hold buffers (1,759 after
+the clock tree and 121 at global route).
 
 12.2 Top
 --------
@@ -825,7 +827,7 @@ The total is above the specification's 18,000 cells, mainly through the
 registers. It stays within the sign-off ceiling of 36,000 cells, which is
 twice the specification's figure.
 
-The die outline is 416.832 x 298.240 um. It follows from the partition
+The die outline is 416.616 x 298.240 um (1.397 : 1). It follows from the partition
 outline with 10 um channels, 8 um margins and a 120 um spine, as section 8.2
 derives.
 

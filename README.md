@@ -25,36 +25,44 @@ end (orange). The routed partition is in runs/qbank_routed.png.
 ## Status
 
 The design is **not signed off**. The partition `qbank` is routed, streamed
-to GDS and gets SIGNOFF PASS from the sign-off command (flow of commit 70f2b11, its
-figures recorded in runs/signoff.csv at commit c13a6cb). The top `rqs` is synthesised and placed
-with zero global-route overflow (+8.9 ps at SS before its own scan chains,
-commit 9fa5bb6). With the top's chains stitched (commit 86883dd) the placement
-misses by 86.9 ps on two chain ends far from their `scan_out` pins. Its
-clock tree, routing, GDS and sign-off, the flat timing across both levels and
-the sensor's quiet-supply IR check have not been run. Every open item stands in
-signoff/pending with its reason. RTL freeze has not been declared.
+to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-4,
+commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF). The top `rqs` has
+been placed, given its clock tree and routed globally with no overflow (runs
+rqs-place-4, rqs-cts-2 and rqs-groute-1, commit 04dffcc, on the partition
+views of qbank-route-2), but setup at global route is -369.9 ps at SS from
+long wires on the lower layers, and its first detailed route stopped in pin
+access at the sensor. The sensor abstract has been mended (commit 68da121);
+the top has no routed database, GDS or sign-off run yet, and so the flat
+timing, the sensor's quiet-supply check and the top's scan flush have not
+run either. Every open item stands in signoff/pending with its reason, and
+runs/index.rst lists the runs.
+
+RTL freeze has not been declared: the partition's RTL changed in this pass
+(commit 1252f2f, design review R21), and the top's routing has not yet shown
+whether its long push wires call for an RTL change.
 
 The table gives the specification's targets against the measured figures,
-each with the run that gave it (runs/index.rst lists the runs and commits).
+each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +5.4 ps signed off; rqs +8.9 ps placed without its chains, -86.9 ps with them | qbank-route-1, rqs-place-2, rqs-place-3 |
-| Hold at FF | met | qbank +5.5 ps; rqs not run | qbank-route-1 |
+| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs +2.3 ps after its clock tree, -369.9 ps at global route | qbank-route-4, rqs-cts-2, rqs-groute-1 |
+| Hold at FF | met | qbank +7.2 ps; rqs +8.0 ps after its clock tree, -7.7 ps at global route | qbank-route-4, rqs-cts-2, rqs-groute-1 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
-| qbank size | about 20,000 cells | 13,227 synthesised, 16,801 routed | qbank-route-1 |
-| rqs own logic | about 18,000 cells | 30,260 synthesised, 43,478 placed | rqs-place-2 |
-| Die | about 1.4 : 1, long side east-west | 416.83 x 298.24 um, 1.40 : 1 | rqs-place-2 |
-| Partition utilisation | 52% | 52% sized, 57.5% routed | qbank-route-1 |
-| SLVT share | at most 35% of cells | qbank 19.7% synthesised, rqs 22.0% placed | slvt_share, rqs-place-2 |
-| Partition IR drop | 1.0% of the 3% per rail | 0.68% | qbank-route-1 |
+| qbank size | about 20,000 cells | 13,244 synthesised | qbank-route-4 |
+| rqs own logic | about 18,000 cells | 43,817 placed, 62,653 with the clock tree and taps | rqs-place-4, rqs-cts-2 |
+| Die | about 1.4 : 1, long side east-west | 416.83 x 298.24 um, 1.40 : 1 as placed; 416.62 x 298.24 um from the partition of qbank-route-4 | rqs-place-4 |
+| Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
+| Top utilisation | none set | 57% after the clock tree | rqs-cts-2 |
+| SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
+| Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | not run | |
-| Top channels | at most 12 um | 10 um | rqs-place-2 |
-| Spine routing | no overflow | 0 at global route | rqs-place-2 |
+| Top channels | at most 12 um | 10 um | rqs-place-4 |
+| Spine routing | no overflow | 0 at global route | rqs-groute-1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
