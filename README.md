@@ -15,12 +15,14 @@ hardened partition `qbank`, each with six two-port 128 x 64 register files.
 
 ![Placed rqs top level](runs/rqs_placed.png)
 
-The picture shows the placed top (run rqs-place-2, commit 9fa5bb6): the
+The picture shows the placed top (run rqs-place-4, commit 04dffcc): the
 partitions in two rows, the south row mirrored, and the spine between them
-with the refill logic at the west end (blue), the push registers near the
-centre (green), the sensor (red) with the ring controller and sensor
-interface west of it (magenta), and the landing FIFOs and crossbar at the east
-end (orange). The routed partition is in runs/qbank_routed.png.
+with the refill logic at the west end (blue), the push registers north of
+the spine's centre (green), the sensor (red) with the ring controller and
+sensor interface west of it (magenta), and the landing FIFOs and crossbar at
+the east end (orange). The grey rows across the spine are buffer chains on
+long nets. The routed partition (run qbank-route-4, commit 1252f2f) is in
+runs/qbank_routed.png.
 
 ## Status
 
