@@ -27,6 +27,8 @@ qbank-route-4      1252f2f   sign-off        +14.7      0          +7.2      0  
 rqs-place-4        04dffcc   placement       +8.4       0          --        --        --     69,340       rqs_place.rst
 rqs-cts-2          04dffcc   clock tree      +2.3       0          +8.0      --        --     70,139       rqs_route.rst
 rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0         --     70,359       rqs_route.rst
+rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --     69,289       rqs_route.rst
+rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --     70,007       rqs_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and

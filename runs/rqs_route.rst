@@ -104,10 +104,23 @@ its pins (commit 68da121). A rebuild of the top from synthesis with that
 abstract and the partition views of qbank-route-4 was started at commit
 68da121 and had not reached global routing when this record was written.
 
-5. What the next run must change
+5. Rebuild on the mended abstract
+=================================
+
+The rebuild at commit 68da121 reads the partition views of qbank-route-4
+(92.654 um wide) and the mended sensor abstract. Its placement (rqs-place-5)
+ends at -63.8 ps at SS on one path, from the last flop of chain 1
+(``u_reset/release_count[1]``, 8.3 um from the hub) through a chain of wire
+buffers to ``scan_out[1]``; the same path met its budget in rqs-place-4,
+and the cause of the longer wire has not been traced. After its clock tree
+(rqs-cts-3) the offset is 253.7 ps at SS, setup -18.3 ps at SS and hold
+-7.8 ps at FF. Its global route was still running when this record was
+written.
+
+6. What the next run must change
 ================================
 
 The long wires need the global router to put them on M6 and M7, and hold
 repair must not leave a weak buffer in front of them. A global route of the
 rqs-cts-2 database with ``global_route -resistance_aware`` was started to
-judge the first point; its result is in section 6 if it finished.
+judge the first point.
