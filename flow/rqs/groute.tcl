@@ -25,8 +25,13 @@ read_timed_constraints
 # Global route
 # ============================================================================
 
+# Resistance-aware layer assignment puts the long nets between the spine
+# and the north pins and west partitions on the upper layers. Without it
+# they lay on M2 to M4 while M7 was 3.8% used, and setup fell from +2.3 ps
+# after the clock tree to -314.9 ps at SS; with it, -61.2 ps, for 48 minutes
+# of global routing instead of 27.
 file mkdir build/rqs/reports
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware \
     -congestion_report_file build/rqs/reports/6_congestion.rpt
 
 estimate_parasitics -global_routing
