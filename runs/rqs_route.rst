@@ -117,10 +117,43 @@ and the cause of the longer wire has not been traced. After its clock tree
 -7.8 ps at FF. Its global route was still running when this record was
 written.
 
-6. What the next run must change
+6. Layer assignment by resistance
+=================================
+
+The long wires need the global router to put them on the upper layers. A
+global route of the rqs-cts-2 database with ``global_route
+-resistance_aware`` (rqs-groute-ra, a trial outside the flow at the same
+settings otherwise) was judged before repair against the default:
+
+=============================================  ===============  ================
+Figure, before repair                          rqs-groute-1     rqs-groute-ra
+=============================================  ===============  ================
+Setup WNS at SS (ps)                           -314.9           -61.2
+Setup TNS at SS (ps)                           -12,072          -574
+Setup WNS at FF (ps)                           -63.5            +80.9
+Hold WNS at FF (ps)                            -8.1             -10.8
+M4 / M5 / M6 / M7 usage                        34 / 17 / 24 / 4%  32 / 15 / 25 / 5%
+Total wire length (um)                         1,988,228        1,936,641
+Overflow                                       0                0
+Run time                                       27 min           48 min
+=============================================  ===============  ================
+
+The worst paths left are ``push_valid[1]`` into a push clock gate's enable
+(-61.2 ps), ``push_task`` inputs into the push registers (-52.7 ps) and
+``scan_in`` ports in the centre channel into the partitions' scan inputs
+(-42.8 ps). The flow now routes that way (commit of this record).
+
+On the rebuild's clock-tree database (rqs-cts-3) the default global route
+gave -252.5 ps at SS before repair (TNS -3,387 ps) in 14 minutes. That run
+was stopped during repair, and the global route was started again with
+layer assignment by resistance.
+
+7. What the next run must change
 ================================
 
-The long wires need the global router to put them on M6 and M7, and hold
-repair must not leave a weak buffer in front of them. A global route of the
-rqs-cts-2 database with ``global_route -resistance_aware`` was started to
-judge the first point.
+Hold repair must not leave a weak buffer in front of a long wire: the hold
+buffers that the clock-tree stage adds at the north ports drive the whole
+wire to the spine. The last flop of each top chain should drive its
+``scan_out`` port through a buffer of its own, since chain 1's end shares a
+buffered functional net (rqs-place-5). The top then needs its detailed
+route, GDS and sign-off, and the checks that read them.
