@@ -207,12 +207,12 @@ R23   The top's first detailed route         high      The sensor abstract obstr
       straps around the pin or moving the               8.5).                             with the mended abstract)
       sensor did not help; the obstructions
       between the pins did.
-R24   At the top's global route, setup fell   high      Open. The long nets must reach    the top's global route (a run
-      from +2.3 ps to -314.9 ps at SS on long           M6 and M7, and hold repair must   with resistance-aware layer
-      wires between the spine and the north             not leave a weak buffer ahead of  assignment was started), top
-      push pins and the west partitions,                a long wire.                      sign-off
-      which lie on M2 to M4 while M7 is 3.8%
-      used. Hold buffers (BUFx2) drive 64 to
+R24   At the top's global route, setup fell   high      Partly mended. Global routing     the top's global route
+      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance,     (-61.2 ps at SS before repair
+      wires between the spine and the north             which left -61.2 ps before        in a trial), top sign-off
+      push pins and the west partitions,                repair. Open: hold repair must
+      which lie on M2 to M4 while M7 is 3.8%            not leave a weak buffer ahead of
+      used. Hold buffers (BUFx2) drive 64 to            a long wire.
       67 fF of such wire, and after repair
       setup was -369.9 ps.
 ====  ======================================  ========  ================================  ============================

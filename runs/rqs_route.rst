@@ -141,7 +141,7 @@ Run time                                       27 min           48 min
 The worst paths left are ``push_valid[1]`` into a push clock gate's enable
 (-61.2 ps), ``push_task`` inputs into the push registers (-52.7 ps) and
 ``scan_in`` ports in the centre channel into the partitions' scan inputs
-(-42.8 ps). The flow now routes that way (commit of this record).
+(-42.8 ps). The flow routes that way from commit b07b040.
 
 On the rebuild's clock-tree database (rqs-cts-3) the default global route
 gave -252.5 ps at SS before repair (TNS -3,387 ps) in 14 minutes. That run
