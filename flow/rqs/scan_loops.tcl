@@ -149,6 +149,49 @@ proc scan_stitch_loops {domains chain_file first_stage hub_x hub_y} {
 
     scan_connect $block $chains $chain_file
 
+    # A chain's last flop may drive functional loads too, whose buffering
+    # then carries the scan_out branch: chain 1's end reached its pin through
+    # nine wire buffers and missed by 63.8 ps. Its own buffer beside the flop
+    # splits the branch off.
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    foreach {number clock chain} $chains {
+        set sink [scan_output_sink $block scan_out\[$number\]]
+        set net  [$sink getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads == 1 && [llength [$net getBTerms]] == 0} continue
+        set buffer [odb::dbInst_create $block $master scanbuf_out_$number]
+        set branch [odb::dbNet_create $block scan_out_branch_$number]
+        $sink disconnect
+        $sink connect $branch
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation {*}[[lindex $chain end] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "scan: chain $number ends on a net of $loads loads, buffered for scan_out\[$number\]"
+    }
+
+    # The buffer that drives a scan_out pin came from the RTL's tie-off, not
+    # from buffer_ports, so it was not held at its pin and global placement
+    # left it anywhere: chain 1's ran through it far from both ends. It
+    # moves to its pin, as the port buffers do.
+    set core [$block getCoreArea]
+    foreach {number clock chain} $chains {
+        set sink [scan_output_sink $block scan_out\[$number\]]
+        # A port with no buffer needs no move
+        if {[catch {$sink getInst} port_buffer]} continue
+        set pin    [[lindex [[$block findBTerm scan_out\[$number\]] getBPins] 0] getBBox]
+        set master [$port_buffer getMaster]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), \
+                         [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), \
+                         [$core yMax] - [$master getHeight])}]
+        $port_buffer setLocation $x $y
+        $port_buffer setPlacementStatus PLACED
+    }
+
     # How far each chain's ends lie from the hub
     foreach {number clock chain} $chains {
         lassign [[lindex $chain 0] getLocation] first_x first_y
