@@ -30,6 +30,7 @@ rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0  
 rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --     69,289       rqs_route.rst
 rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --     70,007       rqs_route.rst
 rqs-groute-2       68da121   global route    -252.5     -3,387     -11.3     0         --     --           rqs_route.rst
+rqs-place-6        609aef8   placement       +11.1      0          --        --        --     69,283       rqs_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and

@@ -153,7 +153,13 @@ layer assignment by resistance.
 
 Hold repair must not leave a weak buffer in front of a long wire: the hold
 buffers that the clock-tree stage adds at the north ports drive the whole
-wire to the spine. The last flop of each top chain should drive its
-``scan_out`` port through a buffer of its own, since chain 1's end shares a
-buffered functional net (rqs-place-5). The top then needs its detailed
-route, GDS and sign-off, and the checks that read them.
+wire to the spine. The top then needs its detailed route, GDS and sign-off,
+and the checks that read them.
+
+The scan_out miss of rqs-place-5 had two causes: chain 1's last flop drives
+eight functional loads, whose buffering carried the scan branch, and the
+buffer in front of each ``scan_out`` pin came from the RTL's tie-off, not
+from ``buffer_ports``, so it was never held at its pin. From commit 609aef8
+each chain end gets a buffer of its own and the scan_out buffers move to
+their pins; a placement of the rqs-place-5 grid database with that change
+(rqs-place-6) ends at +11.1 ps at SS.
