@@ -208,11 +208,11 @@ R23   The top's first detailed route         high      The sensor abstract obstr
       sensor did not help; the obstructions
       between the pins did.
 R24   At the top's global route, setup fell   high      Partly mended. Global routing     the top's global route
-      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance,     (-61.2 ps at SS before repair
-      wires between the spine and the north             which left -61.2 ps before        in a trial), top sign-off
-      push pins and the west partitions,                repair. Open: hold repair must
-      which lie on M2 to M4 while M7 is 3.8%            not leave a weak buffer ahead of
-      used. Hold buffers (BUFx2) drive 64 to            a long wire.
-      67 fF of such wire, and after repair
+      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance:     (-18.3 ps at SS before repair,
+      wires between the spine and the north             -61.2 ps before repair in a       rqs-groute-3), top sign-off
+      push pins and the west partitions,                trial, -18.3 ps on the rebuild.
+      which lie on M2 to M4 while M7 is 3.8%            Open: hold repair must not leave
+      used. Hold buffers (BUFx2) drive 64 to            a weak buffer ahead of a long
+      67 fF of such wire, and after repair              wire.
       setup was -369.9 ps.
 ====  ======================================  ========  ================================  ============================

@@ -30,6 +30,7 @@ rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0  
 rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --     69,289       rqs_route.rst
 rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --     70,007       rqs_route.rst
 rqs-groute-2       68da121   global route    -252.5     -3,387     -11.3     0         --     --           rqs_route.rst
+rqs-groute-3       b07b040   global route    -18.3      -63.7      -11.8     0         --     --           rqs_route.rst
 rqs-place-6        609aef8   placement       +11.1      0          --        --        --     69,283       rqs_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
 
@@ -37,6 +38,7 @@ Area counts standard cells and macros. qbank-route-3 failed on slew and
 port skew; its slack check passed, and its figures were not kept. The top's
 runs rqs-cts-2 and rqs-groute-1 read the partition views of qbank-route-2;
 the detailed route that followed rqs-groute-1 stopped in pin access
-(rqs_route.rst, section 4). rqs-groute-2 gives its slack before repair; the
-run was stopped in repair. The runs of the testbench, the
+(rqs_route.rst, section 4). rqs-groute-2 and rqs-groute-3 give their slack
+before repair on the same clock-tree database (rqs-cts-3), without and with
+layer assignment by resistance; neither repair had finished. The runs of the testbench, the
 mutants and the protocol models are recorded in bench.rst and models.rst.

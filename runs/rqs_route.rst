@@ -146,7 +146,13 @@ The worst paths left are ``push_valid[1]`` into a push clock gate's enable
 On the rebuild's clock-tree database (rqs-cts-3) the default global route
 gave -252.5 ps at SS before repair (TNS -3,387 ps) in 14 minutes. That run
 was stopped during repair, and the global route was started again with
-layer assignment by resistance.
+layer assignment by resistance (rqs-groute-3, commit b07b040): -18.3 ps at
+SS before repair (TNS -63.7 ps), +159.9 ps at FF, hold -22.0 ps at SS and
+-11.8 ps at FF, no overflow, in 35 minutes, with M7 at 5.9%. The worst
+paths are ``push_valid`` into the push clock gates' enables (-18.3 and
+-14.8 ps), a ``refill_req_mask`` bit into the allocator (-11.4 ps) and a
+``scan_in`` port into a partition (-9.6 ps). Its repair was still running
+when this record was written.
 
 7. What the next run must change
 ================================

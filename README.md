@@ -33,8 +33,10 @@ been placed, given its clock tree and routed globally with no overflow (runs
 rqs-place-4, rqs-cts-2 and rqs-groute-1, commit 04dffcc, on the partition
 views of qbank-route-2), but setup at global route is -369.9 ps at SS from
 long wires on the lower layers, and its first detailed route stopped in pin
-access at the sensor. The sensor abstract has been mended (commit 68da121);
-the top has no routed database, GDS or sign-off run yet, and so the flat
+access at the sensor. The sensor abstract has been mended (commit 68da121),
+and with layer assignment by resistance (commit b07b040) a rebuild's global
+route came to -18.3 ps before repair (run rqs-groute-3). The top has no
+routed database, GDS or sign-off run yet, and so the flat
 timing, the sensor's quiet-supply check and the top's scan flush have not
 run either. Every open item stands in signoff/pending with its reason, and
 runs/index.rst lists the runs.
