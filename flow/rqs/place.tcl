@@ -50,13 +50,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] != 1} continue
     set buffer [[lindex $iterms 0] getInst]
     if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} continue
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set master [$buffer getMaster]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), \
-                     [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), \
-                     [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
+    place_at_pin $buffer $bterm
     $buffer setPlacementStatus LOCKED
     lappend port_buffers $buffer
 }

@@ -177,18 +177,11 @@ proc scan_stitch_loops {domains chain_file first_stage hub_x hub_y} {
     # from buffer_ports, so it was not held at its pin and global placement
     # left it anywhere: chain 1's ran through it far from both ends. It
     # moves to its pin, as the port buffers do.
-    set core [$block getCoreArea]
     foreach {number clock chain} $chains {
         set sink [scan_output_sink $block scan_out\[$number\]]
         # A port with no buffer needs no move
         if {[catch {$sink getInst} port_buffer]} continue
-        set pin    [[lindex [[$block findBTerm scan_out\[$number\]] getBPins] 0] getBBox]
-        set master [$port_buffer getMaster]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), \
-                         [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), \
-                         [$core yMax] - [$master getHeight])}]
-        $port_buffer setLocation $x $y
+        place_at_pin $port_buffer [$block findBTerm scan_out\[$number\]]
         $port_buffer setPlacementStatus PLACED
     }
 
@@ -200,4 +193,16 @@ proc scan_stitch_loops {domains chain_file first_stage hub_x hub_y} {
             [ord::dbu_to_microns [expr {abs($first_x - $hub_x) + abs($first_y - $hub_y)}]] \
             [ord::dbu_to_microns [expr {abs($last_x - $hub_x) + abs($last_y - $hub_y)}]]]
     }
+}
+
+# Puts an instance on its port's pin, kept inside the core
+proc place_at_pin {inst bterm} {
+    set core   [[ord::get_db_block] getCoreArea]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, [$core xMin]), \
+                     [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2, [$core yMin]), \
+                     [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
 }
