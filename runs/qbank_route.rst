@@ -122,3 +122,11 @@ synthesised area at 52%.
    fast corner after detailed route: setup WNS 159.1 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
    SIGNOFF PASS qbank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+The weaknesses of qbank-route-4: the drain's output registers, clocked
+through the drain gates and their three delay buffers, sit 49.4 ps from the
+mean arrival at SS, 6 ps inside the 55.6 ps port skew limit; the fast-corner
+hold margin of +7.2 ps is close to the 4 to 6 ps that a block can lose in
+flat timing, which has not yet run. The top's scan flush script
+(scripts/scan_flush with Verilator) is two-state and cannot see an unknown
+value on a chain.
+
