@@ -22,6 +22,69 @@ proc read_timed_constraints {} {
 read_timed_constraints
 
 # ============================================================================
+# Hold buffers
+# ============================================================================
+
+# Hold repair places each new buffer at the driver, so a buffer that delays
+# one far register drives the whole wire to it, and the weak hold buffer
+# then costs setup. Each buffer whose loads lie together, farther than 20 um
+# away, is moved onto them; its delay is unchanged and the original driver
+# takes the wire. Moved buffers are legalised by the next detailed placement.
+proc place_hold_buffers_at_loads {} {
+    set block [ord::get_db_block]
+    set reach  [ord::microns_to_dbu 20]
+    set spread [ord::microns_to_dbu 20]
+    set moved 0
+
+    # A chain of hold buffers moves one stage per pass
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set moved_now 0
+        foreach inst [$block getInsts] {
+            if {![string match hold* [$inst getName]]} continue
+            set output_net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+            }
+            if {$output_net eq "" || $output_net eq "NULL"} continue
+
+            set xs {}
+            set ys {}
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$output_net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] == 0} continue
+
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $spread} continue
+            set load_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+            set load_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+            lassign [$inst getLocation] x y
+            if {abs($load_x - $x) + abs($load_y - $y) <= $reach} continue
+
+            $inst setLocation $load_x $load_y
+            incr moved_now
+        }
+        incr moved $moved_now
+        if {$moved_now == 0} break
+    }
+    puts "hold buffers moved onto their loads: $moved"
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -47,9 +110,12 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
 # Slew is repaired to 20% inside the limit: long nets that the global
 # routes put just inside it came out of detailed routing up to 13% over.
 global_route -start_incremental
+place_hold_buffers_at_loads
+detailed_placement
 repair_design -slew_margin 20
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+place_hold_buffers_at_loads
 detailed_placement
 global_route -end_incremental -congestion_report_file build/rqs/reports/6_congestion_repair.rpt
 
