@@ -154,18 +154,78 @@ paths are ``push_valid`` into the push clock gates' enables (-18.3 and
 ``scan_in`` port into a partition (-9.6 ps). Its repair was still running
 when this record was written.
 
-7. What the next run must change
-================================
-
-Hold repair must not leave a weak buffer in front of a long wire: the hold
-buffers that the clock-tree stage adds at the north ports drive the whole
-wire to the spine. The top then needs its detailed route, GDS and sign-off,
-and the checks that read them.
+7. Clock tree with the chain ends' own buffers
+==============================================
 
 The scan_out miss of rqs-place-5 had two causes: chain 1's last flop drives
 eight functional loads, whose buffering carried the scan branch, and the
 buffer in front of each ``scan_out`` pin came from the RTL's tie-off, not
 from ``buffer_ports``, so it was never held at its pin. From commit 609aef8
 each chain end gets a buffer of its own and the scan_out buffers move to
-their pins; a placement of the rqs-place-5 grid database with that change
-(rqs-place-6) ends at +11.1 ps at SS.
+their pins. The placement from the grid database of the rebuild
+(rqs-place-6, commit 4825370) ends at +11.1 ps at SS, and its clock tree
+(rqs-cts-4) gives:
+
+=============================================  =================
+Figure (rqs-cts-4)                             Value
+=============================================  =================
+Register mean arrival, SS / FF (ps)            527.1 / 325.2
+Partition pin arrival, SS / FF (ps)            272.0 / 183.3
+Offset, SS / FF (ps)                           255.1 / 142.0
+Setup WNS at SS after repair (ps)              -19.3
+Hold WNS at SS / FF after repair (ps)          +7.8 / -7.2
+Hold buffers added by the stage                167
+Cells, taps included                           61,506
+Standard-cell and macro area                   70,002 um2, 57%
+=============================================  =================
+
+The setup miss is ``scan_in[21]`` into ``u_bank3/scan_in[1]``: the port
+sits on the south edge and the partition pin across the spine, and the
+last wire buffer drives 47 fF with 462 ps of slew at the pin. The hold
+miss at FF is ``refill_req_mask[24]`` into ``u_refill_alloc/next_mask[24]``,
+whose port also starts a setup path with 3 ps to spare, so hold repair
+could not add delay at the port.
+
+8. Hold buffers in front of long wires
+======================================
+
+Hold repair places each new buffer at its driver. In the rqs-cts-4
+database, 643 of the 4,046 hold buffers, all BUFx2, had a load more than
+20 um away, and 134 more than 50 um, up to 90 um with a single load. Each
+of them drives the whole wire to its register, which is the weakness
+noted in design review R24. From commit 145154a the global-route stage
+moves every hold buffer whose loads lie within 20 um of each other onto
+those loads, repeating so that a chain of buffers follows, and legalises
+them. The delay stays at the register and the original driver, which is
+stronger, takes the wire. On rqs-cts-4 this moved 675 buffers, with a
+largest legalisation move of 7.7 um.
+
+9. Repair on the global routes
+==============================
+
+Global routing of the rqs-cts-4 database (rqs-groute-4, commit 145154a,
+which moved the hold buffers at the start of its repair) took 37 minutes,
+with no overflow, and gave -11.6 ps at SS (TNS -41.9 ps) and hold -11.2 ps
+at FF before repair:
+
+=====  ===========  ======
+Layer  Direction    Usage
+=====  ===========  ======
+M2     horizontal   32.4%
+M3     vertical     27.6%
+M4     horizontal   31.6%
+M5     vertical     14.7%
+M6     horizontal   25.7%
+M7     vertical     5.7%
+=====  ===========  ======
+
+Its repair did not finish. ``repair_design`` had not reported its first
+group of nets after 100 minutes, and a trial without it spent 20 minutes in
+``repair_timing -setup`` on nine endpoints without ending an iteration. A
+stack sample of both showed the same cause: each resizer move calls
+``GlobalRouter::updateDirtyRoutes``, which runs a whole FastRoute pass,
+overflow count included, over the die's grid. The global-route stage
+therefore no longer repairs. The placement and clock-tree stages keep
+their repairs, and the hold buffers are moved before global routing, so
+that the global routes already run to their new places.
+

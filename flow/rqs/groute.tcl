@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl: rqs global route and repair on M2 to M7
+# groute.tcl: rqs global route on M2 to M7
 # ============================================================================
 
 set timing_corners {slow fast}
@@ -85,6 +85,13 @@ proc place_hold_buffers_at_loads {} {
 }
 
 # ============================================================================
+# Hold buffers onto their loads
+# ============================================================================
+
+place_hold_buffers_at_loads
+detailed_placement
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -100,33 +107,15 @@ global_route -congestion_iterations 50 -verbose -resistance_aware \
 estimate_parasitics -global_routing
 read_timed_constraints
 report_corner_slack "global route"
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded > build/rqs/reports/6_groute_before_setup.rpt
-
-# ============================================================================
-# Repair on global routes
-# ============================================================================
-
-# Slew is repaired to 20% inside the limit: long nets that the global
-# routes put just inside it came out of detailed routing up to 13% over.
-global_route -start_incremental
-place_hold_buffers_at_loads
-detailed_placement
-repair_design -slew_margin 20
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-place_hold_buffers_at_loads
-detailed_placement
-global_route -end_incremental -congestion_report_file build/rqs/reports/6_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-read_timed_constraints
-report_corner_slack "global route repair"
 report_clock_skew
 report_worst_paths build/rqs/reports/6_groute
 report_design_area
 puts "cells: [llength [$block getInsts]]"
 
+# No repair follows on the global routes. Each resizer move there reroutes
+# its nets by a whole FastRoute pass over the die, and repair_design had not
+# passed its first net after 100 minutes; the repairs of the placement and
+# clock-tree stages stand.
 global_connect
 write_db build/rqs/6_groute.odb
 write_groute_slack build/rqs/reports/6_groute_slack.txt
