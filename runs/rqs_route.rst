@@ -229,3 +229,23 @@ therefore no longer repairs. The placement and clock-tree stages keep
 their repairs, and the hold buffers are moved before global routing, so
 that the global routes already run to their new places.
 
+10. Track usage of the global routes
+====================================
+
+The router reports congestion only where a routing cell overflows, and
+rqs-groute-5 has none, so the map below is drawn by ``make rqs-usage-map``
+(flow/rqs/usage_map.tcl and flow/rqs/image.py) from the route guides. Each
+10 um tile counts the guides that cross its centre line in each direction
+against the tracks of the layers that are free there. Power straps are not
+deducted, and the M2 guides include pin-access patches, so the figure is an
+estimate and is highest beside dense logic.
+
+.. image:: rqs_groute_usage.png
+
+Tiles are yellow from 60%, orange from 80% and red from 95% of the busier
+direction. The busiest tiles run along both edges of the spine, where the
+partitions' pin rows meet it, with a peak of 103.5% horizontal at x = 90
+to 100 um, y = 100 to 110 um, just east of ``u_bank4``, the cut that the
+floorplan's wiring budget names. The vertical peak is 87.5%. The spine's
+centre, around the sensor, stays under 60%.
+

@@ -40,7 +40,7 @@ RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
 .PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route \
-        rqs-final rqs-groute
+        rqs-final rqs-groute rqs-usage-map
 
 qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
@@ -205,3 +205,12 @@ rqs-congestion: $(RQS_BUILD)/4_place.odb
 	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/4_place.def \
 	    -rd congestion=$(RQS_BUILD)/reports/5_congestion.rpt -rd out=$(RQS_BUILD)/5_congestion.png \
 	    -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/5_congestion_image.log 2>&1
+
+# Track usage of the global routes in 10 um tiles, drawn over the placement
+rqs-usage-map: $(RQS_BUILD)/6_usage.png
+
+$(RQS_BUILD)/6_usage.png: $(RQS_BUILD)/6_groute.odb flow/rqs/usage_map.tcl flow/rqs/image.py
+	$(RQS_OPENROAD) flow/rqs/usage_map.tcl > $(RQS_LOGS)/6_usage_map.log 2>&1
+	klayout -zz -r flow/rqs/image.py -rd layout=$(RQS_BUILD)/4_place.def \
+	    -rd usage=$(RQS_BUILD)/reports/6_usage.csv -rd out=$@ \
+	    -rd lefs="$(RQS_IMAGE_LEFS)" > $(RQS_LOGS)/6_usage_image.log 2>&1

@@ -3,7 +3,8 @@
 # ============================================================================
 # Run as: klayout -zz -r flow/rqs/image.py -rd layout=DEF -rd out=PNG -rd lefs="LEF ..."
 # With -rd congestion=RPT, the global router's overflowing cells are drawn
-# over the placement.
+# over the placement, and with -rd usage=CSV the tiles of usage_map.tcl
+# whose busier direction passes 60% of its tracks.
 
 import os
 import re
@@ -104,6 +105,23 @@ if congestion_file:
             canvas.shapes(overflow_layers[(direction, level)]).insert(box)
 
 # ============================================================================
+# Track usage
+# ============================================================================
+
+USAGE = [(60.0, 0xf0d000), (80.0, 0xf08000), (95.0, 0xc00000)]
+usage_layers = [picture.layer(210 + index, 0) for index in range(len(USAGE))]
+usage_file = globals().get("usage")
+if usage_file:
+    with open(usage_file) as table:
+        next(table)
+        for line in table:
+            x0, y0, x1, y1, horizontal, vertical = (float(field) for field in line.split(","))
+            busier = max(horizontal, vertical)
+            bands = [index for index, (floor, _) in enumerate(USAGE) if busier >= floor]
+            if bands:
+                canvas.shapes(usage_layers[bands[-1]]).insert(pya.DBox(x0, y0, x1, y1))
+
+# ============================================================================
 # Rendering
 # ============================================================================
 
@@ -133,6 +151,8 @@ for index, (_, _, colour) in enumerate(UNITS):
     show(f"{index + 1}/0@1", colour, True)
 for index, (_, _, colour) in enumerate(OVERFLOW):
     show(f"{200 + index}/0@1", colour, True)
+for index, (_, colour) in enumerate(USAGE):
+    show(f"{210 + index}/0@1", colour, True)
 show("100/0@1", 0x000000, False)
 
 view.zoom_fit()
