@@ -208,11 +208,16 @@ R23   The top's first detailed route         high      The sensor abstract obstr
       sensor did not help; the obstructions
       between the pins did.
 R24   At the top's global route, setup fell   high      Partly mended. Global routing     the top's global route
-      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance:     (-18.3 ps at SS before repair,
-      wires between the spine and the north             -61.2 ps before repair in a       rqs-groute-3), top sign-off
-      push pins and the west partitions,                trial, -18.3 ps on the rebuild.
-      which lie on M2 to M4 while M7 is 3.8%            Open: hold repair must not leave
-      used. Hold buffers (BUFx2) drive 64 to            a weak buffer ahead of a long
-      67 fF of such wire, and after repair              wire.
-      setup was -369.9 ps.
+      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance:     (-25.5 ps at SS, hold
+      wires between the spine and the north             -61.2 ps before repair in a       -12.6 ps at FF,
+      push pins and the west partitions,                trial, -18.3 ps on the rebuild.   rqs-groute-5), top sign-off
+      which lie on M2 to M4 while M7 is 3.8%            Hold buffers whose loads lie
+      used. Hold buffers (BUFx2) drive 64 to            within 20 um of each other are
+      67 fF of such wire, and after repair              moved onto them before global
+      setup was -369.9 ps.                              routing (675 moved).
+                                                        Open: repair on the global
+                                                        routes is too slow to run, and
+                                                        port registers behind clock
+                                                        gates (push, refill) miss both
+                                                        setup and hold by up to 25 ps.
 ====  ======================================  ========  ================================  ============================
