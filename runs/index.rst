@@ -12,27 +12,31 @@ short record beside this table. Slack is at the slow corner (SS, 0.63 V,
 specification's uncertainties. A dash marks a figure that the run did not
 reach.
 
-=================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
-Run                Commit    Stage reached   WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Area (um2)   Record
-=================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
-qbank-place-1      cb07bec   placement       +7.6       0          --        --        --     3,676        qbank_place.rst
-qbank-route-1      70f2b11   sign-off        +5.4       0          +5.5      0         0      4,250        qbank_route.rst
-rqs-place-1        449806e   global place    -172.0     -1,520     --        --        --     --           rqs_place.rst
-rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --     --           rqs_place.rst
-rqs-place-3        86883dd   placement       -86.9      -158.5     --        --        --     69,344       rqs_place.rst
-rqs-cts-1          86883dd   clock tree      -800.1     -66,926    -236.7    --        --     --           rqs_place.rst
-qbank-route-2      f8d5891   sign-off        -0.9       -0.9       +4.9      0         0      4,241        qbank_route.rst
-qbank-route-3      b860b85   sign-off        met        0          met       0         0      --           qbank_route.rst
-qbank-route-4      1252f2f   sign-off        +14.7      0          +7.2      0         0      4,241        qbank_route.rst
-rqs-place-4        04dffcc   placement       +8.4       0          --        --        --     69,340       rqs_place.rst
-rqs-cts-2          04dffcc   clock tree      +2.3       0          +8.0      --        --     70,139       rqs_route.rst
-rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0         --     70,359       rqs_route.rst
-rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --     69,289       rqs_route.rst
-rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --     70,007       rqs_route.rst
-rqs-groute-2       68da121   global route    -252.5     -3,387     -11.3     0         --     --           rqs_route.rst
-rqs-groute-3       b07b040   global route    -18.3      -63.7      -11.8     0         --     --           rqs_route.rst
-rqs-place-6        609aef8   placement       +11.1      0          --        --        --     69,283       rqs_route.rst
-=================  ========  ==============  =========  =========  ========  ========  =====  ===========  ================
+=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
+Run                Commit    Stage reached   WNS (ps)   TNS (ps)   Hold      Overflow  DRC      Area (um2)   Record
+=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
+qbank-place-1      cb07bec   placement       +7.6       0          --        --        --       3,676        qbank_place.rst
+qbank-route-1      70f2b11   sign-off        +5.4       0          +5.5      0         0        4,250        qbank_route.rst
+rqs-place-1        449806e   global place    -172.0     -1,520     --        --        --       --           rqs_place.rst
+rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --       --           rqs_place.rst
+rqs-place-3        86883dd   placement       -86.9      -158.5     --        --        --       69,344       rqs_place.rst
+rqs-cts-1          86883dd   clock tree      -800.1     -66,926    -236.7    --        --       --           rqs_place.rst
+qbank-route-2      f8d5891   sign-off        -0.9       -0.9       +4.9      0         0        4,241        qbank_route.rst
+qbank-route-3      b860b85   sign-off        met        0          met       0         0        --           qbank_route.rst
+qbank-route-4      1252f2f   sign-off        +14.7      0          +7.2      0         0        4,241        qbank_route.rst
+rqs-place-4        04dffcc   placement       +8.4       0          --        --        --       69,340       rqs_place.rst
+rqs-cts-2          04dffcc   clock tree      +2.3       0          +8.0      --        --       70,139       rqs_route.rst
+rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0         --       70,359       rqs_route.rst
+rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --       69,289       rqs_route.rst
+rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --       70,007       rqs_route.rst
+rqs-groute-2       68da121   global route    -252.5     -3,387     -11.3     0         --       --           rqs_route.rst
+rqs-groute-3       b07b040   global route    -18.3      -63.7      -11.8     0         --       --           rqs_route.rst
+rqs-place-6        609aef8   placement       +11.1      0          --        --        --       69,283       rqs_route.rst
+rqs-cts-4          0c5ebcf   clock tree      -19.3      -19.3      -7.2      --        --       70,002       rqs_route.rst
+rqs-groute-4       145154a   global route    -11.6      -41.9      -11.2     0         --       --           rqs_route.rst
+rqs-groute-5       8e69453   global route    -25.5      -88.2      -12.6     0         --       --           rqs_route.rst
+rqs-route-1        bc5ccae   detailed route  --         --         --        --        101,852  --           rqs_route.rst
+=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
 port skew; its slack check passed, and its figures were not kept. The top's
@@ -40,5 +44,8 @@ runs rqs-cts-2 and rqs-groute-1 read the partition views of qbank-route-2;
 the detailed route that followed rqs-groute-1 stopped in pin access
 (rqs_route.rst, section 4). rqs-groute-2 and rqs-groute-3 give their slack
 before repair on the same clock-tree database (rqs-cts-3), without and with
-layer assignment by resistance; neither repair had finished. The runs of the testbench, the
+layer assignment by resistance; neither repair had finished, nor had that
+of rqs-groute-4, whose slack is also before repair. rqs-groute-5 has no
+repair stage. rqs-route-1 was stopped after the router's first pass, whose
+violation count the DRC column gives. The runs of the testbench, the
 mutants and the protocol models are recorded in bench.rst and models.rst.

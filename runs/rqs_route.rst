@@ -2,14 +2,15 @@
 .. rqs_route.rst: the top's clock tree, global route and first detailed route
 .. ============================================================================
 
-=======================================================
-rqs-cts-2 and rqs-groute-1: the top's first route pass
-=======================================================
+=============================================
+rqs-cts-2 to rqs-route-1: the top's route runs
+=============================================
 
-The top was taken from its placement (rqs-place-4, commit 04dffcc, with the
-partition views of qbank-route-2) through the clock tree and global route
-with repair. Its detailed route stopped in pin access. No routed database,
-GDS or sign-off run of the top exists yet.
+The top was first taken from its placement (rqs-place-4, commit 04dffcc,
+with the partition views of qbank-route-2) through the clock tree and global
+route with repair, and its detailed route stopped in pin access (sections 1
+to 4). A rebuild on the mended sensor abstract and the partition views of
+qbank-route-4 followed (sections 5 to 11), up to a first detailed route.
 
 1. Clock tree
 =============
@@ -248,4 +249,29 @@ partitions' pin rows meet it, with a peak of 103.5% horizontal at x = 90
 to 100 um, y = 100 to 110 um, just east of ``u_bank4``, the cut that the
 floorplan's wiring budget names. The vertical peak is 87.5%. The spine's
 centre, around the sensor, stays under 60%.
+
+11. Detailed route
+==================
+
+The first detailed route of the top on the rqs-groute-5 database
+(rqs-route-1, commit bc5ccae, eight threads, up to 64 passes) was stopped
+after its first pass, which took 59 minutes and 25.3 GB and left 101,852
+violations:
+
+====================  =====  =====  =====  =====  =====  =====  ====
+Violation             M2     M3     M4     M5     M6     M7     Cuts
+====================  =====  =====  =====  =====  =====  =====  ====
+Short                 14679  5863   9326   1156   1877   185    1616
+End-of-line keep-out  13317  7221   11559  2049   986    45     0
+End-of-line spacing   3382   2185   1918   340    214    15     0
+Metal spacing         2524   5599   3376   463    987    70     0
+Cut spacing           0      0      0      0      0      0      4445
+Recheck               2784   1926   980    348    154    32     0
+====================  =====  =====  =====  =====  =====  =====  ====
+
+M1 has 211 metal spacing and 20 recheck violations besides. The routed
+length is 1,840,795 um, 23% of it on M2, with 925,027 vias. Each further
+pass takes about as long, so the route stage now stops after the first
+pass (commit 62f9b32, at twelve threads) and keeps its violations in the
+database, so that the GDS and every sign-off check can run on it.
 

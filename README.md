@@ -28,45 +28,54 @@ runs/qbank_routed.png.
 
 The design is **not signed off**. The partition `qbank` is routed, streamed
 to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-4,
-commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF). The top `rqs` has
-been placed, given its clock tree and routed globally with no overflow (runs
-rqs-place-4, rqs-cts-2 and rqs-groute-1, commit 04dffcc, on the partition
-views of qbank-route-2), but setup at global route is -369.9 ps at SS from
-long wires on the lower layers, and its first detailed route stopped in pin
-access at the sensor. The sensor abstract has been mended (commit 68da121),
-and with layer assignment by resistance (commit b07b040) a rebuild's global
-route came to -18.3 ps before repair (run rqs-groute-3). The top has no
-routed database, GDS or sign-off run yet, and so the flat
-timing, the sensor's quiet-supply check and the top's scan flush have not
-run either. Every open item stands in signoff/pending with its reason, and
-runs/index.rst lists the runs.
+commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF).
 
-RTL freeze has not been declared: the partition's RTL changed in this pass
-(commit 1252f2f, design review R21), and the top's routing has not yet shown
-whether its long push wires call for an RTL change.
+The top `rqs` runs from RTL to GDS through `make` (commit 62f9b32), with one
+open fault in its layout: detailed routing stops after the router's first
+pass, which leaves about 100,000 spacing and short violations on M2 to M4
+beside the partitions' pin rows (run rqs-route-1), because each further
+pass takes as long as the first. Global routing ends with no overflow, and
+the track usage map in runs/rqs_route.rst shows the busiest tiles along
+the spine's edges. Setup and hold at global route miss by up to 25.5 ps at
+SS and 12.6 ps at FF, on north push ports and west refill ports into port
+registers behind clock gates (run rqs-groute-5); repair on the global
+routes does not finish (runs/rqs_route.rst, section 9). The sign-off checks
+of the top that need no layout pass (lock, design, bench, coverage,
+mutants, size, goals). Every open item stands in signoff/pending with its
+reason and figure, and runs/index.rst lists the runs.
+
+RTL freeze is declared at commit 1252f2f, whose RTL both levels still use.
+The top's runs since then call for no RTL change: its remaining misses lie
+in the layout (port registers' clock skew and hold delay, and the detailed
+route). The outline fixed at freeze is 416.616 x 298.240 um (1.397 : 1),
+derived in the specification, section 8.2, from the partition's 92.654 x
+81.120 um at 52% utilisation, 10 um channels, 8 um margins and the 120 um
+spine. The measured utilisation is 52.0% for the partition as sized and 57%
+after routing (qbank-route-4), and 57% of the top's core after its clock
+tree (rqs-cts-4).
 
 The table gives the specification's targets against the measured figures,
 each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs +2.3 ps after its clock tree, -369.9 ps at global route | qbank-route-4, rqs-cts-2, rqs-groute-1 |
-| Hold at FF | met | qbank +7.2 ps; rqs +8.0 ps after its clock tree, -7.7 ps at global route | qbank-route-4, rqs-cts-2, rqs-groute-1 |
+| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -19.3 ps after its clock tree, -25.5 ps at global route | qbank-route-4, rqs-cts-4, rqs-groute-5 |
+| Hold at FF | met | qbank +7.2 ps; rqs -7.2 ps after its clock tree, -12.6 ps at global route | qbank-route-4, rqs-cts-4, rqs-groute-5 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
 | qbank size | about 20,000 cells | 13,244 synthesised | qbank-route-4 |
-| rqs own logic | about 18,000 cells | 43,817 placed, 62,653 with the clock tree and taps | rqs-place-4, rqs-cts-2 |
-| Die | about 1.4 : 1, long side east-west | 416.83 x 298.24 um, 1.40 : 1 as placed; 416.62 x 298.24 um from the partition of qbank-route-4 | rqs-place-4 |
+| rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
+| Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
 | Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
-| Top utilisation | none set | 57% after the clock tree | rqs-cts-2 |
+| Top utilisation | none set | 57% after the clock tree | rqs-cts-4 |
 | SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | not run | |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route | rqs-groute-1 |
+| Spine routing | no overflow | 0 at global route, peak tile usage 103.5% (estimate) | rqs-groute-5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
