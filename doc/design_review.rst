@@ -189,7 +189,8 @@ R21   In the partition, drain_ready enables   medium    The shift buffer works o
       Three buffers delaying each drain                 drain gate's clock. A fourth had
       gate's clock closed it at first                   put the drain's output registers
       (+5.4 ps); a later rebuild missed by              70 ps from the mean arrival,
-      0.9 ps on the same path.                          over the 55.6 ps port skew limit.
+      0.9 ps on the same path.                          over the 55.6 ps port skew
+                                                        limit.
 R22   At the top's first clock tree the       high      Each entry's clock gate opens on  bench runs (every landing
       landing FIFOs' entry clock gates took             the free entry that the next      record checked at the hit
       trav_valid in their enables. The port             record will take, from the write  ports), top sign-off
@@ -201,21 +202,21 @@ R22   At the top's first clock tree the       high      Each entry's clock gate 
       clocks mended setup but put port                  registers.
       registers 74 ps behind the mean
       arrival.
-R23   The top's first detailed route         high      The sensor abstract obstructs M4  pin access of the placed top
+R23   The top's first detailed route          high      The sensor abstract obstructs M4  pin access of the placed top
       stopped in pin access: no access point            only east of its 1.1 um pin       (every pin reached), the top's
       for u_sensor/trim[5]. Removing the                strip (specification, section     detailed route (not yet run
       straps around the pin or moving the               8.5).                             with the mended abstract)
       sensor did not help; the obstructions
       between the pins did.
 R24   At the top's global route, setup fell   high      Partly mended. Global routing     the top's global route
-      from +2.3 ps to -314.9 ps at SS on long           assigns layers by resistance:     (-25.5 ps at SS, hold
-      wires between the spine and the north             -61.2 ps before repair in a       -12.6 ps at FF,
-      push pins and the west partitions,                trial, -18.3 ps on the rebuild.   rqs-groute-5), top sign-off
-      which lie on M2 to M4 while M7 is 3.8%            Hold buffers whose loads lie
-      used. Hold buffers (BUFx2) drive 64 to            within 20 um of each other are
-      67 fF of such wire, and after repair              moved onto them before global
-      setup was -369.9 ps.                              routing (675 moved).
-                                                        Open: repair on the global
+      from +2.3 ps to -314.9 ps at SS on                assigns layers by resistance:     (-25.5 ps at SS, hold
+      long wires between the spine and the              -61.2 ps before repair in a       -12.6 ps at FF,
+      north push pins and the west                      trial, -18.3 ps on the rebuild.   rqs-groute-5), top sign-off
+      partitions, which lie on M2 to M4                 Hold buffers whose loads lie
+      while M7 is 3.8% used. Hold buffers               within 20 um of each other are
+      (BUFx2) drive 64 to 67 fF of such                 moved onto them before global
+      wire, and after repair setup was                  routing (675 moved).
+      -369.9 ps.                                        Open: repair on the global
                                                         routes is too slow to run, and
                                                         port registers behind clock
                                                         gates (push, refill) miss both

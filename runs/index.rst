@@ -36,6 +36,7 @@ rqs-cts-4          0c5ebcf   clock tree      -19.3      -19.3      -7.2      -- 
 rqs-groute-4       145154a   global route    -11.6      -41.9      -11.2     0         --       --           rqs_route.rst
 rqs-groute-5       8e69453   global route    -25.5      -88.2      -12.6     0         --       --           rqs_route.rst
 rqs-route-1        bc5ccae   detailed route  --         --         --        --        101,852  --           rqs_route.rst
+rqs-route-2        62f9b32   detailed route  --         --         --        --        101,852  --           rqs_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -46,6 +47,6 @@ the detailed route that followed rqs-groute-1 stopped in pin access
 before repair on the same clock-tree database (rqs-cts-3), without and with
 layer assignment by resistance; neither repair had finished, nor had that
 of rqs-groute-4, whose slack is also before repair. rqs-groute-5 has no
-repair stage. rqs-route-1 was stopped after the router's first pass, whose
-violation count the DRC column gives. The runs of the testbench, the
+repair stage. rqs-route-1 and rqs-route-2 were stopped after the router's
+first pass, whose violation count the DRC column gives. The runs of the testbench, the
 mutants and the protocol models are recorded in bench.rst and models.rst.

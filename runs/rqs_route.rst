@@ -271,7 +271,30 @@ Recheck               2784   1926   980    348    154    32     0
 
 M1 has 211 metal spacing and 20 recheck violations besides. The routed
 length is 1,840,795 um, 23% of it on M2, with 925,027 vias. Each further
-pass takes about as long, so the route stage now stops after the first
-pass (commit 62f9b32, at twelve threads) and keeps its violations in the
-database, so that the GDS and every sign-off check can run on it.
+pass takes about as long, so the route stage was set to stop after the
+first pass (commit 62f9b32, at twelve threads) and keep its violations in
+the database, so that the GDS and every sign-off check can run on it.
+
+That run (rqs-route-2) repeated the first pass exactly, 101,852 violations
+in 45 minutes with a peak of 27.1 GB, and then began a second pass: the
+router counts its end iteration inclusively, so an end iteration of 1 runs
+two passes. The run was stopped there, at the end of the session, and the
+route stage now gives an end iteration of 0. No run has yet taken the top
+from its detailed route to the final database, GDS and sign-off, so the
+flat timing, the sensor's quiet-supply check and the top's scan flush have
+not run.
+
+12. What the next run must do
+=============================
+
+The route stage as committed gives the first run that reaches the final
+database and GDS of the top; the top's sign-off run, the flat timing, the
+sensor's supply check and the scan flush then list what they find. The
+router's violations lie beside the partitions' pin rows, where the usage
+map is busiest, so the spine's edge tiles need fewer wires or more tracks
+before detailed routing can end clean. The port registers behind clock
+gates on the push and refill ports miss setup and hold together at global
+route, which calls for their clock arrival to be set by hand or for hold
+delay placed at the register, since repair on the global routes does not
+finish in the time that a run allows.
 

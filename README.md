@@ -30,12 +30,15 @@ The design is **not signed off**. The partition `qbank` is routed, streamed
 to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-4,
 commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF).
 
-The top `rqs` runs from RTL to GDS through `make` (commit 62f9b32), with one
-open fault in its layout: detailed routing stops after the router's first
-pass, which leaves about 100,000 spacing and short violations on M2 to M4
-beside the partitions' pin rows (run rqs-route-1), because each further
-pass takes as long as the first. Global routing ends with no overflow, and
-the track usage map in runs/rqs_route.rst shows the busiest tiles along
+The top `rqs` runs through `make` from RTL to its detailed route, which
+has one open fault: the router's first pass leaves 101,852 spacing and
+short violations on M2 to M4 beside the partitions' pin rows (runs
+rqs-route-1 and rqs-route-2), and each further pass takes as long as the
+first, 45 to 60 minutes. The route stage therefore stops after the first
+pass (commit 62f9b32, iteration limit corrected in the next commit), but no
+run has yet gone on from it to the final database, GDS and sign-off, so the
+top has no routed database or GDS. Global routing ends with no overflow,
+and the track usage map in runs/rqs_route.rst shows the busiest tiles along
 the spine's edges. Setup and hold at global route miss by up to 25.5 ps at
 SS and 12.6 ps at FF, on north push ports and west refill ports into port
 registers behind clock gates (run rqs-groute-5); repair on the global
