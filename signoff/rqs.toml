@@ -58,12 +58,6 @@ reason = "scan flops are swapped in at the floorplan and chained after placement
 # ============================================================================
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift both resets are held inactive and every flop takes its scan input"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]

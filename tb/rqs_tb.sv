@@ -2225,6 +2225,10 @@ module rqs_tb;
         wait_reset_done();
         wait_ring_cycles(4);
 
+        // A random start can hold the sample request for a few cycles
+        // before the first reset acts, which the unit need not avoid
+        tdsensor_stim_pkg::long_request_count = 0;
+
         case (test_name)
             "workload":   run_workload();
             "refill":     run_refill();
