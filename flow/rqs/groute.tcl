@@ -92,6 +92,23 @@ place_hold_buffers_at_loads
 detailed_placement
 
 # ============================================================================
+# Repair after the move
+# ============================================================================
+
+# A moved buffer leaves its wire to the old driver, often an input buffer
+# or the port itself. Without this repair the routed top had 1,701 pins
+# over the slew limit, up to 958 ps (rqs-route-3). The margins allow for
+# routed wires being longer than the placement estimate.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+report_corner_slack "hold buffer move"
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -skip_last_gasp
+report_corner_slack "repair after the move"
+detailed_placement
+
+# ============================================================================
 # Global route
 # ============================================================================
 
