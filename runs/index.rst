@@ -37,16 +37,26 @@ rqs-groute-4       145154a   global route    -11.6      -41.9      -11.2     0  
 rqs-groute-5       8e69453   global route    -25.5      -88.2      -12.6     0         --       --           rqs_route.rst
 rqs-route-1        bc5ccae   detailed route  --         --         --        --        101,852  --           rqs_route.rst
 rqs-route-2        62f9b32   detailed route  --         --         --        --        101,852  --           rqs_route.rst
+rqs-route-3        9504712   sign-off        -43.4      -135.2     -12.8     0         101,852  69,678       rqs_signoff.rst
+rqs-groute-6       9504712   global route    --         --         --        --        --       --           rqs_signoff.rst
+rqs-groute-7       9504712   global route    --         --         --        --        --       --           rqs_signoff.rst
+rqs-place-7        b1d3cbd   placement       +10.2      0          --        --        --       69,291       rqs_signoff.rst
+rqs-cts-5          b1d3cbd   clock tree      -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
 port skew; its slack check passed, and its figures were not kept. The top's
 runs rqs-cts-2 and rqs-groute-1 read the partition views of qbank-route-2;
 the detailed route that followed rqs-groute-1 stopped in pin access
-(rqs_route.rst, section 4). rqs-groute-2 and rqs-groute-3 give their slack
+(record of the top's route runs, section 4). rqs-groute-2 and rqs-groute-3 give their slack
 before repair on the same clock-tree database (rqs-cts-3), without and with
 layer assignment by resistance; neither repair had finished, nor had that
 of rqs-groute-4, whose slack is also before repair. rqs-groute-5 has no
 repair stage. rqs-route-1 and rqs-route-2 were stopped after the router's
-first pass, whose violation count the DRC column gives. The runs of the testbench, the
-mutants and the protocol models are recorded in bench.rst and models.rst.
+first pass, whose violation count the DRC column gives; rqs-route-3 is
+the same route taken on to fill, GDS and sign-off, whose slack figures are
+sign-off's. rqs-groute-6 and rqs-groute-7 are global routes with layer
+adjustments, the second with repair after the hold buffer move, which had
+not converged when they were stopped. rqs-place-7 and rqs-cts-5 rebuild
+the top from the synthesis that the assertion arm's change remapped. The runs of the testbench, the
+mutants and the protocol models have records of their own.

@@ -32,5 +32,5 @@ Worst path             drain_ready       drain_ready
 
 The floorplan keeps the hit pair west. The 750 ps budget of ``drain_ready``
 leaves about 330 ps inside the partition, and that path is still the worst
-one after the clock tree (see qbank_route.rst). Scan flops were not yet in
-this run.
+one after the clock tree (see the record of the partition's route runs).
+Scan flops were not yet in this run.

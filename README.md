@@ -13,16 +13,16 @@ hit queues, one per shader class. The top level `rqs` holds the shared logic,
 a thermal and droop sensor black box (`tdsensor`) and eight copies of the
 hardened partition `qbank`, each with six two-port 128 x 64 register files.
 
-![Placed rqs top level](runs/rqs_placed.png)
+![Routed rqs top level](runs/rqs_routed.png)
 
-The picture shows the placed top (run rqs-place-4, commit 04dffcc): the
+The picture shows the routed top (run rqs-route-3, commit 9504712): the
 partitions in two rows, the south row mirrored, and the spine between them
 with the refill logic at the west end (blue), the push registers north of
 the spine's centre (green), the sensor (red) with the ring controller and
-sensor interface west of it (magenta), and the landing FIFOs and crossbar at
-the east end (orange). The grey rows across the spine are buffer chains on
-long nets. The routed partition (run qbank-route-4, commit 1252f2f) is in
-runs/qbank_routed.png.
+sensor interface west of it (magenta), and the landing FIFOs and crossbar
+at the east end (orange). The grey is the top's wiring, densest along the
+partitions' pin rows. The routed partition (run qbank-route-4, commit
+1252f2f) is in runs/qbank_routed.png.
 
 ## Status
 
@@ -30,40 +30,47 @@ The design is **not signed off**. The partition `qbank` is routed, streamed
 to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-4,
 commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF).
 
-The top `rqs` runs through `make` from RTL to its detailed route, which
-has one open fault: the router's first pass leaves 101,852 spacing and
-short violations on M2 to M4 beside the partitions' pin rows (runs
-rqs-route-1 and rqs-route-2), and each further pass takes as long as the
-first, 45 to 60 minutes. The route stage therefore stops after the first
-pass (commit 62f9b32, iteration limit corrected in the next commit), but no
-run has yet gone on from it to the final database, GDS and sign-off, so the
-top has no routed database or GDS. Global routing ends with no overflow,
-and the track usage map in runs/rqs_route.rst shows the busiest tiles along
-the spine's edges. Setup and hold at global route miss by up to 25.5 ps at
-SS and 12.6 ps at FF, on north push ports and west refill ports into port
-registers behind clock gates (run rqs-groute-5); repair on the global
-routes does not finish (runs/rqs_route.rst, section 9). The sign-off checks
-of the top that need no layout pass (lock, design, bench, coverage,
-mutants, size, goals). Every open item stands in signoff/pending with its
-reason and figure, and runs/index.rst lists the runs.
+The top `rqs` runs through `make` from RTL to a routed database and GDS,
+and the sign-off command has run on it to its verdict in both modes (run
+rqs-route-3, commit 9504712): SIGNOFF FAIL. Its detailed route stops after
+the router's first pass, which leaves 101,852 violations, so the routing,
+DRC and LVS checks fail on shorts and spacing beside the partitions' pin
+rows. The global route that it follows counted every track as free, and
+global routes with layer adjustments had not converged after two to three
+hours. Setup misses by 43.4 ps and hold by 19.9 ps at SS, 1,701 pins break
+the slew limit, port skew is 59.9 ps against 55.6 ps, and the supply drop
+is 5.4% against 2%. The sign-off checks of function, equivalence,
+structure, placement, grid, power, parasitics and constraints pass on it.
+The project's own checks on the same run give flat timing of -46.5 ps
+setup and -25.1 ps hold at SS, all on the top's own paths, a scan flush
+that passes on all 45 chains, and 0.954% of drop at the sensor's quiet
+supply pins against 1%. Every open item stands in signoff/pending with its
+figure, and the run record rqs-route-3 gives them by class with their
+causes.
 
-RTL freeze is declared at commit 1252f2f, whose RTL both levels still use.
-The top's runs since then call for no RTL change: its remaining misses lie
-in the layout (port registers' clock skew and hold delay, and the detailed
-route). The outline fixed at freeze is 416.616 x 298.240 um (1.397 : 1),
-derived in the specification, section 8.2, from the partition's 92.654 x
-81.120 um at 52% utilisation, 10 um channels, 8 um margins and the 120 um
-spine. The measured utilisation is 52.0% for the partition as sized and 57%
-after routing (qbank-route-4), and 57% of the top's core after its clock
-tree (rqs-cts-4).
+Random-start simulation of the top's synthesised netlist found that the
+assertion arm and the bench's sensor model judged state before the first
+reset had acted. Both now wait for the reset, and synthesis still drops
+the arm. The partition's netlist is unchanged, but the top's synthesis
+maps in another order, so the top is being rebuilt from synthesis, and
+the figures above come from the netlist before that change.
+
+RTL freeze was declared at commit 1252f2f. The only RTL change since is the
+assertion arm described above, which no netlist contains. The outline
+fixed at freeze is 416.616 x 298.240 um (1.397 : 1), derived in the
+specification, section 8.2, from the partition's 92.654 x 81.120 um at 52%
+utilisation, 10 um channels, 8 um margins and the 120 um spine. The
+measured utilisation is 52.0% for the partition as sized and 57% after
+routing (qbank-route-4), and 57.1% of the top's core after routing
+(rqs-route-3).
 
 The table gives the specification's targets against the measured figures,
 each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -19.3 ps after its clock tree, -25.5 ps at global route | qbank-route-4, rqs-cts-4, rqs-groute-5 |
-| Hold at FF | met | qbank +7.2 ps; rqs -7.2 ps after its clock tree, -12.6 ps at global route | qbank-route-4, rqs-cts-4, rqs-groute-5 |
+| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -43.4 ps at sign-off, -46.5 ps flat | qbank-route-4, rqs-route-3 |
+| Hold at FF | met | qbank +7.2 ps; rqs -12.8 ps at sign-off (-19.9 ps at SS), -13.9 ps flat | qbank-route-4, rqs-route-3 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
@@ -73,12 +80,12 @@ each with the run that gave it.
 | rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
 | Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
-| Top utilisation | none set | 57% after the clock tree | rqs-cts-4 |
+| Top utilisation | none set | 57.1% after routing | rqs-route-3 |
 | SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
-| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | not run | |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% | rqs-route-3 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route, peak tile usage 103.5% (estimate) | rqs-groute-5 |
+| Spine routing | no overflow | 0 at global route with no layer adjustment, 101,852 router violations after its first pass | rqs-groute-5, rqs-route-3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
