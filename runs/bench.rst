@@ -67,8 +67,32 @@ status acknowledge cleared to 1 (bank 1)    delays the first counter copy after 
                                             by two ring cycles, within the 8 allowed
 ==========================================  =================================================
 
+The partition's own mutant run, drawn from its RTL alone and tested
+through the top's bench, had left four survivors at commit 1252f2f (28 of
+30 and 18 of 20 caught). Two of them showed that the bench was too
+narrow. A push register bit stuck at 0 survived because every task carried
+its serial number in bits 0 to 31, so bit 28 was never set; the serial now
+takes bits 0 to 23 and the rest stay random. A ring read of address 0
+stuck on survived because addresses 5 to 15 were read only before any
+traffic, when the pushed count was still zero; the ringregs run now reads
+them again after its traffic. Both are caught now (30 of 30 and 18 of
+20). The two left cannot change a port under legal inputs:
+
+==========================================  =================================================
+Survivor                                    Why no legal test at the ports shows it
+==========================================  =================================================
+hit input valid without its reset           the top clears the hit valid two edges before the
+                                            bank's reset, and no sender holds a credit before
+                                            cycle 68, so the register copies a low input for
+                                            the whole reset
+no early issue behind a landing read        the task is issued one cycle later and lands
+                                            behind at least five older prefetch entries, which
+                                            covers the grant at one push per bank every four
+                                            cycles
+==========================================  =================================================
+
 3. Coverage
 ===========
 
-All runs together reach 100% of lines (522 of 522) and of branches (191 of
-191), with no exclusion.
+All runs together reach 100% of lines (548 of 548) and of branches (205 of
+205), with no exclusion.

@@ -315,7 +315,7 @@ module rqs_tb;
         for (int i = 0; i < 8; i++)
             value[i*32 +: 32] = random_word();
         task_serial = task_serial + 1;
-        value[31:0]  = task_serial;
+        value[23:0]  = task_serial[23:0];
         value[33:32] = port[1:0];
         return value;
     endfunction
@@ -599,7 +599,7 @@ module rqs_tb;
             end else begin
                 if (refill_task_data[slot*256 +: 256] !== task_data[index])
                     fail($sformatf("slot %0d task mismatch at index %0d (got serial %0d, expected %0d)", slot, index,
-                                   refill_task_data[slot*256 +: 32], task_data[index][31:0]));
+                                   refill_task_data[slot*256 +: 24], task_data[index][23:0]));
                 if (task_edge[index] > cycle - 5)
                     fail($sformatf("task %0d pushed at edge %0d returned in cycle %0d, before it was visible", index, task_edge[index], cycle));
             end
@@ -2017,6 +2017,18 @@ module rqs_tb;
             ring_read(1 + b, 4, value);
             if (value !== 16'(b))
                 fail($sformatf("BANK_ID of bank %0d reads %0d", b, value));
+        end
+
+        // Absent bank registers read 0 with the counters nonzero
+        for (int b = 0; b < 8; b++) begin
+            for (int a = 5; a < 16; a++)
+                ring_queue_frame({1'b0, 4'(1 + b), 4'(a), 16'h5a5a}, ids[a]);
+            ring_wait(ids[15]);
+            for (int a = 5; a < 16; a++) begin
+                value = ring_result[ids[a] % 256][15:0];
+                if (value !== 16'h0)
+                    fail($sformatf("bank %0d register %0d reads %h after traffic", b, a, value));
+            end
         end
     endtask
 
