@@ -42,6 +42,7 @@ rqs-groute-6       9504712   global route    --         --         --        -- 
 rqs-groute-7       9504712   global route    --         --         --        --        --       --           rqs_signoff.rst
 rqs-place-7        b1d3cbd   placement       +10.2      0          --        --        --       69,291       rqs_signoff.rst
 rqs-cts-5          b1d3cbd   clock tree      -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
+rqs-groute-8       a7b64a6   global route    -26.3      -152.3     -5.4      0         --       70,060       rqs_signoff.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -57,6 +58,7 @@ first pass, whose violation count the DRC column gives; rqs-route-3 is
 the same route taken on to fill, GDS and sign-off, whose slack figures are
 sign-off's. rqs-groute-6 and rqs-groute-7 are global routes with layer
 adjustments, the second with repair after the hold buffer move, which had
-not converged when they were stopped. rqs-place-7 and rqs-cts-5 rebuild
-the top from the synthesis that the assertion arm's change remapped. The runs of the testbench, the
+not converged when they were stopped. rqs-place-7, rqs-cts-5 and rqs-groute-8
+rebuild the top from the synthesis that the assertion arm's change
+remapped. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -198,6 +198,15 @@ rqs-cts-4. Hold repair stopped short of its margin (RSZ-0064) and left
 -26.4 ps at FF, on scan-input paths of the crossbar's registers and on
 refill_req_mask ports into next_mask, where rqs-cts-4 had left -7.2 ps.
 
+The global route (rqs-groute-8, commit a7b64a6) moved 594 hold buffers
+onto their loads and then repaired 281 slew misses with 310 buffers and
+the hold misses to +10.0 ps at the placement estimate, before routing
+without layer adjustments with no overflow. The stage took 41 minutes. On the global
+routes, setup misses by 26.3 ps at SS (TNS -152.3 ps, scan_in[18] into a
+partition's scan input, then the refill stall into u_bank7 at -19.6 ps)
+and hold by 5.4 ps at FF (push_task ports), against -25.5 ps and -12.6 ps
+for rqs-groute-5 before the repair.
+
 8. What the next run must do
 ============================
 

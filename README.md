@@ -52,8 +52,12 @@ Random-start simulation of the top's synthesised netlist found that the
 assertion arm and the bench's sensor model judged state before the first
 reset had acted. Both now wait for the reset, and synthesis still drops
 the arm. The partition's netlist is unchanged, but the top's synthesis
-maps in another order, so the top is being rebuilt from synthesis, and
-the figures above come from the netlist before that change.
+maps in another order, so the top was rebuilt through placement, clock
+tree and global route (runs rqs-place-7 to rqs-groute-8). The global route
+now follows a repair of slew, setup and hold after the hold buffer move:
+no overflow, setup -26.3 ps at SS and hold -5.4 ps at FF. The routed
+figures above come from the netlist before that change (commit 9504712),
+and the rebuilt top has not yet been routed in detail.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
