@@ -38,11 +38,12 @@ rqs-groute-5       8e69453   global route    -25.5      -88.2      -12.6     0  
 rqs-route-1        bc5ccae   detailed route  --         --         --        --        101,852  --           rqs_route.rst
 rqs-route-2        62f9b32   detailed route  --         --         --        --        101,852  --           rqs_route.rst
 rqs-route-3        9504712   sign-off        -43.4      -135.2     -12.8     0         101,852  69,678       rqs_signoff.rst
-rqs-groute-6       9504712   global route    --         --         --        --        --       --           rqs_signoff.rst
-rqs-groute-7       9504712   global route    --         --         --        --        --       --           rqs_signoff.rst
+rqs-groute-6       9504712   global route    --         --         --        10,452    --       --           rqs_signoff.rst
+rqs-groute-7       9504712   global route    --         --         --        10,586    --       --           rqs_signoff.rst
 rqs-place-7        b1d3cbd   placement       +10.2      0          --        --        --       69,291       rqs_signoff.rst
 rqs-cts-5          b1d3cbd   clock tree      -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
 rqs-groute-8       a7b64a6   global route    -26.3      -152.3     -5.4      0         --       70,060       rqs_signoff.rst
+rqs-route-4        2d33678   final           -61.3      -262.5     -12.5     0         102,488  --           rqs_signoff.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -57,8 +58,8 @@ repair stage. rqs-route-1 and rqs-route-2 were stopped after the router's
 first pass, whose violation count the DRC column gives; rqs-route-3 is
 the same route taken on to fill, GDS and sign-off, whose slack figures are
 sign-off's. rqs-groute-6 and rqs-groute-7 are global routes with layer
-adjustments, the second with repair after the hold buffer move, which had
-not converged when they were stopped. rqs-place-7, rqs-cts-5 and rqs-groute-8
+adjustments, the second with repair after the hold buffer move, which both
+ended with overflow. rqs-place-7, rqs-cts-5 and rqs-groute-8
 rebuild the top from the synthesis that the assertion arm's change
 remapped. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -183,8 +183,8 @@ east margin. The buses between the spine and the north pins (the push tasks
 coming down and the drain records of both rows going up) pass the
 channels' mouths on M3 and M5 and spill into the partitions, where only M7
 is free, while M7 carries 17.8% of its capacity over the whole die. The second
-trial had run 38 of its 50 extra passes after two hours when it was
-stopped.
+trial ended the same way after its 50 extra passes, in 3 hours 50 minutes,
+with 10,586 overflow (M3 4,775, M2 3,122, M5 1,274).
 
 7. Rebuild from the new synthesis
 =================================
@@ -206,6 +206,14 @@ routes, setup misses by 26.3 ps at SS (TNS -152.3 ps, scan_in[18] into a
 partition's scan input, then the refill stall into u_bank7 at -19.6 ps)
 and hold by 5.4 ps at FF (push_task ports), against -25.5 ps and -12.6 ps
 for rqs-groute-5 before the repair.
+
+The same flow then took the rebuilt top through the router's first pass,
+fill, extraction and GDS (rqs-route-4, commit 2d33678): 102,488 router
+violations, setup -61.3 ps at SS and hold -19.6 ps at SS and -12.5 ps at
+FF on the extracted routes, and 1,202 pins over the slew limit, worst
+1,051.6 ps at u_push/held_task[128]/D. The repair before routing did not
+reach the long push task wires, whose routed length the placement
+estimate misses. Sign-off has not yet run on this database.
 
 8. What the next run must do
 ============================

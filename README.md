@@ -36,8 +36,8 @@ rqs-route-3, commit 9504712): SIGNOFF FAIL. Its detailed route stops after
 the router's first pass, which leaves 101,852 violations, so the routing,
 DRC and LVS checks fail on shorts and spacing beside the partitions' pin
 rows. The global route that it follows counted every track as free, and
-global routes with layer adjustments had not converged after two to three
-hours. Setup misses by 43.4 ps and hold by 19.9 ps at SS, 1,701 pins break
+global routes with layer adjustments ended with about 10,500 overflow
+after 50 passes. Setup misses by 43.4 ps and hold by 19.9 ps at SS, 1,701 pins break
 the slew limit, port skew is 59.9 ps against 55.6 ps, and the supply drop
 is 5.4% against 2%. The sign-off checks of function, equivalence,
 structure, placement, grid, power, parasitics and constraints pass on it.
@@ -56,8 +56,10 @@ maps in another order, so the top was rebuilt through placement, clock
 tree and global route (runs rqs-place-7 to rqs-groute-8). The global route
 now follows a repair of slew, setup and hold after the hold buffer move:
 no overflow, setup -26.3 ps at SS and hold -5.4 ps at FF. The routed
-figures above come from the netlist before that change (commit 9504712),
-and the rebuilt top has not yet been routed in detail.
+figures above come from the netlist before that change (commit 9504712).
+The rebuilt top's first-pass route and GDS (rqs-route-4) give setup
+-61.3 ps, 1,202 slew misses and 102,488 router violations from the flow's
+own reports; sign-off has not yet run on it.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
