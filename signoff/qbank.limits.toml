@@ -33,3 +33,8 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
+
+# Outline fixed at RTL freeze from 52% utilization: 92.654 x 81.120 um as derived
+[[goal]]
+figure = "die_area_um2"
+max = 7521

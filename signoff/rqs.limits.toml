@@ -101,3 +101,9 @@ max = 6
 [[goal]]
 figure = "bench_droop_block_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: 416.616 x 298.240 um (1.40 : 1), from the
+# partition outline, 10 um channels, 8 um margins and the 120 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 124300
