@@ -222,3 +222,56 @@ R24   At the top's global route, setup fell   high      Partly mended. Global ro
                                                         gates (push, refill) miss both
                                                         setup and hold by up to 25 ps.
 ====  ======================================  ========  ================================  ============================
+
+4. Review of the changed pin and power plan
+===========================================
+
+The pin, floorplan and grid plan of the top was changed after the first
+routes of the top (specification, sections 8.3, 8.4 and 11.1), and the change
+was reviewed once before its trial, against the requirements and the changed
+sections alone. The reviewer recomputed the track counts at each cut, the pin
+pitch per layer, the wire delay of the moved pins and the mesh drop with a
+grid model of its own, which reproduced the first mesh's sign-off drop
+(37.4 mV against 37.8 mV). The findings are listed below.
+
+====  ======================================  ========  ================================  ============================
+ID    Failing case                            Severity  Fix                               Covered by
+====  ======================================  ========  ================================  ============================
+R25   A 16 um bump footprint over straps      medium    Under every digital bump and      the top's LVS at sign-off
+      that alternate every 3 um covers five             1 um round it, M9 carries only    (no short between VDD, VSS
+      or six of them, two or three of the               the bump's own rail; all digital  and the quiet pair), IR at
+      other rail, and each quiet pad lay                M8 and M9 is cleared 1 um round   sign-off
+      over digital straps, so a pad landing             each quiet pad. The reviewer's
+      on M9 would join VDD to VSS and the               model puts the cost at 0.2 mV.
+      quiet pair to the digital grid.
+R26   The drain wires of u_bank6 were taken   low       Not a fault as placed: the        the top's global route
+      to cross the sensor on M7 beside its              sensor stands at x 244.9 um and
+      quiet stacks, with 121 free tracks for            the drain pins of u_bank6 at
+      130 wires.                                        235.1 to 245.8 um, so all but
+                                                        0.9 um of them pass west of it,
+                                                        and their wires turn east to
+                                                        their window (249.4 to 271.4 um)
+                                                        on M7, which the sensor leaves
+                                                        free.
+R27   The push wires over u_bank2 were        low       Figures corrected in the          the top's global route
+      counted as 64, not 109, and the 91                specification (316, 91 and 109);
+      over the channel between banks 1 and              the channel between banks 1 and
+      2 were not counted.                               2 carries push wires.
+R28   The mesh's share of the drop was        low       The specification quotes about    IR at sign-off
+      quoted as 4.5 mV; the partitions draw             6 mV for the mesh and counts the
+      8.0 uA per um2 over 48% of the die,               cuts between M7 and M8 and
+      and the via arrays and M7 do not                  between M6 and M7; an analysis
+      scale with the mesh, which gives 5.6              of the grid with the partitions'
+      to 6.0 mV. In the push window half                power alone read 14.4 mV (2.06%),
+      the M7 pairs stop, so a single V7 cut             most of it where the partitions
+      there would carry 517 uA (4.2 mV).                join the grid.
+====  ======================================  ========  ================================  ============================
+
+The reviewer also found sound, with its own figures: the west pins (50% of
+4,229 tracks), the east pins (13%), the spine cut east of banks 0 and 4
+(2,420 wires against 3,344 tracks at the router's capacities), the north
+row's cuts on M7 (260 to 576 wires against about 1,050 free tracks over
+each partition), the push window (68% of its free M7 tracks), the channel
+mouths, the pin-access strips (1,601 um2), the delay of the moved pins (at
+most about 82 ps against the north edge's 578 ps) and the mesh's inputs
+(520 mA, 13.3 mA per bump, 1.2 ohm per square per rail).

@@ -566,34 +566,74 @@ banks, four hit feeds and the ring), against about 2,790 tracks. Drain wires
 of ``u_bank6`` that meet the sensor cross the spine above it on M7, which the
 sensor leaves free.
 
+Global routing counts the tracks that its grid does not see as used,
+layer by layer, as listed below. Straps, the partitions' and the sensor's
+obstructions are deducted by the router itself, so the reductions cover
+only pin access and the detailed router's losses. A global route is
+accepted only with no overflow at these capacities.
+
+=====  =========  ==========================================================
+Layer  Reduction  Reason
+=====  =========  ==========================================================
+M2     50%        cell pins on M1 are reached through M2, and the cells'
+                  own short wires take most of its tracks over a row
+M3     30%        via landings of the cells' M2 wires and the partitions'
+                  M3 pins along their spine edges
+M4     30%        end-of-line spacing at the partitions' pin rows and the
+                  M5 straps' via landings in the spine
+M5     15%        via landings between the M4 and M6 buses
+M6     15%        the M5 to M7 strap joints every 5.4 um in the spine
+M7     15%        via landings of the north buses at the spine's edges
+=====  =========  ==========================================================
+
 8.4 Pins per edge
 -----------------
 
-Die pins stand on M4 and M6 on the west and east edges and on M5 and M7 on
-the south edge, at a pitch of two tracks, which gives about 18.2 pins per um.
-The north pins stand on M7 alone, on the tracks that the M7 power straps
-leave free, so that each wire can drop straight down over its partition.
-The straps take about 28% of those tracks, which leaves about 11.3 places
-per um. The pin counts are listed below.
+Every die pin stands where its wire can reach its logic without a turn
+over a partition, because over a partition only M7 is free, and only
+vertically. The west and east pins stand on M4 and M6 within the spine's
+own height (2 um inside its edges), the north pins on M7 alone on the
+tracks that the M7 power straps leave free, and the south pins on M5 and
+M7. The pin counts are listed below.
 
 =====  ===========================  =====  ===============  ============  =====
-Edge   Ports                        Pins   Span             Places        Use
+Edge   Ports                        Pins   Span             Tracks        Use
 =====  ===========================  =====  ===============  ============  =====
-west   ``refill_``                  2,133  150 um           2,730         78%
-east   ``trav_``                    540    200 um           3,640         15%
-north  ``push_``, ``drain_``        1,556  401 um           4,530         34%
+west   ``refill_``                  2,133  116 um           4,230         50%
+east   ``trav_``                    540    116 um           4,230         13%
+north  ``drain_`` (8 windows)       1,040  8 x 22 to 24 um  2,098         50%
+north  ``push_``                    516    56.7 um          769           67%
 south  clocks, resets, ``ring_``,   147    357 um           6,500         2%
        ``scan_``
 =====  ===========================  =====  ===============  ============  =====
 
-The west pins cover the 120 um of the spine's end and 15 um beside each
-row. The wires from those outer pins rise to M7 in the margin and run over
-the banks' west edges to the spine. The east pins cover the spine's end and
-40 um beside each row. On the north edge the drain pins of the two west
-columns stand over the west part of the edge and those of the two east
-columns over the east part, with the push pins between them over
-``u_bank1`` and ``u_bank2``, near the push registers. The south pins leave
-10 um clear on either side of the clock pins.
+On the west edge the pins alternate between M4 and M6, so each layer holds
+one pin every 0.109 um, 2.3 tracks of M4 and 1.7 of M6. The slots of the
+north banks stand above the request pins and those of the south banks below
+them. The east pins alternate in the same way.
+
+The north pins stand in windows over the partition pins that they connect
+to. Each partition's drain pins lie 21.7 to 32.4 um from its west edge. The
+drain pins of a north bank stand 12 to 36 um from that bank's west edge, so
+its wires rise straight up, and those of the south bank in the same column
+stand 36 to 58 um from it, so that its wires cross the spine and turn east
+by at most 36 um in the spine before they rise. Both keep the partitions'
+bit order from west to east. The push pins fill the gap from the south
+window of column 1 to the north window of column 2 (168.7 to 225.4 um),
+over the push registers at the spine centre, with the bits of the two ports
+interleaved as on the partitions' push pins. With the full strap grid that
+window would need 9.1 M7 tracks per um against 11.3 free, 81% before any
+router margin, so every other M7 strap pair in it stops at the north row's
+spine edge, which leaves 13.6 free tracks per um (67% used). Over a north
+partition the vertical wires then use 260 drain tracks in each column, and
+316 push tracks more over ``u_bank1`` and 109 over ``u_bank2``, against about
+1,050 free M7 tracks over each partition. The other 91 push wires come down
+the channel between ``u_bank1`` and ``u_bank2``, which is the only channel
+that carries wires of the north edge.
+
+No top cell is placed within 2.16 um (eight rows) of a partition's spine
+edge, so that the router reaches the partition pins through a strip free of
+cell pins. The strip takes 1,600 um2 of the spine.
 
 Each partition has 1,105 signal pins, all on its spine edge on M3 and M5 at
 a pitch of two tracks, which gives 24.3 pins per um and about 2,250 places
@@ -725,12 +765,41 @@ at 100 MHz and the clock gates are held open by ``scan_en``.
 ---------
 
 Inside each partition the grid uses M1 and M2 rails and M5 and M6 straps, and
-the partition's supply pins are on M6. The top adds M7 straps over the whole
-die and a mesh on M8 and M9 fed from bumps, which are modelled as source
-points on M9 straps at a pitch of 40 um. M8 and M9 carry power only. In the
-spine's bus band the top's straps are on M5 and M7, and M6 carries only their
-via landings, to keep the horizontal tracks free. Each SRAM macro is counted
-at 1.8 mW (an estimate) and the sensor at 1.2 mA from its quiet pair.
+the partition's supply pins are on M6. The top adds M7 straps (0.544 um, a
+VDD and VSS pair every 5.4 um) over the whole die and a mesh on M8 and M9 fed
+from bumps at a pitch of 40 um. M8 and M9 carry power only. In the spine's
+bus band the top's straps are on M5 and M7, and M6 carries only their via
+landings, to keep the horizontal tracks free. Over the north push window
+every other M7 pair stops at the spine's edge (section 8.4). Each SRAM
+macro is counted at 1.8 mW (an estimate) and the sensor at 1.2 mA from its
+quiet pair.
+
+The mesh is sized from the current. The unit draws about 364 mW (sign-off
+power check of rqs-route-3), 520 mA per rail at 0.7 V, or 4.2 uA per um2
+over the 124,200 um2 of the die. The 80 bump sites on the 40 um grid give 39
+digital bumps per rail (the quiet pair takes two), 13.3 mA per bump. The
+sign-off analysis counts M7, M8 and M9 at 0.401 ohm per square. A first mesh
+of one 1.6 um strap per rail every 40 um covered 4% of each layer, about
+10 ohm per square per rail, and dropped 37.8 mV (5.4%) at the west edge of
+``u_bank0``, 33 um from the nearest bump column. Both mesh layers now carry
+2 um straps (the widest that M8 allows), VDD and VSS alternating every 3 um
+with the 1 um spacing that 2 um wires need, so each rail covers a third of
+each layer, 1.2 ohm per square. The partitions draw about 8.0 uA per um2 over 48% of
+the die, and M7 and the via arrays do not scale with the mesh, so the
+mesh's share comes to about 6 mV. The M7 straps then carry current at most
+3 um to the nearest M8 strap. Each bump lands on M9, and under its 16 um
+footprint and 1 um round it M9 carries only the bump's own rail, so the
+bump pin covers the two or three straps of its rail there. All digital M8
+and M9 is cleared 1 um round each quiet pad. The via arrays between M8 and
+M9 are capped at 4 x 4 cuts per crossing.
+
+The rest of the top's share is where the partitions join the grid. An
+analysis of the grid alone, with each partition drawing its 42.8 mW,
+reads 10.6 to 14.4 mV at the partitions (1.5 to 2.1%), the most at
+``u_bank0`` and ``u_bank4`` in the west corners, against about 1.3 mV on
+average over the die. The cuts between M6 and M7 at the partitions' pins
+take about 1 mV of it: with the router's default cut pitch in place of
+0.34 um the worst drop read 13.4 mV.
 
 11.2 IR drop split
 ------------------
