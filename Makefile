@@ -158,6 +158,42 @@ signoff: views
 	exit $$status
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+include flow/handoff/handoff.mk
+
+.PHONY: handoff check-handoff
+
+# One OpenROAD session at a time, under make -j too
+.NOTPARALLEL: handoff check-handoff
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/manifest.txt
+
+# The unit's LEF and Liberty under a one-instance wrapper, against the port
+# budgets at the slow and fast corners. The damaged runs drop the timing arc
+# of one output from the slow Liberty, then one pin from the LEF, and each
+# must fail on what was dropped.
+HANDOFF_DAMAGED := build/checks/handoff/damaged
+
+check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF)/lib/rqs_slow.lib $(HANDOFF)/lib/rqs_fast.lib \
+               $(HANDOFF)/netlist/rqs.v
+	CORNER=slow $(OPENROAD_CHECK) scripts/check_handoff.tcl
+	CORNER=fast $(OPENROAD_CHECK) scripts/check_handoff.tcl
+	rm -rf $(HANDOFF_DAMAGED)
+	mkdir -p $(HANDOFF_DAMAGED)
+	awk '/pin\("refill_beat_valid"\)/ { port = 1 } port && /timing\(\) \{/ { drop = 1 } \
+	     drop { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) drop = port = 0; next } 1' \
+	    $(HANDOFF)/lib/rqs_slow.lib > $(HANDOFF_DAMAGED)/rqs_slow.lib
+	! CORNER=slow LIBERTY=$(HANDOFF_DAMAGED)/rqs_slow.lib $(OPENROAD_CHECK) scripts/check_handoff.tcl \
+	    | tee $(HANDOFF_DAMAGED)/liberty.log
+	grep -q 'FAIL  slow/refill/setup .*no arc at 1: refill_beat_valid$$' $(HANDOFF_DAMAGED)/liberty.log
+	sed '/^  PIN trav_credit\[3\]$$/,/^  END trav_credit\[3\]$$/d' $(HANDOFF)/lef/rqs.lef > $(HANDOFF_DAMAGED)/rqs.lef
+	! CORNER=slow LEF=$(HANDOFF_DAMAGED)/rqs.lef $(OPENROAD_CHECK) scripts/check_handoff.tcl \
+	    | tee $(HANDOFF_DAMAGED)/lef.log
+	grep -q 'FAIL  slow/lef/pins .*missing trav_credit\[3\];' $(HANDOFF_DAMAGED)/lef.log
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
