@@ -160,7 +160,8 @@ proc spread_pins {names edge layers from to} {
 }
 
 # Spread pins over the M7 tracks of the north edge that no M7 strap covers,
-# so that each pin's wire can drop straight down over its partition
+# so that each pin's wire can drop straight down over its partition. Over
+# the push window every other strap pair stops at the spine (pdn.tcl).
 proc spread_north_pins {names from to} {
     global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
     set block [ord::get_db_block]
@@ -176,13 +177,19 @@ proc spread_north_pins {names from to} {
     for {set index 0} {$index < $count} {incr index} {
         set x [ord::dbu_to_microns [expr {$origin + $index * $step}]]
         if {$x < $from || $x > $to} continue
-        set phase [expr {fmod($x - $core_x - $m7_strap_offset + $m7_strap_width / 2 + 10 * $m7_strap_pitch, \
-                              $m7_strap_pitch)}]
-        set clear 1
-        foreach {west east} $straps {
-            if {$phase > $west - $clearance && $phase < $east + $clearance} { set clear 0 }
+        set shifted [expr {$x - $core_x - $m7_strap_offset + $m7_strap_width / 2 + 10 * $m7_strap_pitch}]
+        set phase [expr {fmod($shifted, $m7_strap_pitch)}]
+        set pair  [expr {int(floor($shifted / $m7_strap_pitch)) - 10}]
+        if {$phase > $m7_strap_pitch - $clearance} {
+            set pair  [expr {$pair + 1}]
+            set phase [expr {$phase - $m7_strap_pitch}]
         }
-        if {$phase > $m7_strap_pitch - $clearance} { set clear 0 }
+        set clear 1
+        if {[m7_strap_kept_north $pair]} {
+            foreach {west east} $straps {
+                if {$phase > $west - $clearance && $phase < $east + $clearance} { set clear 0 }
+            }
+        }
         if {$clear} { lappend tracks $x }
     }
 
@@ -191,6 +198,8 @@ proc spread_north_pins {names from to} {
     if {$share < 1} {
         error "spread_north_pins: [llength $names] pins for [llength $tracks] clear tracks"
     }
+    puts [format "north pins %7.2f to %7.2f um: %4d pins on %4d clear M7 tracks" \
+        $from $to [llength $names] [llength $tracks]]
     set index 0
     foreach name $names {
         set x [lindex $tracks [expr {int(($index + 0.5) * $share)}]]
@@ -209,8 +218,8 @@ proc bus {name first last} {
 }
 
 # West: refill, slots of the north banks above the request, south banks
-# below. The pins cover the spine's end and 15 um beside each row, because
-# wires from pins beside a partition have only M7 to reach the spine by.
+# below, all within the spine's own height. Pins beside a partition row
+# left their wires only the 8 um margin to turn in.
 set west {}
 for {set slot 0} {$slot < 4} {incr slot} {
     lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
@@ -222,27 +231,39 @@ for {set slot 4} {$slot < 8} {incr slot} {
     lappend west {*}[bus refill_task_lane [expr {5 * $slot}] [expr {5 * $slot + 4}]]
     lappend west {*}[bus refill_task_data [expr {256 * $slot}] [expr {256 * $slot + 255}]]
 }
-spread_pins [lreverse $west] west {M4 M6} [expr {$spine_bottom - 15}] [expr {$spine_top + 15}]
+spread_pins [lreverse $west] west {M4 M6} [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]
 
-# North: drain of each column's two banks over that column, push in the middle
+# North: the drain pins of each column's two partitions stand over that
+# column, the north bank's over its own drain pins and the south bank's
+# just east of them, in the partitions' pin order, so that each wire drops
+# straight down on M7. The push pins fill the gap between the drain pins
+# of columns 1 and 2, over the push registers at the spine centre, where
+# the M7 grid is thinned.
 proc drain_pins {bank} {
     return [list drain_valid\[$bank\] drain_ready\[$bank\] \
                  {*}[bus drain_hit [expr {128 * $bank}] [expr {128 * $bank + 127}]]]
 }
-set north {}
-foreach bank {0 4 1 5} { lappend north {*}[drain_pins $bank] }
-lappend north {*}[bus push_valid 0 1] {*}[bus push_ready 0 1] {*}[bus push_task 0 511]
-foreach bank {2 6 3 7} { lappend north {*}[drain_pins $bank] }
-spread_north_pins $north $margin [expr {$die_width - $margin}]
+for {set column 0} {$column < 4} {incr column} {
+    set x [um [[[$block findInst u_bank$column] getBBox] xMin]]
+    lassign [north_drain_windows $x] north_window south_window
+    spread_north_pins [drain_pins $column] {*}$north_window
+    spread_north_pins [drain_pins [expr {$column + 4}]] {*}$south_window
+}
+set push {}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend push push_task\[$bit\] push_task\[[expr {$bit + 256}]\]
+}
+set push [list {*}[bus push_valid 0 1] {*}[bus push_ready 0 1] {*}$push]
+spread_north_pins $push {*}[north_push_window]
 
-# East: traversal ports around the spine
+# East: traversal ports within the spine's height
 set east {}
 for {set port 0} {$port < 4} {incr port} {
     lappend east trav_valid\[$port\] {*}[bus trav_class [expr {3 * $port}] [expr {3 * $port + 2}]] \
         {*}[bus trav_hit [expr {128 * $port}] [expr {128 * $port + 127}]] trav_credit\[$port\]
 }
 lappend east {*}[bus trav_stop 0 7]
-spread_pins [lreverse $east] east {M4 M6} [expr {$spine_bottom - 40}] [expr {$spine_top + 40}]
+spread_pins [lreverse $east] east {M4 M6} [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]
 
 # South: clocks on the channel between banks 5 and 6, scan west, ring east
 set clock_x [expr {[um [[[$block findInst u_bank6] getBBox] xMin]] - $channel / 2}]
@@ -266,10 +287,11 @@ spread_pins $ring south {M5 M7} [expr {$clock_x + 10}] [expr {$die_width - 20}]
 # Taps
 # ============================================================================
 
+# No tap in the pin-access strips along the partitions' spine edges
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L \
-    -halo_width_x 2 -halo_width_y 2
+    -halo_width_x 2 -halo_width_y 2.16
 
 # ============================================================================
 # Report and save

@@ -63,14 +63,13 @@ set core    [$block getCoreArea]
 set core_x  [um [$core xMin]]
 set core_y  [um [$core yMin]]
 
-# Each bump column carries a VDD and a VSS strap on M9, each bump row a pair
-# on M8, 1.6 um wide and 1.0 um apart, centred on the bump sites. Stripe
-# offsets are given to the centre of the first (VDD) strap.
-set mesh_width   1.6
+# M8 and M9 are a mesh of 2 um straps, VDD and VSS alternating 3 um
+# apart, so each net covers a third of both layers (specification, section
+# 11.1). A strap of each net lies under every bump's footprint.
+set mesh_width   2.0
 set mesh_spacing 1.0
-set mesh_reach   [expr {($mesh_spacing + $mesh_width) / 2}]
-set m9_offset [expr {fmod([lindex $columns 0] - $mesh_reach - $core_x, $bump_pitch)}]
-set m8_offset [expr {fmod([lindex $rows 0] - $mesh_reach - $core_y, $bump_pitch)}]
+set mesh_pitch   6.0
+set mesh_offset  2.0
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -80,14 +79,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4 -spacing 2.58  -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
     -spacing $m7_strap_spacing -offset $m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $bump_pitch -spacing $mesh_spacing \
-    -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $bump_pitch -spacing $mesh_spacing \
-    -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+    -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -spacing $mesh_spacing \
+    -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # Partitions bring their supply up to M6 and are joined from the M7 straps.
 # The wider cut pitch keeps V6 clear of the spacing rule that the default breaks.
@@ -227,28 +226,86 @@ foreach {net_name use bump_y} [list VDD_SNS POWER $quiet_north VSS_SNS GROUND $q
 
     lappend keepouts [list {M5 M6 M7} [expr {$quiet_x - 3.5}] [expr {$stack_y - 2.0}] \
                                       [expr {$quiet_x + 2.0}] [expr {$stack_y + 2.0}]]
-    lappend keepouts [list {M8 M9} [expr {$quiet_x - 4.5}] [expr {$low - 2.0}] \
-                                   [expr {$quiet_x + 4.5}] [expr {$high + 2.0}]]
+    lappend keepouts [list {M8 M9} [expr {$quiet_x - $pad_size / 2 - 1.0}] [expr {$low - 2.0}] \
+                                   [expr {$quiet_x + $pad_size / 2 + 1.0}] [expr {$high + 2.0}]]
 }
 
-# Cut the digital grid back from the quiet rails: vias in a keep-out go, and
-# straps through one keep only the parts outside it.
+# Push window: every other M7 strap pair stops at the north row's spine
+# edge, so that the push wires find their tracks (setup.tcl)
+set spine_top [[[$block findInst u_bank0] getBBox] yMin]
+set core_x_dbu [$core xMin]
+set thinned 0
 foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne [$tech findLayer M7]} continue
+            if {[$box yMax] <= $spine_top} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set offset_x [expr {$centre - $core_x_dbu - [dbu $m7_strap_offset]}]
+            if {$net_name eq "VSS"} {
+                set offset_x [expr {$offset_x - [dbu [expr {$m7_strap_spacing + $m7_strap_width}]]}]
+            }
+            set pair [expr {int(round([um $offset_x] / $m7_strap_pitch))}]
+            if {[m7_strap_kept_north $pair]} continue
+            lappend keepouts [list {M7} [expr {[um [$box xMin]] - 0.01}] [um $spine_top] \
+                                        [expr {[um [$box xMax]] + 0.01}] [um [$box yMax]]]
+            incr thinned
+        }
+    }
+}
+puts "M7 straps stopped at the spine edge in the push window: $thinned"
+
+# Under each digital bump's footprint, and 1 um round it, M9 carries only
+# the bump's own rail, so the pad can land on nothing else
+set bump_sites {}
+for {set column 0} {$column < [llength $columns]} {incr column} {
+    for {set row 0} {$row < [llength $rows]} {incr row} {
+        set x [lindex $columns $column]
+        set y [lindex $rows $row]
+        if {abs($x - $quiet_x) < 1 && (abs($y - $quiet_north) < 1 || abs($y - $quiet_south) < 1)} {
+            set net_name [expr {abs($y - $quiet_north) < 1 ? "VDD_SNS" : "VSS_SNS"}]
+        } else {
+            set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+            set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+            set reach [expr {$pad_size / 2 + 1.0}]
+            lappend keepouts [list {M9} [expr {$x - $reach}] [expr {$y - $reach}] \
+                                        [expr {$x + $reach}] [expr {$y + $reach}] $other]
+        }
+        lappend bump_sites [list $x $y $net_name]
+    }
+}
+
+# Cut the digital grid back from the keep-outs: vias in one go, and straps
+# through one keep only the parts outside it. The parts are checked again,
+# since a strap can pass several bump footprints.
+set keep_layers_all {}
+foreach keepout $keepouts {
+    foreach layer_name [lindex $keepout 0] {
+        if {$layer_name ni $keep_layers_all} { lappend keep_layers_all $layer_name }
+    }
+}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        set work [$wire getWires]
+        for {set index 0} {$index < [llength $work]} {incr index} {
+            set box [lindex $work $index]
             if {[$box isVia]} {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                set layers [list [$via getBottomLayer] [$via getTopLayer]]
-                set layer_names {}
-                foreach layer $layers { lappend layer_names [$layer getName] }
+                set layer_names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             } else {
                 set layer_names [list [[$box getTechLayer] getName]]
             }
+            set relevant 0
+            foreach layer_name $layer_names {
+                if {$layer_name in $keep_layers_all} { set relevant 1 }
+            }
+            if {!$relevant} continue
             foreach keepout $keepouts {
-                lassign $keepout keep_layers x1 y1 x2 y2
+                lassign $keepout keep_layers x1 y1 x2 y2 keep_net
+                if {$keep_net ne "" && $keep_net ne $net_name} continue
                 set hit 0
                 foreach layer_name $layer_names {
                     if {$layer_name in $keep_layers} { set hit 1 }
@@ -260,17 +317,21 @@ foreach net_name {VDD VSS} {
                     set layer [$box getTechLayer]
                     if {[$layer getDirection] eq "VERTICAL"} {
                         if {[$box yMin] < [dbu $y1]} {
-                            odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [$box xMax] [dbu $y1] STRIPE
+                            lappend work [odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] \
+                                [$box xMax] [dbu $y1] STRIPE]
                         }
                         if {[$box yMax] > [dbu $y2]} {
-                            odb::dbSBox_create $wire $layer [$box xMin] [dbu $y2] [$box xMax] [$box yMax] STRIPE
+                            lappend work [odb::dbSBox_create $wire $layer [$box xMin] [dbu $y2] \
+                                [$box xMax] [$box yMax] STRIPE]
                         }
                     } else {
                         if {[$box xMin] < [dbu $x1]} {
-                            odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [dbu $x1] [$box yMax] STRIPE
+                            lappend work [odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] \
+                                [dbu $x1] [$box yMax] STRIPE]
                         }
                         if {[$box xMax] > [dbu $x2]} {
-                            odb::dbSBox_create $wire $layer [dbu $x2] [$box yMin] [$box xMax] [$box yMax] STRIPE
+                            lappend work [odb::dbSBox_create $wire $layer [dbu $x2] [$box yMin] \
+                                [$box xMax] [$box yMax] STRIPE]
                         }
                     }
                 }
@@ -287,32 +348,48 @@ puts "cut-outs done [clock format [clock seconds] -format %T]"
 # Digital bumps
 # ============================================================================
 
-# Checkerboard of VDD and VSS, each bump a block pin on its own M9 strap
+# Checkerboard of VDD and VSS. Each bump is a block pin on the parts of
+# its net's M9 straps that lie under its footprint; the straps end 0.1 um
+# short of the top row's footprint.
 foreach net_name {VDD VSS} {
     set bump_term($net_name) [odb::dbBTerm_create [$block findNet $net_name] $net_name]
     $bump_term($net_name) setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
     $bump_term($net_name) setIoType INOUT
+    set m9_straps($net_name) {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne [$tech findLayer M9]} continue
+            lappend m9_straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 }
 set bump_file [open build/rqs/bumps.txt w]
-puts $bump_file "# net x_um y_um (M9, $pad_size um footprint)"
-for {set column 0} {$column < [llength $columns]} {incr column} {
-    for {set row 0} {$row < [llength $rows]} {incr row} {
-        set x [lindex $columns $column]
-        set y [lindex $rows $row]
-        if {abs($x - $quiet_x) < 1 && (abs($y - $quiet_north) < 1 || abs($y - $quiet_south) < 1)} {
-            set net_name [expr {abs($y - $quiet_north) < 1 ? "VDD_SNS" : "VSS_SNS"}]
-            puts $bump_file [format "%-8s %9.3f %9.3f" $net_name $x $y]
-            continue
-        }
-        set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        set strap_x [expr {$net_name eq "VDD" ? $x - $mesh_reach : $x + $mesh_reach}]
-        set bpin [odb::dbBPin_create $bump_term($net_name)]
-        odb::dbBox_create $bpin [$tech findLayer M9] \
-            [dbu [expr {$strap_x - $mesh_width / 2}]] [dbu [expr {$y - $pad_size / 2}]] \
-            [dbu [expr {$strap_x + $mesh_width / 2}]] [dbu [expr {$y + $pad_size / 2}]]
-        $bpin setPlacementStatus FIRM
-        puts $bump_file [format "%-8s %9.3f %9.3f" $net_name $strap_x $y]
+puts $bump_file "# net x_um y_um straps (M9, $pad_size um footprint)"
+foreach site $bump_sites {
+    lassign $site x y net_name
+    if {$net_name in {VDD_SNS VSS_SNS}} {
+        puts $bump_file [format "%-8s %9.3f %9.3f" $net_name $x $y]
+        continue
     }
+    set pad_x1 [dbu [expr {$x - $pad_size / 2}]]
+    set pad_x2 [dbu [expr {$x + $pad_size / 2}]]
+    set pad_y1 [dbu [expr {$y - $pad_size / 2}]]
+    set pad_y2 [dbu [expr {$y + $pad_size / 2}]]
+    set bpin [odb::dbBPin_create $bump_term($net_name)]
+    set straps 0
+    foreach strap $m9_straps($net_name) {
+        lassign $strap x1 y1 x2 y2
+        set low  [expr {max($y1, $pad_y1)}]
+        set high [expr {min($y2, $pad_y2)}]
+        if {$x1 < $pad_x1 || $x2 > $pad_x2 || $high - $low < [dbu [expr {$pad_size - 1}]]} continue
+        odb::dbBox_create $bpin [$tech findLayer M9] $x1 $low $x2 $high
+        incr straps
+    }
+    if {$straps == 0} {
+        error "no $net_name M9 strap under the bump at $x $y"
+    }
+    $bpin setPlacementStatus FIRM
+    puts $bump_file [format "%-8s %9.3f %9.3f %d" $net_name $x $y $straps]
 }
 close $bump_file
 

@@ -56,6 +56,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "[llength $port_buffers] port buffers held at their pins"
 
+# An output driven from a register of the top, through at most two
+# inverters or buffers, gets that register and those cells beside its port
+# buffer too, so the register's weak output drives a stub and the port
+# buffer takes the wire off chip. Left in its unit, the trav_stop
+# register's SDFHx1 drove 18 fF and missed the 722 ps budget by 41.6 ps
+# (rqs-route-3). The refill output stage is left out: it lines the west
+# edge by itself.
+set port_registers {}
+foreach buffer $port_buffers {
+    if {![string match {output*} [$buffer getName]]} continue
+    set bterm [lindex [[[$buffer findITerm Y] getNet] getBTerms] 0]
+    set chain {}
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [llength $chain] < 3} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend chain $inst
+        if {![string match INVx* $master] && ![string match BUFx* $master]} break
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    set register [lindex $chain end]
+    if {$register eq "" || ![string match SDFH* [[$register getMaster] getName]]} continue
+    if {[string match u_refill_out/* [$register getName]]} continue
+    foreach inst $chain {
+        place_at_pin $inst $bterm
+        $inst setPlacementStatus LOCKED
+        lappend port_registers $inst
+    }
+}
+puts "[llength $port_registers] output registers and their inverters held at their pins"
+
 # Each clock port gets a root buffer at its pin, so the weak outside driver
 # sees only the stub. Left to repair, the clk net got two wire buffers in
 # the channel ahead of the tree, and the port's own edge took 92 ps. The
@@ -121,6 +152,7 @@ dict for {name box} $regions {
     set members($name) 0
 }
 foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} continue
     set unit [lindex [split [$inst getName] /] 0]
     dict for {pattern name} $units {
         if {![string match $pattern $unit]} continue
@@ -148,8 +180,31 @@ dict for {name box} $regions {
     odb::dbGroup_destroy $group($name)
     odb::dbRegion_destroy $region($name)
 }
-foreach buffer $port_buffers {
-    $buffer setPlacementStatus PLACED
+foreach inst [concat $port_buffers $port_registers] {
+    $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Pin-access strips
+# ============================================================================
+
+# No top cell within 2.16 um (eight rows) of a
+# partition's spine edge, where the router's vias reach the pins. Cells up
+# against the edge left M2 shorts and M2 and M4 end-of-line markers along
+# every pin row (rqs-route-3). The strips are made after global placement,
+# which counts every blockage's area against each unit's small stretch and
+# diverged in the ring's; legalisation moves the cells out.
+set pin_strip 2.16
+for {set bank 0} {$bank < 8} {incr bank} {
+    set box [[$block findInst u_bank$bank] getBBox]
+    if {$bank < 4} {
+        set strip_y1 [expr {[$box yMin] - [dbu $pin_strip]}]
+        set strip_y2 [$box yMin]
+    } else {
+        set strip_y1 [$box yMax]
+        set strip_y2 [expr {[$box yMax] + [dbu $pin_strip]}]
+    }
+    odb::dbBlockage_create $block [$box xMin] $strip_y1 [$box xMax] $strip_y2
 }
 
 # ============================================================================

@@ -71,6 +71,39 @@ set m7_strap_spacing 2.156
 set m7_strap_pitch   5.4
 set m7_strap_offset  1.2
 
+# North pin windows, in microns from a north partition's west edge. Its
+# drain pins lie at 21.7 to 32.4 um; the north bank's drain wires rise
+# over them, the south bank's just east. The push pins take the gap from
+# column 1's south window to column 2's north window.
+set north_window_west   12.0
+set north_window_middle 36.0
+set north_window_east   58.0
+
+proc north_drain_windows {bank_x} {
+    global north_window_west north_window_middle north_window_east
+    return [list [list [expr {$bank_x + $north_window_west}] [expr {$bank_x + $north_window_middle}]] \
+                 [list [expr {$bank_x + $north_window_middle}] [expr {$bank_x + $north_window_east}]]]
+}
+
+proc north_push_window {} {
+    global north_window_west north_window_east
+    set block [ord::get_db_block]
+    set west_bank [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMin]]
+    set east_bank [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] xMin]]
+    return [list [expr {$west_bank + $north_window_east}] [expr {$east_bank + $north_window_west}]]
+}
+
+# Over the push window the 516 push wires need 9.1 M7 tracks a micron, and
+# the full strap grid leaves 9.8. Every other strap pair there stops at the
+# spine's edge, which leaves 13.6, and M8 above carries the current across.
+proc m7_strap_kept_north {pair} {
+    global m7_strap_offset m7_strap_pitch
+    set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+    set x [expr {$core_x + $m7_strap_offset + $pair * $m7_strap_pitch}]
+    lassign [north_push_window] west east
+    return [expr {$x < $west || $x > $east || $pair % 2 == 0}]
+}
+
 # ============================================================================
 # Parasitics and cell choice, once a design is loaded
 # ============================================================================
