@@ -50,10 +50,15 @@ puts "[llength $bank_clocks] partition and [llength $sensor_clocks] sensor clk p
 # Clock tree
 # ============================================================================
 
+# Levels are balanced across the clock gates. Without it the registers
+# behind the held-task gates were clocked 49 ps after the registers' mean,
+# which set the port skew (59.9 ps) and the hold misses on push_task
+# (rqs-route-3, section 4).
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -balance_levels \
     -repair_clock_nets
 
 # The register tree may have a second root for its clock gates, which the
@@ -190,8 +195,12 @@ proc tap_offset {{corner slow}} {
     return [expr {[mean_clock_arrival clk $corner] - [bank_arrival $corner]}]
 }
 
-# Buffers in a row ahead of a set of clock pins, each at the driver of the
-# net it splits, so the wires beyond keep their delay
+# Buffers in a row ahead of a set of clock pins. Ahead of a single pin
+# each stands at that pin, so a step is about one buffer's own delay; at
+# the driver, a buffer ahead of the trunk took over the wire from the
+# clock pin and moved the offset by 53.7 ps, against a tolerance of 6 ps.
+# Ahead of several pins each stands at the driver of the net it splits,
+# so the wires beyond keep their delay.
 set delay_index 0
 proc add_delay {iterms count} {
     global block delay_index
@@ -201,7 +210,11 @@ proc add_delay {iterms count} {
         set buffer [odb::dbInst_create $block $master clkbuf_delay_$delay_index]
         set output [odb::dbNet_create $block clknet_delay_$delay_index]
         $output setSigType CLOCK
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        if {[llength $iterms] == 1} {
+            lassign [[[lindex $iterms 0] getInst] getLocation] x y
+        } else {
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        }
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $output
