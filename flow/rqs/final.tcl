@@ -5,7 +5,7 @@
 set timing_corners {slow fast}
 source flow/rqs/setup.tcl
 source flow/rqs/stage.tcl
-read_db build/rqs/6_route.odb
+read_db build/rqs/6_eco.odb
 design_settings
 
 set ::clock_tree_built 1

@@ -40,7 +40,7 @@ RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
 .PHONY: qbank-abstract rqs-synth rqs-floorplan rqs-pdn rqs-place rqs-congestion rqs-cts rqs-route \
-        rqs-final rqs-groute rqs-usage-map
+        rqs-eco rqs-final rqs-groute rqs-usage-map
 
 qbank-abstract: $(RQS_ABSTRACT_VIEWS)/views.stamp
 rqs-synth:      $(RQS_BUILD)/1_synth.v
@@ -50,6 +50,7 @@ rqs-place:      $(RQS_BUILD)/4_place.odb
 rqs-cts:        $(RQS_BUILD)/5_cts.odb
 rqs-groute:     $(RQS_BUILD)/6_groute.odb
 rqs-route:      $(RQS_BUILD)/6_route.odb
+rqs-eco:        $(RQS_BUILD)/6_eco.odb
 rqs-final:      $(RQS_BUILD)/6_final.gds
 
 # ============================================================================
@@ -161,7 +162,15 @@ $(RQS_BUILD)/route.stamp: $(RQS_BUILD)/6_groute.odb FORCE
 $(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
 	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_route.log 2>&1
 
-$(RQS_BUILD)/final.stamp: $(RQS_BUILD)/6_route.odb FORCE
+# The ECO stage repairs the routed top on its extracted parasitics and
+# routes again only the nets of the cells that it changed
+$(RQS_BUILD)/eco.stamp: $(RQS_BUILD)/6_route.odb FORCE
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/eco.tcl constraints/rqs_func.sdc
+
+$(RQS_BUILD)/6_eco.odb: $(RQS_BUILD)/eco.stamp
+	$(RQS_OPENROAD) flow/rqs/eco.tcl > $(RQS_LOGS)/6_eco.log 2>&1
+
+$(RQS_BUILD)/final.stamp: $(RQS_BUILD)/6_eco.odb FORCE
 	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/final.tcl constraints/rqs_func.sdc
 
 $(RQS_BUILD)/6_final.odb: $(RQS_BUILD)/final.stamp

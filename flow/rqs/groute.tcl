@@ -117,6 +117,17 @@ detailed_placement
 # they lay on M2 to M4 while M7 was 3.8% used, and setup fell from +2.3 ps
 # after the clock tree to -314.9 ps at SS; with it, -61.2 ps, for 48 minutes
 # of global routing instead of 27.
+# Capacity left after what the router's grid does not see (specification,
+# section 8.3): cell pins and their access on M2, and via landings and
+# end-of-line spacing at the partitions' pin rows on M3 and M4. Straps and
+# partition obstructions are deducted by the router itself.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
 file mkdir build/rqs/reports
 global_route -congestion_iterations 50 -verbose -resistance_aware \
     -congestion_report_file build/rqs/reports/6_congestion.rpt

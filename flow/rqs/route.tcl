@@ -13,15 +13,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # against the mark for detailed routing.
 check_groute_slack build/rqs/reports/6_groute_slack.txt
 
-# The router stops after its first pass, iteration 0; the end iteration
-# counts inclusively, so 1 runs a second pass. On rqs-groute-5 the first
-# pass took an hour at eight threads and left 101,852 violations, mostly shorts and
-# end-of-line spacing on M2 to M4 beside the partitions' pin rows, and each
-# further pass takes as long. The database keeps those violations, so that
-# every later check sees a layout and lists what it finds.
+# Twelve threads for the router, which runs alone. It runs to its end:
+# a run that stops converging is stopped by hand and diagnosed.
 set_thread_count 12
 detailed_route \
-    -droute_end_iter 0 \
+    -droute_end_iter 64 \
     -output_drc build/rqs/reports/6_route_drc.rpt \
     -verbose 1
 set_thread_count 4

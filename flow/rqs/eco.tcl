@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.tcl: rqs repair on the routed top, with extracted parasitics
+# ============================================================================
+
+set timing_corners {slow fast}
+source flow/rqs/setup.tcl
+source flow/rqs/stage.tcl
+read_db build/rqs/6_route.odb
+design_settings
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+file mkdir build/rqs/reports
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+# The fanout count is left out: sta::max_fanout_violation_count crashed
+# with signal 11 in CheckFanouts on this database.
+proc count_electrical {step} {
+    set slew [sta::max_slew_violation_count]
+    set cap  [sta::max_capacitance_violation_count]
+    puts [format "electrical after %s: %d slew, %d capacitance" $step $slew $cap]
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/rqs/6_eco_routed.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/rqs/6_eco_routed.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_corner_slack "detailed route, extracted"
+count_electrical "detailed route"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Each cell's master and place before repair, so that only new and resized
+# cells move in legalisation and only their nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -skip_last_gasp
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "cells new, resized or moved by repair: [llength $changed]"
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+
+# Every net on a changed cell loses its wires, so the router connects it
+# again from new guides. The rest keep their routing.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "nets routed again: $rerouted"
+
+global_route -end_incremental
+global_connect
+
+set_thread_count 12
+detailed_route \
+    -droute_end_iter 64 \
+    -output_drc build/rqs/reports/6_eco_drc.rpt \
+    -verbose 1
+set_thread_count 4
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/rqs/6_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/rqs/6_eco.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_corner_slack "ECO route, extracted"
+count_electrical "ECO route"
+report_worst_paths build/rqs/reports/6_eco
+
+write_db build/rqs/6_eco.odb
