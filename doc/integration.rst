@@ -200,31 +200,85 @@ unit's own check reads it at the M4 pins.
 9. Hand-off views
 =================
 
-The project's Makefile builds every view from a clean checkout. The views are
-listed below.
+The unit is handed over as the views below, built by the project's Makefile
+from a clean checkout and the installed tools.
 
-===============  ==============================================================
-View             Content
-===============  ==============================================================
-GDS              full layout of ``rqs`` with the eight partitions merged, the
-                 sensor's place left for the analog team's layout
-LEF              abstract of ``rqs`` with signal pins, the supply pins on M9
-                 including the quiet pair, and obstructions on every layer
-                 outside the pins
-Liberty          timing model of ``rqs`` at the slow, typical and fast
-                 corners, one file per corner
-netlist          final Verilog of ``rqs`` and of ``qbank``, with the sensor
-                 as a black box
-SPEF             extracted parasitics of ``rqs`` and of ``qbank``, one per
-                 corner
-SDC              constraints for mode ``func`` and for mode ``shift``
-sensor views     LEF, Liberty and Verilog stub of ``tdsensor``, written from
-                 the analog team's interface figures
-===============  ==============================================================
+9.1 Building the views
+----------------------
 
-The Liberty files are written from constraints without the clock port's
-driving cell, one corner per session, so that every arc keeps its own
-corner's delay.
+``make handoff`` writes every view into ``build/handoff`` from the final
+results of both levels and from their sign-off runs. The views and the way
+each is built are listed below.
+
+=================  ===========================  ======================================
+View               Files in ``build/handoff``   Built by
+=================  ===========================  ======================================
+GDS                ``gds/rqs.gds``              copy of the top's stream-out from
+                                                ``make rqs-final``, which merges the
+                                                partition's GDS into its eight
+                                                placements
+LEF                ``lef/rqs.lef``              ``flow/handoff/abstract.tcl``, with
+                                                ``write_abstract_lef`` on the final
+                                                top
+Liberty            ``lib/rqs_slow.lib``,        ``flow/handoff/timing_model.tcl``,
+                   ``lib/rqs_typical.lib``,     with ``write_timing_model`` on the
+                   ``lib/rqs_fast.lib``         final top and its extracted
+                                                parasitics, one corner a session
+netlist            ``netlist/rqs.v``,           copies of the final netlists of
+                   ``netlist/qbank.v``          both levels
+SPEF               ``spef/rqs_*.spef``,         ``flow/handoff/parasitics.sh``, which
+                   ``spef/qbank_*.spef``        copies each level's sign-off
+                                                extraction at every corner
+SDC                ``sdc/rqs_func.sdc``,        copies of the committed constraints
+                   ``sdc/rqs_shift.sdc``
+partition budgets  ``sdc/qbank_budgets.sdc``    ``flow/handoff/qbank_budgets.tcl``,
+                                                with ``write_sdc`` of the partition's
+                                                functional constraints
+sensor views       ``lef/tdsensor.lef``,        copies of the committed views
+                   ``lib/tdsensor_*.lib``,
+                   ``netlist/tdsensor.v``
+manifest           ``manifest.txt``             ``flow/handoff/manifest.sh``, with the
+                                                size and hash of every view and the
+                                                verdict of both sign-off runs
+=================  ===========================  ======================================
+
+The LEF closes every layer from M1 to M9 over the whole outline of the
+unit, the pins included, as the partition's abstract does. The pins keep the
+layers and places that the layout gives them, and the quiet pair
+``VDD_SNS`` and ``VSS_SNS`` are pins of their own beside ``VDD`` and ``VSS``
+on M9.
+
+The parasitics are copied only when the level's sign-off run judged the
+database and GDS that the other views come from, so a stale run stops the
+hand-off instead of pairing the layout with older parasitics.
+
+Each Liberty model holds the unit's insertion delay in its arcs, which count
+from the clock pin. Its library comment gives the mean clock arrival at the
+unit's registers, from which the port budgets count. The models carry
+nominal delays, because ``write_timing_model`` leaves out the on-chip
+derates, so the chip's analysis must apply its own to the unit's arcs. The
+four supply pins appear in each model as inputs without timing arcs.
+
+The partition budgets file states each budget against the partition register
+nearest the mean clock arrival at the slow corner, as a reference pin. It can
+be read without the sign-off tools.
+
+``make check-handoff`` loads the LEF and the slow and fast models under a
+wrapper that holds one ``rqs``, and times every refill, push, drain and
+traversal port against its budget. It runs once more on a model with the
+timing arc of one output removed and once on a LEF with one pin removed, and
+each of those runs must fail.
+
+9.2 Register files and sensor in the GDS
+----------------------------------------
+
+The register files ``fakeregfile_128x64`` in each partition have no layout in
+the kit. The GDS therefore holds an empty cell of that name at every
+register file placement, with no shapes at all, and the kit's LEF abstract of
+the macro is the only description of its pins and obstructions. The chip team
+must merge the memory's own layout into that cell before running DRC or LVS
+on the chip. The sensor ``tdsensor`` is an empty cell in the same way, left
+for the analog team's layout.
 
 10. Partition port budgets
 ==========================

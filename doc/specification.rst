@@ -900,6 +900,32 @@ The die outline is 416.616 x 298.240 um (1.397 : 1). It follows from the partiti
 outline with 10 um channels, 8 um margins and a 120 um spine, as section 8.2
 derives.
 
+12.3 Unit as built
+------------------
+
+The requirements estimated about 178,000 cells for the unit, 20,000 in
+each partition and 18,000 at the top. As built after synthesis the unit
+has about 136,000 cells, listed below, and no logic is added to reach the
+estimate.
+
+==========================  ============  ===========  ==========================
+Level                       Estimate      Built        Reason for the difference
+==========================  ============  ===========  ==========================
+``qbank``, each of eight    20,000        13,244       the prefetch buffer is the
+                                                       only sizing parameter, and
+                                                       its largest accepted depth
+                                                       (7) gives 13,244
+``rqs``                     18,000        30,124       output register and skid,
+                                                       landing FIFOs and crossbar
+                                                       registers
+unit                        178,000       136,076
+==========================  ============  ===========  ==========================
+
+The partitions are smaller than estimated because their queues live in
+the register files and the flip-flops hold only the queue heads, the
+write stage and the ring node. The top is larger because the refill
+output and hit return stages register every bit at the die edges.
+
 13. Verification and sign-off
 =============================
 
