@@ -228,6 +228,20 @@ proc add_delay {iterms count} {
     estimate_parasitics -placement
 }
 
+# Undoes the last delay buffer ahead of a set of clock pins
+proc remove_delay {iterms} {
+    set output [[lindex $iterms 0] getNet]
+    set buffer [[$output getFirstOutput] getInst]
+    set input  [[$buffer findITerm A] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
 set offset [tap_offset]
 puts [format "clk before balance: registers %.1f ps, partition pins %.1f ps, offset %.1f ps" \
     [mean_clock_arrival clk slow] [bank_arrival slow] $offset]
@@ -240,12 +254,20 @@ if {abs($offset - $insertion) > $tolerance} {
     set side_name  [expr {$offset > $insertion ? "the partition trunk" : "the register tree"}]
     add_delay $early_side 1
     set gain   [expr {$sign * ([tap_offset] - $offset)}]
+    set before $offset
     set offset [tap_offset]
     puts [format "clk delay ahead of %s: %.1f ps a buffer, offset %.1f ps" $side_name $gain $offset]
     if {$gain < 1.0} {
         error "a delay buffer ahead of $side_name moved the offset by [format %.1f $gain] ps"
     }
-    set count [expr {int(floor(abs($insertion - $offset) / $gain))}]
+
+    # A first step that lands farther from the mark than the start is undone
+    if {abs($offset - $insertion) > abs($before - $insertion)} {
+        remove_delay $early_side
+        set offset [tap_offset]
+        puts [format "clk delay ahead of %s undone, offset %.1f ps" $side_name $offset]
+    }
+    set count [expr {$sign * ($insertion - $offset) > 0 ? int(floor(abs($insertion - $offset) / $gain)) : 0}]
     if {$count > 0} {
         add_delay $early_side $count
         set offset [tap_offset]
