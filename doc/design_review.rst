@@ -221,6 +221,24 @@ R24   At the top's global route, setup fell   high      Partly mended. Global ro
                                                         port registers behind clock
                                                         gates (push, refill) miss both
                                                         setup and hold by up to 25 ps.
+R29   The first global route of the         high      No placement rows beside the      the top's global route
+      changed floorplan, two passes, had                partition rows: cells stand only
+      196,715 overflow, 80% of it in                    in the spine and the north and
+      routing cells inside partitions, on               south margins (specification,
+      the nets of repair buffers and tie                section 8.4).
+      cells legalised into the channels'
+      mouths, whose wires ran sideways
+      through the partitions.
+R30   With the channels empty, two passes     high      M8 is a global routing layer      the top's global route and
+      still left 185,347 overflow, 116,581              without capacity, the detailed    the layers of its detailed
+      on M3, and M7 was 7.8% used. The                  router stops at M7, the north     route (no signal on M8)
+      global router blocks the layer above              pins spread over most of each
+      a macro's highest obstruction, so it              partition and the push pins over
+      counted no M7 over the partitions                 a channel, and the M7 reduction
+      while M7 was its top layer, and put               applies to the spine alone
+      the north buses on M3 over them. A                (specification, section 8.4).
+      one-macro test reproduced it; with                Two passes then left 57,679.
+      M8 above, 4 of 9 M7 tracks remain.
 ====  ======================================  ========  ================================  ============================
 
 4. Review of the changed pin and power plan

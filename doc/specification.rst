@@ -583,7 +583,10 @@ M4     30%        end-of-line spacing at the partitions' pin rows and the
                   M5 straps' via landings in the spine
 M5     15%        via landings between the M4 and M6 buses
 M6     15%        the M5 to M7 strap joints every 5.4 um in the spine
-M7     15%        via landings of the north buses at the spine's edges
+M7     15%        via landings of the north buses at the spine's edges,
+                  in the spine only (section 8.4)
+M8     100%       power only; a routing layer of the global router so that
+                  it counts M7 over the partitions (section 8.4)
 =====  =========  ==========================================================
 
 8.4 Pins per edge
@@ -592,17 +595,18 @@ M7     15%        via landings of the north buses at the spine's edges
 Every die pin stands where its wire can reach its logic without a turn
 over a partition, because over a partition only M7 is free, and only
 vertically. The west and east pins stand on M4 and M6 within the spine's
-own height (2 um inside its edges), the north pins on M7 alone on the
-tracks that the M7 power straps leave free, and the south pins on M5 and
-M7. The pin counts are listed below.
+own height (2 um inside its edges), the north pins on the M7 tracks that
+the M7 power straps leave free (and on M3 and M5 over one channel), and
+the south pins on M5 and M7. The pin counts are listed below, with the
+places that each span offers.
 
 =====  ===========================  =====  ===============  ============  =====
 Edge   Ports                        Pins   Span             Tracks        Use
 =====  ===========================  =====  ===============  ============  =====
 west   ``refill_``                  2,133  116 um           4,230         50%
 east   ``trav_``                    540    116 um           4,230         13%
-north  ``drain_`` (8 windows)       1,040  8 x 22 to 24 um  2,098         50%
-north  ``push_``                    516    56.7 um          769           67%
+north  ``drain_`` (8 windows)       1,040  8 x 36 to 44 um  3,638         29%
+north  ``push_``                    516    44.7 um          832           62%
 south  clocks, resets, ``ring_``,   147    357 um           6,500         2%
        ``scan_``
 =====  ===========================  =====  ===============  ============  =====
@@ -612,24 +616,36 @@ one pin every 0.109 um, 2.3 tracks of M4 and 1.7 of M6. The slots of the
 north banks stand above the request pins and those of the south banks below
 them. The east pins alternate in the same way.
 
-The north pins stand in windows over the partition pins that they connect
-to. Each partition's drain pins lie 21.7 to 32.4 um from its west edge. The
-drain pins of a north bank stand 12 to 36 um from that bank's west edge, so
-its wires rise straight up, and those of the south bank in the same column
-stand 36 to 58 um from it, so that its wires cross the spine and turn east
-by at most 36 um in the spine before they rise. Both keep the partitions'
-bit order from west to east. The push pins fill the gap from the south
-window of column 1 to the north window of column 2 (168.7 to 225.4 um),
-over the push registers at the spine centre, with the bits of the two ports
-interleaved as on the partitions' push pins. With the full strap grid that
-window would need 9.1 M7 tracks per um against 11.3 free, 81% before any
-router margin, so every other M7 strap pair in it stops at the north row's
-spine edge, which leaves 13.6 free tracks per um (67% used). Over a north
-partition the vertical wires then use 260 drain tracks in each column, and
-316 push tracks more over ``u_bank1`` and 109 over ``u_bank2``, against about
-1,050 free M7 tracks over each partition. The other 91 push wires come down
-the channel between ``u_bank1`` and ``u_bank2``, which is the only channel
-that carries wires of the north edge.
+The north pins stand in windows over the partitions that they connect to,
+because the only path across a partition is vertical M7. Each column's 260
+drain pins spread over most of its partition, the north bank's over the
+west half of the window and the south bank's over the east half, each in
+the partitions' bit order. The windows reach 2 to 90 um from the west edge
+of the outer partitions, 2 to 75 um over ``u_bank1`` and 17 to 90 um over
+``u_bank2``. The push pins fill the gap between (185.7 to 230.4 um), over
+the push registers at the spine centre, on M7 over the partitions' edges
+and on M3, M5 and M7 over the channel between ``u_bank1`` and ``u_bank2``,
+with the bits of the two ports interleaved as on the partitions' push
+pins. Every other M7 strap pair in the push window stops at the north
+row's spine edge, which leaves 13.6 free M7 tracks per um there instead of
+11.3.
+
+The global router sees less of M7 than there is. It blocks the layer above
+a macro's highest obstruction, so over the partitions, which obstruct M1
+to M6, it counted no M7 track at all while M7 was its top layer, and 4 of
+9 tracks in each routing cell once M8 was above it. The top's global route
+therefore runs with M8 as a routing layer without capacity, so that no
+guide uses it, and the detailed router stops at M7. With the straps, the
+global router then sees about 4.5 M7 tracks per um over a partition, so
+the windows hold 2.9 to 3.6 drain wires per um, and the push window about
+12 wires per um, most of them over the channel, whose M3, M5 and M7 are
+all free. The M7 reduction of the routing capacities applies to the spine
+alone.
+
+No rows are made beside the partition rows. Standard cells stand only in
+the spine and in the north and south margins, where the port buffers are,
+because a cell in a channel or beside a row sends its wires sideways
+through the partitions, where the global router found no track.
 
 No top cell is placed within 2.16 um (eight rows) of a partition's spine
 edge, so that the router reaches the partition pins through a strip free of
@@ -793,13 +809,20 @@ bump pin covers the two or three straps of its rail there. All digital M8
 and M9 is cleared 1 um round each quiet pad. The via arrays between M8 and
 M9 are capped at 4 x 4 cuts per crossing.
 
-The rest of the top's share is where the partitions join the grid. An
-analysis of the grid alone, with each partition drawing its 42.8 mW,
-reads 10.6 to 14.4 mV at the partitions (1.5 to 2.1%), the most at
-``u_bank0`` and ``u_bank4`` in the west corners, against about 1.3 mV on
-average over the die. The cuts between M6 and M7 at the partitions' pins
-take about 1 mV of it: with the router's default cut pitch in place of
-0.34 um the worst drop read 13.4 mV.
+The rest of the top's share is where the partitions join the grid. The
+sign-off analysis draws each partition's 42.8 mW from the centres of its
+supply pin shapes, and the abstract gives each M6 strap of the partition
+as one shape plus a small square at its west end, so the partition's
+61 mA per rail enters every strap at two points and runs along the
+partition's own 0.288 um M6 to the top's V6 cuts. An analysis of the grid
+with the partitions' power alone reads 14.7 mV (2.1%) at ``u_bank0``, of
+which about 11 mV lies along those M6 straps (with M6 given no resistance
+it reads 3.6 mV) and about 2.4 mV in the M7, M8 and M9 mesh. The drop is
+therefore set by the abstract's pin shapes rather than by the top's mesh:
+an abstract whose M6 pins are cut at each crossing with the top's M7
+straps draws the current where it enters in the layout. Short M7 straps
+over the two injection points of each strap read 10.6 mV, but they suit
+the model rather than the layout and are not used.
 
 11.2 IR drop split
 ------------------

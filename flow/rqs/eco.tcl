@@ -7,7 +7,10 @@ source flow/rqs/setup.tcl
 source flow/rqs/stage.tcl
 read_db build/rqs/6_route.odb
 design_settings
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M8 is a global routing layer without capacity, as in groute.tcl
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M8 1.00
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -94,6 +97,9 @@ puts "nets routed again: $rerouted"
 
 global_route -end_incremental
 global_connect
+
+# The detailed router takes its layers from here and stops at M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set_thread_count 12
 detailed_route \

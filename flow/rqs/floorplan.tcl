@@ -110,6 +110,28 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
 }
 
+# No rows beside the partition rows: cells only stand in the spine and in
+# the north and south margins, where the port buffers are. Over a partition
+# row only M7 runs, and vertically, so a cell in a channel or a side margin
+# sent its wires sideways through the partitions. At the first global route
+# of this floorplan, with 2 passes, 80% of the overflow lay in routing cells
+# inside partitions, on the nets of buffers and tie cells that had been
+# legalised into the channels' mouths.
+set partition_rows [list [list [dbu $margin] [dbu $spine_bottom]] \
+                         [list [dbu $spine_top] [dbu [expr {$spine_top + $bank_height}]]]]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach span $partition_rows {
+        lassign $span low high
+        if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+        odb::dbRow_destroy $row
+        incr removed
+        break
+    }
+}
+puts "rows beside the partition rows removed: $removed"
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -162,7 +184,7 @@ proc spread_pins {names edge layers from to} {
 # Spread pins over the M7 tracks of the north edge that no M7 strap covers,
 # so that each pin's wire can drop straight down over its partition. Over
 # the push window every other strap pair stops at the spine (pdn.tcl).
-proc spread_north_pins {names from to} {
+proc spread_north_pins {names from to {channel {}}} {
     global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
     set block [ord::get_db_block]
     set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
@@ -193,18 +215,35 @@ proc spread_north_pins {names from to} {
         if {$clear} { lappend tracks $x }
     }
 
-    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M7] getWidth]]
-    set share [expr {[llength $tracks] / double([llength $names])}]
-    if {$share < 1} {
-        error "spread_north_pins: [llength $names] pins for [llength $tracks] clear tracks"
+    # Over a channel no partition blocks M3 and M5, so pins stand there too,
+    # every second track
+    set sites {}
+    foreach x $tracks { lappend sites [list $x M7] }
+    if {[llength $channel] == 2} {
+        lassign $channel west east
+        foreach layer_name {M3 M5} {
+            set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+            lassign [$grid getGridPatternX 0] origin count step
+            for {set index 0} {$index < $count} {incr index 2} {
+                set x [ord::dbu_to_microns [expr {$origin + $index * $step}]]
+                if {$x > $west + 0.2 && $x < $east - 0.2} { lappend sites [list $x $layer_name] }
+            }
+        }
     }
-    puts [format "north pins %7.2f to %7.2f um: %4d pins on %4d clear M7 tracks" \
-        $from $to [llength $names] [llength $tracks]]
+    set sites [lsort -real -index 0 $sites]
+
+    set share [expr {[llength $sites] / double([llength $names])}]
+    if {$share < 1} {
+        error "spread_north_pins: [llength $names] pins for [llength $sites] places"
+    }
+    puts [format "north pins %7.2f to %7.2f um: %4d pins on %4d places" \
+        $from $to [llength $names] [llength $sites]]
     set index 0
     foreach name $names {
-        set x [lindex $tracks [expr {int(($index + 0.5) * $share)}]]
-        place_pin -pin_name $name -layer M7 -location [list $x $die_y] -pin_size [list $width 0.4] \
-            -force_to_die_boundary -placed_status
+        lassign [lindex $sites [expr {int(($index + 0.5) * $share)}]] x layer_name
+        set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
+        place_pin -pin_name $name -layer $layer_name -location [list $x $die_y] \
+            -pin_size [list $width 0.4] -force_to_die_boundary -placed_status
         incr index
     }
 }
@@ -234,18 +273,18 @@ for {set slot 4} {$slot < 8} {incr slot} {
 spread_pins [lreverse $west] west {M4 M6} [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]
 
 # North: the drain pins of each column's two partitions stand over that
-# column, the north bank's over its own drain pins and the south bank's
-# just east of them, in the partitions' pin order, so that each wire drops
-# straight down on M7. The push pins fill the gap between the drain pins
-# of columns 1 and 2, over the push registers at the spine centre, where
-# the M7 grid is thinned.
+# column, the north bank's west of the south bank's, in the partitions' pin
+# order, so that each wire drops straight down on M7. The push pins fill
+# the gap between the drain pins of columns 1 and 2, over the push
+# registers at the spine centre, where the M7 grid is thinned, and over the
+# channel between them on M3, M5 and M7.
 proc drain_pins {bank} {
     return [list drain_valid\[$bank\] drain_ready\[$bank\] \
                  {*}[bus drain_hit [expr {128 * $bank}] [expr {128 * $bank + 127}]]]
 }
 for {set column 0} {$column < 4} {incr column} {
     set x [um [[[$block findInst u_bank$column] getBBox] xMin]]
-    lassign [north_drain_windows $x] north_window south_window
+    lassign [north_drain_windows $column $x] north_window south_window
     spread_north_pins [drain_pins $column] {*}$north_window
     spread_north_pins [drain_pins [expr {$column + 4}]] {*}$south_window
 }
@@ -254,7 +293,9 @@ for {set bit 0} {$bit < 256} {incr bit} {
     lappend push push_task\[$bit\] push_task\[[expr {$bit + 256}]\]
 }
 set push [list {*}[bus push_valid 0 1] {*}[bus push_ready 0 1] {*}$push]
-spread_north_pins $push {*}[north_push_window]
+set channel_west [um [[[$block findInst u_bank1] getBBox] xMax]]
+set channel_east [um [[[$block findInst u_bank2] getBBox] xMin]]
+spread_north_pins $push {*}[north_push_window] [list $channel_west $channel_east]
 
 # East: traversal ports within the spine's height
 set east {}

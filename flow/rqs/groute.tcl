@@ -9,7 +9,15 @@ read_db build/rqs/5_cts.odb
 design_settings
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The global router blocks the layer above a macro's highest obstruction:
+# over the partitions, obstructed up to M6, it counted no M7 track while M7
+# was its top layer, and put the north buses on M3 and M5 there instead
+# (116,581 overflow on M3 after two passes). With M8 above it, 4 of 9 M7
+# tracks remain in each routing cell. M8 is therefore a routing layer here
+# with no capacity, so no guide uses it, and the detailed router stops at
+# M7, which keeps M8 and M9 for power.
+set_routing_layers -signal M2-M8 -clock M4-M7
 
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC measures when it is read, so it is read again whenever the parasitics
@@ -126,7 +134,18 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 0.00
+
+# Over the partitions the router itself leaves 4 of 9 M7 tracks, far fewer
+# than the detailed router loses, so M7 is reduced in the spine alone
+set die [$block getDieArea]
+set spine_bottom [[[$block findInst u_bank4] getBBox] yMax]
+set spine_top    [[[$block findInst u_bank0] getBBox] yMin]
+set_global_routing_region_adjustment \
+    [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $spine_bottom] \
+          [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $spine_top]] \
+    -layer M7 -adjustment 0.15
+set_global_routing_layer_adjustment M8 1.00
 
 file mkdir build/rqs/reports
 global_route -congestion_iterations 50 -verbose -resistance_aware \

@@ -71,31 +71,35 @@ set m7_strap_spacing 2.156
 set m7_strap_pitch   5.4
 set m7_strap_offset  1.2
 
-# North pin windows, in microns from a north partition's west edge. Its
-# drain pins lie at 21.7 to 32.4 um; the north bank's drain wires rise
-# over them, the south bank's just east. The push pins take the gap from
-# column 1's south window to column 2's north window.
-set north_window_west   12.0
-set north_window_middle 36.0
-set north_window_east   58.0
+# North pin windows. The global router leaves 4 of 9 M7 tracks in each
+# routing cell over a partition (groute.tcl), about 4.5 a micron between
+# the straps, so each column's 260 drain pins spread over most of its
+# partition, the north bank's west half and the south bank's east half.
+# Columns 1 and 2 leave the push window between them, from 75 um into
+# u_bank1 to 17 um into u_bank2, over the push registers, the channel
+# between them and the partitions' edges beside it.
+set north_drain_span {{2.0 90.0} {2.0 75.0} {17.0 90.0} {2.0 90.0}}
 
-proc north_drain_windows {bank_x} {
-    global north_window_west north_window_middle north_window_east
-    return [list [list [expr {$bank_x + $north_window_west}] [expr {$bank_x + $north_window_middle}]] \
-                 [list [expr {$bank_x + $north_window_middle}] [expr {$bank_x + $north_window_east}]]]
+proc north_drain_windows {column bank_x} {
+    global north_drain_span
+    lassign [lindex $north_drain_span $column] west east
+    set middle [expr {($west + $east) / 2}]
+    return [list [list [expr {$bank_x + $west}] [expr {$bank_x + $middle}]] \
+                 [list [expr {$bank_x + $middle}] [expr {$bank_x + $east}]]]
 }
 
 proc north_push_window {} {
-    global north_window_west north_window_east
+    global north_drain_span
     set block [ord::get_db_block]
     set west_bank [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMin]]
     set east_bank [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] xMin]]
-    return [list [expr {$west_bank + $north_window_east}] [expr {$east_bank + $north_window_west}]]
+    return [list [expr {$west_bank + [lindex $north_drain_span 1 1]}] \
+                 [expr {$east_bank + [lindex $north_drain_span 2 0]}]]
 }
 
-# Over the push window the 516 push wires need 9.1 M7 tracks a micron, and
-# the full strap grid leaves 9.8. Every other strap pair there stops at the
-# spine's edge, which leaves 13.6, and M8 above carries the current across.
+# Over the push window every other M7 strap pair stops at the spine's
+# edge, which leaves 13.6 free M7 tracks a micron instead of 11.3, and M8
+# above carries the current across.
 proc m7_strap_kept_north {pair} {
     global m7_strap_offset m7_strap_pitch
     set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
