@@ -44,6 +44,16 @@ rqs-place-7        b1d3cbd   placement       +10.2      0          --        -- 
 rqs-cts-5          b1d3cbd   clock tree      -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
 rqs-groute-8       a7b64a6   global route    -26.3      -152.3     -5.4      0         --       70,060       rqs_signoff.rst
 rqs-route-4        2d33678   final           -61.3      -262.5     -12.5     0         102,488  --           rqs_signoff.rst
+rqs-place-8        434c640   placement       +10.5      0          --        --        --       --           rqs_closure.rst
+rqs-cts-7          6c62fca   clock tree      -0.9       -0.9       -14.5     --        --       --           rqs_closure.rst
+rqs-groute-9       6c62fca   global route    --         --         --        196,715   --       --           rqs_closure.rst
+rqs-place-9        f507028   placement       +11.9      0          --        --        --       --           rqs_closure.rst
+rqs-cts-8          f507028   clock tree      +1.4       0          +8.2      --        --       --           rqs_closure.rst
+rqs-groute-10      f507028   global route    --         --         --        185,347   --       --           rqs_closure.rst
+rqs-groute-11      f507028   global route    --         --         --        57,679    --       --           rqs_closure.rst
+rqs-groute-12      f507028   global route    --         --         --        0         --       --           rqs_closure.rst
+rqs-place-10       5e82c81   placement       +11.8      0          --        --        --       --           rqs_closure.rst
+rqs-cts-9          5e82c81   clock tree      +5.6       0          +6.6      --        --       --           rqs_closure.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -61,5 +71,9 @@ sign-off's. rqs-groute-6 and rqs-groute-7 are global routes with layer
 adjustments, the second with repair after the hold buffer move, which both
 ended with overflow. rqs-place-7, rqs-cts-5 and rqs-groute-8
 rebuild the top from the synthesis that the assertion arm's change
-remapped. The runs of the testbench, the
+remapped. rqs-groute-9 to rqs-groute-12 are trials of two or twenty
+passes with congestion allowed, without repair, whose figure is the
+overflow; rqs-place-9 and rqs-cts-8 ran from the scripts of commit
+f507028 with the placement rows beside the partitions removed, which
+commit 5e82c81 holds. The runs of the testbench, the
 mutants and the protocol models have records of their own.

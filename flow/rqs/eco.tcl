@@ -20,24 +20,24 @@ file mkdir build/rqs/reports
 # Extracted timing
 # ============================================================================
 
-# The fanout count is left out: sta::max_fanout_violation_count crashed
-# with signal 11 in CheckFanouts on this database.
-proc count_electrical {step} {
-    set slew [sta::max_slew_violation_count]
-    set cap  [sta::max_capacitance_violation_count]
-    puts [format "electrical after %s: %d slew, %d capacitance" $step $slew $cap]
+# Extracted timing of both corners, and the electrical misses. The fanout
+# count is left out: sta::max_fanout_violation_count crashed with signal 11
+# in CheckFanouts on the routed top.
+proc report_extracted_timing {spef step} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+    report_corner_slack $step
+    puts [format "electrical after %s: %d slew, %d capacitance" $step \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/rqs/6_eco_routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner build/rqs/6_eco_routed.spef
-}
-read_flow_constraints
-set_propagated_clock [all_clocks]
-report_corner_slack "detailed route, extracted"
-count_electrical "detailed route"
+report_extracted_timing build/rqs/6_eco_routed.spef "detailed route, extracted"
 
 # ============================================================================
 # Repair
@@ -112,15 +112,7 @@ set_thread_count 4
 # Reports and save
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/rqs/6_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner build/rqs/6_eco.spef
-}
-read_flow_constraints
-set_propagated_clock [all_clocks]
-report_corner_slack "ECO route, extracted"
-count_electrical "ECO route"
+report_extracted_timing build/rqs/6_eco.spef "ECO route, extracted"
 report_worst_paths build/rqs/reports/6_eco
 
 write_db build/rqs/6_eco.odb

@@ -61,6 +61,23 @@ The rebuilt top's first-pass route and GDS (rqs-route-4) give setup
 -61.3 ps, 1,202 slew misses and 102,488 router violations from the flow's
 own reports; sign-off has not yet run on it.
 
+Since then the top's pin plan, placement rows, grid and global-route
+capacities have been reworked and judged at global route (record
+rqs-place-8 to rqs-groute-13). The north pins stand over the partitions
+they serve, the west and east pins within the spine, cells stay out of
+the channels, and the M8/M9 mesh is 2 um straps every 3 um. The global
+router was found to block M7 over the partitions, because it blocks the
+layer above a macro's highest obstruction; with M8 given to it as a layer
+without capacity, a global route of the rebuilt top reached no overflow
+(rqs-groute-12, trial capacities). The clock tree now balances levels
+across the clock gates and meets setup (+5.6 ps) and hold (+6.6 ps at FF)
+after repair (rqs-cts-9). No detailed route of the rebuilt top has
+finished, so the sign-off figures above still come from rqs-route-3. An
+analysis of the new grid reads 2.1% of drop, set by how the partition's
+abstract gives its M6 supply pins, which remains open with its cause.
+The ECO stage (flow/rqs/eco.tcl) is in the flow between the detailed
+route and the final stage; it has run only as a trial.
+
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
 fixed at freeze is 416.616 x 298.240 um (1.397 : 1), derived in the
@@ -89,9 +106,9 @@ each with the run that gave it.
 | Top utilisation | none set | 57.1% after routing | rqs-route-3 |
 | SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
-| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% | rqs-route-3 |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route with no layer adjustment, 101,852 router violations after its first pass | rqs-groute-5, rqs-route-3 |
+| Spine routing | no overflow | 0 at global route with layer reductions of 10 to 30% (trial); 101,852 router violations after the first pass of an earlier route | rqs-groute-12, rqs-route-3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
@@ -116,6 +133,7 @@ levels, and ends with a line giving the passed and failed steps.
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
 | `make check-sensor-ir`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, flat timing of both levels, scan flush of the final top |
+| `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF and Liberty against the port budgets, which must also fail on a damaged view |
 | `make model` | the Murphi models (outside CI) |
 
 Each own check also runs on a damaged input, where it must fail, and make
