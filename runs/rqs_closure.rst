@@ -111,8 +111,13 @@ with 50 passes; it had not finished when this record was written.
 
 The router's layer options are deprecated in this OpenROAD
 (``DRT-0509``); it takes its layers from ``set_routing_layers``. A
-detailed route of rqs-groute-12 at eight threads was started without an
-iteration cap; its figures are not in this record.
+detailed route of rqs-groute-12 at eight threads, without an iteration
+cap, ended its first pass with 25,933 violations in 36 minutes (peak
+25.9 GB), against 102,488 after the first pass of rqs-route-4. Its second
+pass stood at 17,859 at 40% when the session ended, which stopped it.
+rqs-groute-13 (the committed pin windows at the specification's
+reductions) had run its 50 passes without reporting its overflow when the
+session ended.
 
 5. ECO stage
 ============
