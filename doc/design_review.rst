@@ -221,6 +221,10 @@ R24   At the top's global route, setup fell   high      Partly mended. Global ro
                                                         port registers behind clock
                                                         gates (push, refill) miss both
                                                         setup and hold by up to 25 ps.
+                                                        With the clock balanced at those
+                                                        registers the move was dropped:
+                                                        setup +5.1 ps without it against
+                                                        -1.7 ps with it (rqs-groute-14).
 R29   The first global route of the         high      No placement rows beside the      the top's global route
       changed floorplan, two passes, had                partition rows: cells stand only
       196,715 overflow, 80% of it in                    in the spine and the north and

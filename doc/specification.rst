@@ -575,19 +575,24 @@ accepted only with no overflow at these capacities.
 =====  =========  ==========================================================
 Layer  Reduction  Reason
 =====  =========  ==========================================================
-M2     50%        cell pins on M1 are reached through M2, and the cells'
-                  own short wires take most of its tracks over a row
-M3     30%        via landings of the cells' M2 wires and the partitions'
+M2     30%        cell pins on M1 are reached through M2, and the cells'
+                  own short wires take many of its tracks over a row
+M3     20%        via landings of the cells' M2 wires and the partitions'
                   M3 pins along their spine edges
-M4     30%        end-of-line spacing at the partitions' pin rows and the
+M4     20%        end-of-line spacing at the partitions' pin rows and the
                   M5 straps' via landings in the spine
-M5     15%        via landings between the M4 and M6 buses
-M6     15%        the M5 to M7 strap joints every 5.4 um in the spine
-M7     15%        via landings of the north buses at the spine's edges,
-                  in the spine only (section 8.4)
-M8     100%       power only; a routing layer of the global router so that
-                  it counts M7 over the partitions (section 8.4)
+M5     10%        via landings between the M4 and M6 buses
+M6     10%        the M5 to M7 strap joints every 5.4 um in the spine
+M7     10%        via landings of the north buses at the spine's edges
+M8     100%       power only, and a routing layer of the global router so
+                  that it counts M7 over the partitions (section 8.4)
 =====  =========  ==========================================================
+
+Reductions of 50, 30, 30, 15 and 15% on M2 to M6, with 15% of M7 in the
+spine alone, left 349 overflow after 50 passes, in routing cells that
+straddle a partition's spine edge, where the router finds no horizontal
+track. The first pass of the detailed router on a route at the lighter
+reductions above left 25,933 violations, which its later passes remove.
 
 8.4 Pins per edge
 -----------------
@@ -636,11 +641,10 @@ to M6, it counted no M7 track at all while M7 was its top layer, and 4 of
 9 tracks in each routing cell once M8 was above it. The top's global route
 therefore runs with M8 as a routing layer without capacity, so that no
 guide uses it, and the detailed router stops at M7. With the straps, the
-global router then sees about 4.5 M7 tracks per um over a partition, so
-the windows hold 2.9 to 3.6 drain wires per um, and the push window about
-12 wires per um, most of them over the channel, whose M3, M5 and M7 are
-all free. The M7 reduction of the routing capacities applies to the spine
-alone.
+global router then sees about 4.5 M7 tracks per um over a partition, and
+about 4 after the 10% reduction, against 2.9 to 3.6 drain wires per um in
+the windows. The push window needs about 12 wires per um, most of them
+over the channel, whose M3, M5 and M7 are all free.
 
 No rows are made beside the partition rows. Standard cells stand only in
 the spine and in the north and south margins, where the port buffers are,

@@ -103,8 +103,23 @@ rqs-groute-12 took the pin plan of rqs-place-9 with M2 to M7 reduced by
 The pins were then spread over most of each partition, with the push pins
 over the centre channel on M3, M5 and M7, and the M7 reduction kept to
 the spine (commit 5e82c81; rqs-place-10 +11.8 ps, rqs-cts-9 above).
-rqs-groute-13 routes that placement at the specification's reductions
-with 50 passes; it had not finished when this record was written.
+rqs-groute-13 routed that placement at the specification's reductions
+with 50 passes and ended with overflow::
+
+    M5   1799812   724057   40.23%   0 / 15 /  68
+    M6   1328962   491058   36.95%   5 /  0 / 204
+    M7  13922333   212168    1.52%   0 /  6 /  37
+    Total                            10 / 25 / 349
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 310 overflow that the congestion report lists, 248 stand at the
+north row's spine edge (y 210 to 215 um), 150 of them in routing cells of
+no horizontal capacity that straddle the edge, on single push and drain
+nets (``net413`` at (214.3, 210.9)). The M7 resource of 13.9 million, against
+1.55 million in rqs-groute-12, came with the region adjustment that
+reduced M7 in the spine alone; that adjustment is dropped. The next
+global route (rqs-groute-14, record of the top's clean route) takes the
+lighter reductions of rqs-groute-12.
 
 4. Detailed route
 =================
@@ -115,9 +130,6 @@ detailed route of rqs-groute-12 at eight threads, without an iteration
 cap, ended its first pass with 25,933 violations in 36 minutes (peak
 25.9 GB), against 102,488 after the first pass of rqs-route-4. Its second
 pass stood at 17,859 at 40% when the session ended, which stopped it.
-rqs-groute-13 (the committed pin windows at the specification's
-reductions) had run its 50 passes without reporting its overflow when the
-session ended.
 
 5. ECO stage
 ============

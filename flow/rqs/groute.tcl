@@ -30,90 +30,20 @@ proc read_timed_constraints {} {
 read_timed_constraints
 
 # ============================================================================
-# Hold buffers
+# Repair on the placement estimate
 # ============================================================================
 
-# Hold repair places each new buffer at the driver, so a buffer that delays
-# one far register drives the whole wire to it, and the weak hold buffer
-# then costs setup. Each buffer whose loads lie together, farther than 20 um
-# away, is moved onto them; its delay is unchanged and the original driver
-# takes the wire. Moved buffers are legalised by the next detailed placement.
-proc place_hold_buffers_at_loads {} {
-    set block [ord::get_db_block]
-    set reach  [ord::microns_to_dbu 20]
-    set spread [ord::microns_to_dbu 20]
-    set moved 0
-
-    # A chain of hold buffers moves one stage per pass
-    for {set pass 0} {$pass < 6} {incr pass} {
-        set moved_now 0
-        foreach inst [$block getInsts] {
-            if {![string match hold* [$inst getName]]} continue
-            set output_net ""
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
-            }
-            if {$output_net eq "" || $output_net eq "NULL"} continue
-
-            set xs {}
-            set ys {}
-            foreach iterm [$output_net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                lassign [$iterm getAvgXY] found x y
-                if {!$found} {
-                    lassign [[$iterm getInst] getLocation] x y
-                }
-                lappend xs $x
-                lappend ys $y
-            }
-            foreach bterm [$output_net getBTerms] {
-                lassign [$bterm getFirstPinLocation] found x y
-                if {$found} {
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-            if {[llength $xs] == 0} continue
-
-            set xs [lsort -integer $xs]
-            set ys [lsort -integer $ys]
-            if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $spread} continue
-            set load_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-            set load_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-            lassign [$inst getLocation] x y
-            if {abs($load_x - $x) + abs($load_y - $y) <= $reach} continue
-
-            $inst setLocation $load_x $load_y
-            incr moved_now
-        }
-        incr moved $moved_now
-        if {$moved_now == 0} break
-    }
-    puts "hold buffers moved onto their loads: $moved"
-}
-
-# ============================================================================
-# Hold buffers onto their loads
-# ============================================================================
-
-place_hold_buffers_at_loads
-detailed_placement
-
-# ============================================================================
-# Repair after the move
-# ============================================================================
-
-# A moved buffer leaves its wire to the old driver, often an input buffer
-# or the port itself. Without this repair the routed top had 1,701 pins
-# over the slew limit, up to 958 ps (rqs-route-3). The margins allow for
-# routed wires being longer than the placement estimate.
+# Hold buffers were once moved from their drivers onto far loads here, to
+# spare setup on wires that the late clock at the port registers made
+# long. With the clock balanced at those registers the move is not needed:
+# without it setup was +5.1 ps after the tree against -1.7 ps with it, and
+# repair then added 87 hold buffers instead of 9 (trial on rqs-cts-9).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-report_corner_slack "hold buffer move"
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 repair_timing -setup -skip_last_gasp
-report_corner_slack "repair after the move"
+report_corner_slack "repair"
 detailed_placement
 
 # ============================================================================
@@ -128,23 +58,18 @@ detailed_placement
 # Capacity left after what the router's grid does not see (specification,
 # section 8.3): cell pins and their access on M2, and via landings and
 # end-of-line spacing at the partitions' pin rows on M3 and M4. Straps and
-# partition obstructions are deducted by the router itself.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.00
-
-# Over the partitions the router itself leaves 4 of 9 M7 tracks, far fewer
-# than the detailed router loses, so M7 is reduced in the spine alone
-set die [$block getDieArea]
-set spine_bottom [[[$block findInst u_bank4] getBBox] yMax]
-set spine_top    [[[$block findInst u_bank0] getBBox] yMin]
-set_global_routing_region_adjustment \
-    [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $spine_bottom] \
-          [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $spine_top]] \
-    -layer M7 -adjustment 0.15
+# partition obstructions are deducted by the router itself. Heavier
+# reductions (50, 30, 30, 15, 15% and 15% of M7 in the spine alone) left
+# 349 overflow after 50 passes (rqs-groute-13), in routing cells that
+# straddle a partition's spine edge, and the region adjustment on M7
+# raised the layer's reported resource from about 1.6 to 13.9 million, so
+# it is not used.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 set_global_routing_layer_adjustment M8 1.00
 
 file mkdir build/rqs/reports
