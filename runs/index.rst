@@ -54,6 +54,8 @@ rqs-groute-11      f507028   global route    --         --         --        57,
 rqs-groute-12      f507028   global route    --         --         --        0         --       --           rqs_closure.rst
 rqs-place-10       5e82c81   placement       +11.8      0          --        --        --       --           rqs_closure.rst
 rqs-cts-9          5e82c81   clock tree      +5.6       0          +6.6      --        --       --           rqs_closure.rst
+rqs-groute-13      5e82c81   global route    --         --         --        349       --       --           rqs_closure.rst
+rqs-groute-14      f396fc0   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_clean_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and

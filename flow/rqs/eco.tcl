@@ -52,6 +52,56 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ============================================================================
+# Clock of the held-task registers
+# ============================================================================
+
+# The push ports' held-task registers sit behind two clock gates whose
+# branch the tree balanced on placement estimates. With routed wires they
+# were clocked late, and push_task missed hold by 18.9 ps at FF
+# (rqs-groute-14). Their setup slack is over 240 ps, so the delay buffer
+# ahead of the gates is taken out, rather than hold buffers added on 512
+# inputs, whenever the branch is later than the registers' mean by more
+# than that buffer's delay.
+proc clock_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_min_rise
+}
+
+set gate [$block findInst {u_push/g_port\[0\].u_held_gate/u_icg}]
+set gate_net [[$gate findITerm CLK] getNet]
+set delay_buffer ""
+foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *delaybuf* [[$iterm getInst] getName]]} {
+        set delay_buffer [$iterm getInst]
+    }
+}
+
+set trimmed_nets {}
+if {$delay_buffer ne ""} {
+    set buffer_name [$delay_buffer getName]
+    set buffer_delay [expr {[clock_arrival $buffer_name/Y] - [clock_arrival $buffer_name/A]}]
+    set mean_pin [sta::get_full_name [lindex $::core_outside end]]
+    set late [expr {[clock_arrival {u_push/held_task[0]$_DFF_P_/CLK}] - [clock_arrival $mean_pin]}]
+    puts [format "held-task clock %.1f ps after the mean at %s, %s delays %.1f ps" \
+        $late $mean_pin $buffer_name $buffer_delay]
+    if {$late > $buffer_delay} {
+        set input_net [[$delay_buffer findITerm A] getNet]
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm getInst] eq $delay_buffer} continue
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $gate_net
+        lappend trimmed_nets $input_net
+        puts "removed $buffer_name"
+    }
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -91,6 +141,13 @@ foreach inst $changed {
             odb::dbWire_destroy $wire
             incr rerouted
         }
+    }
+}
+foreach net $trimmed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
 puts "nets routed again: $rerouted"
