@@ -2,12 +2,12 @@
 .. rqs_clean_route.rst: the top's route after the pin rework
 .. ============================================================================
 
-====================================================
-rqs-groute-14 onwards: the top's route, ECO and sign-off
-====================================================
+==================================================================
+rqs-groute-14 and rqs-route-5: the top's global and detailed route
+==================================================================
 
 These runs take the clock tree of rqs-cts-9 (commit 5e82c81) through
-global and detailed routing, the ECO stage and the final stage.
+global and detailed routing.
 
 1. Global route (rqs-groute-14, commit f396fc0)
 ===============================================
@@ -77,3 +77,35 @@ cap. Its first pass took 45 minutes (peak 27.7 GB) and left::
     Recheck         11   2661      0   2117      0   1411      0    551      0    165      0     31
     Short            0   1981    129    767     19   1294     58    591     36    857      8    197
     eolKeepOut       0   5224      0   1350      0   2326      0    762      0    406      0     71
+
+Each later pass took less time, and the count fell every pass.
+
+=====  ===========  ==========
+Pass   Violations   Time
+=====  ===========  ==========
+0      31,778       44.8 min
+1      9,864        55.3 min
+2      8,953        25.3 min
+3      2,028        19.7 min
+4      1,359        10.6 min
+5      1,026        9.2 min
+6      958          9.3 min
+7      821          7.5 min
+8      657          7.4 min
+9      543          9.1 min
+10     200          6.0 min
+11     171          9.7 min
+12     170          18.5 min
+13     154 at 70%   stopped
+=====  ===========  ==========
+
+From pass 10 on, the count fell by fewer than 30 a pass while the passes
+grew longer again (18.5 minutes for pass 12). The run was stopped in pass
+13, at 154 violations, when the working time ran out, and the router
+writes its database and marker report only at its end, so neither the
+routed database nor the places of the last markers were kept. The first
+pass's markers were spread over M2 to M6 with no layer or rule standing
+out, and the global route had no overflow, so nothing points to a
+capacity fault. The route stage now writes its marker report every
+second pass and runs at fourteen threads, so that a stalled tail can be
+read and its nets torn up and routed again from the saved global route.

@@ -170,3 +170,24 @@ partition's 0.288 um M6 to the top's V6 cuts (specification, section
 analysis rather than the layout and were not adopted. The drop stays open
 at 2.1% (14.7 mV against 14 mV) until the partition's abstract cuts its M6
 pins at the top's straps.
+
+A later trial cut each M6 supply pin of the abstract into abutting
+pieces, rebuilt the top's grid with it (the same 1,965 M6 to M7 via
+arrays per net) and ran the same analysis.
+
+==========================================  ==========  ==========
+Partition pins                              Worst VDD   Worst VSS
+==========================================  ==========  ==========
+as written (two shapes per strap)           14.7 mV     12.6 mV
+pieces of 5.45 um                           4.3 mV      3.5 mV
+pieces of 2.72 um                           3.7 mV      3.3 mV
+==========================================  ==========  ==========
+
+The analysis joins every pin shape of a partition to one node, so finer
+pieces move the figure towards the one with M6 given no resistance
+(3.6 mV): the result still depends on the piece length, and neither end
+is the real drop. Pieces at the partition's own M5 strap pitch of 5.4 um,
+where its current leaves M6, are the closest model of the layout, and
+read 0.62%. With them the top's own grid at the west edge (4.1 mV) sets
+the worst point. The cut abstract changes the partition's LEF, so the top
+is rebuilt from its floorplan when it is adopted; it has not been yet.

@@ -67,16 +67,20 @@ rqs-place-8 to rqs-groute-13). The north pins stand over the partitions
 they serve, the west and east pins within the spine, cells stay out of
 the channels, and the M8/M9 mesh is 2 um straps every 3 um. The global
 router was found to block M7 over the partitions, because it blocks the
-layer above a macro's highest obstruction; with M8 given to it as a layer
-without capacity, a global route of the rebuilt top reached no overflow
-(rqs-groute-12, trial capacities). The clock tree now balances levels
-across the clock gates and meets setup (+5.6 ps) and hold (+6.6 ps at FF)
-after repair (rqs-cts-9). No detailed route of the rebuilt top has
-finished, so the sign-off figures above still come from rqs-route-3. An
-analysis of the new grid reads 2.1% of drop, set by how the partition's
-abstract gives its M6 supply pins, which remains open with its cause.
-The ECO stage (flow/rqs/eco.tcl) is in the flow between the detailed
-route and the final stage; it has run only as a trial.
+layer above a macro's highest obstruction, so M8 is given to it as a
+layer without capacity. The clock tree balances levels across the clock
+gates (rqs-cts-9). The global route of the rebuilt top ends without
+overflow at the specification's capacities, with setup -14.1 ps at SS and
+hold -18.9 ps at FF on its estimates (rqs-groute-14, commit f396fc0). Its
+detailed route ran without an iteration cap and fell from 31,778
+violations after the first pass to 170 after pass 12 (rqs-route-5),
+and was stopped in pass 13 at 154 when the working time ran out; the router saves no database before it ends, so the route has to be run again from the saved global route. The ECO stage (flow/rqs/eco.tcl), which repairs the extracted
+route and takes a late delay buffer out of the held-task clock branch,
+has run only as a trial, so the sign-off figures above still come from
+rqs-route-3. An analysis of the new grid reads 2.1% of drop, set by how
+the partition's abstract gives its M6 supply pins; cutting those pins at
+the partition's own strap pitch reads 0.62% in the same analysis, and is
+not yet adopted (record rqs-place-8 to rqs-groute-13, section 6).
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
@@ -108,7 +112,7 @@ each with the run that gave it.
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route with layer reductions of 10 to 30% (trial); 101,852 router violations after the first pass of an earlier route | rqs-groute-12, rqs-route-3 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route at 170 router violations after pass 12 | rqs-groute-14, rqs-route-5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
