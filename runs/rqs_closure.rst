@@ -2,9 +2,9 @@
 .. rqs_closure.rst: the top's pin plan, grid and global-route capacity
 .. ============================================================================
 
-==========================================================================
+===========================================================================
 rqs-place-8 to rqs-groute-13: the top's pin plan, grid and routing capacity
-==========================================================================
+===========================================================================
 
 The top's first routes (rqs-route-3, rqs-route-4) stopped after the
 router's first pass, and global routes with layer adjustments had not
