@@ -225,7 +225,7 @@ R24   At the top's global route, setup fell   high      Partly mended. Global ro
                                                         registers the move was dropped:
                                                         setup +5.1 ps without it against
                                                         -1.7 ps with it (rqs-groute-14).
-R29   The first global route of the         high      No placement rows beside the      the top's global route
+R29   The first global route of the           high      No placement rows beside the      the top's global route
       changed floorplan, two passes, had                partition rows: cells stand only
       196,715 overflow, 80% of it in                    in the spine and the north and
       routing cells inside partitions, on               south margins (specification,
@@ -239,10 +239,12 @@ R30   With the channels empty, two passes     high      M8 is a global routing l
       global router blocks the layer above              pins spread over most of each
       a macro's highest obstruction, so it              partition and the push pins over
       counted no M7 over the partitions                 a channel, and the M7 reduction
-      while M7 was its top layer, and put               applies to the spine alone
+      while M7 was its top layer, and put               applied to the spine alone
       the north buses on M3 over them. A                (specification, section 8.4).
       one-macro test reproduced it; with                Two passes then left 57,679.
-      M8 above, 4 of 9 M7 tracks remain.
+      M8 above, 4 of 9 M7 tracks remain.                With lighter reductions and M7
+                                                        reduced everywhere, none
+                                                        (rqs-groute-14).
 ====  ======================================  ========  ================================  ============================
 
 4. Review of the changed pin and power plan
@@ -284,9 +286,9 @@ R28   The mesh's share of the drop was        low       The specification quotes
       8.0 uA per um2 over 48% of the die,               cuts between M7 and M8 and
       and the via arrays and M7 do not                  between M6 and M7; an analysis
       scale with the mesh, which gives 5.6              of the grid with the partitions'
-      to 6.0 mV. In the push window half                power alone read 14.4 mV (2.06%),
-      the M7 pairs stop, so a single V7 cut             most of it where the partitions
-      there would carry 517 uA (4.2 mV).                join the grid.
+      to 6.0 mV. In the push window half                power alone read 14.4 mV
+      the M7 pairs stop, so a single V7 cut             (2.06%), most of it where the
+      there would carry 517 uA (4.2 mV).                partitions join the grid.
 ====  ======================================  ========  ================================  ============================
 
 The reviewer also found sound, with its own figures: the west pins (50% of

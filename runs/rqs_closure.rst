@@ -65,15 +65,15 @@ Each trial ran two passes of the global router with congestion allowed
 each of the 132 clock nets that carry one), to read where the overflow
 stands before a full run. Overflow is the router's total over M2 to M7.
 
-============  ===========  ==============================================  ==========
-Trial         Placement    Change                                          Overflow
-============  ===========  ==============================================  ==========
-rqs-groute-9  rqs-place-8  layer reductions of the specification           196,715
-rqs-groute-10 rqs-place-9  no rows beside the partition rows               185,347
-(same)        rqs-place-9  as above, with layer assignment by resistance   185,313
-rqs-groute-11 rqs-place-9  M8 a routing layer without capacity             57,679
-rqs-groute-12 rqs-place-9  as d, lighter reductions, 20 passes             0
-============  ===========  ==============================================  ==========
+=============  ===========  ==============================================  ==========
+Trial          Placement    Change                                          Overflow
+=============  ===========  ==============================================  ==========
+rqs-groute-9   rqs-place-8  layer reductions of the specification           196,715
+rqs-groute-10  rqs-place-9  no rows beside the partition rows               185,347
+(same)         rqs-place-9  as above, with layer assignment by resistance   185,313
+rqs-groute-11  rqs-place-9  M8 a routing layer without capacity             57,679
+rqs-groute-12  rqs-place-9  as d, lighter reductions, 20 passes             0
+=============  ===========  ==============================================  ==========
 
 In rqs-groute-9, 80% of the overflow lay in routing cells inside the
 partitions, on the nets of repair buffers and tie cells that legalisation
