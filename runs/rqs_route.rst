@@ -2,9 +2,9 @@
 .. rqs_route.rst: the top's clock tree, global route and first detailed route
 .. ============================================================================
 
-=============================================
+==============================================
 rqs-cts-2 to rqs-route-1: the top's route runs
-=============================================
+==============================================
 
 The top was first taken from its placement (rqs-place-4, commit 04dffcc,
 with the partition views of qbank-route-2) through the clock tree and global
@@ -126,18 +126,18 @@ global route of the rqs-cts-2 database with ``global_route
 -resistance_aware`` (rqs-groute-ra, a trial outside the flow at the same
 settings otherwise) was judged before repair against the default:
 
-=============================================  ===============  ================
-Figure, before repair                          rqs-groute-1     rqs-groute-ra
-=============================================  ===============  ================
-Setup WNS at SS (ps)                           -314.9           -61.2
-Setup TNS at SS (ps)                           -12,072          -574
-Setup WNS at FF (ps)                           -63.5            +80.9
-Hold WNS at FF (ps)                            -8.1             -10.8
-M4 / M5 / M6 / M7 usage                        34 / 17 / 24 / 4%  32 / 15 / 25 / 5%
-Total wire length (um)                         1,988,228        1,936,641
-Overflow                                       0                0
-Run time                                       27 min           48 min
-=============================================  ===============  ================
+=============================================  ==================  ==================
+Figure, before repair                          rqs-groute-1        rqs-groute-ra
+=============================================  ==================  ==================
+Setup WNS at SS (ps)                           -314.9              -61.2
+Setup TNS at SS (ps)                           -12,072             -574
+Setup WNS at FF (ps)                           -63.5               +80.9
+Hold WNS at FF (ps)                            -8.1                -10.8
+M4 / M5 / M6 / M7 usage                        34 / 17 / 24 / 4%   32 / 15 / 25 / 5%
+Total wire length (um)                         1,988,228           1,936,641
+Overflow                                       0                   0
+Run time                                       27 min              48 min
+=============================================  ==================  ==================
 
 The worst paths left are ``push_valid[1]`` into a push clock gate's enable
 (-61.2 ps), ``push_task`` inputs into the push registers (-52.7 ps) and
