@@ -56,7 +56,7 @@ rqs-place-10       5e82c81   placement       +11.8      0          --        -- 
 rqs-cts-9          5e82c81   clock tree      +5.6       0          +6.6      --        --       --           rqs_closure.rst
 rqs-groute-13      5e82c81   global route    --         --         --        349       --       --           rqs_closure.rst
 rqs-groute-14      f396fc0   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_clean_route.rst
-rqs-route-5        f396fc0   detailed route  --         --         --        --        170      --           rqs_clean_route.rst
+rqs-route-5        f396fc0   detailed route  --         --         --        --        154      --           rqs_clean_route.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -78,6 +78,6 @@ remapped. rqs-groute-9 to rqs-groute-12 are trials of two or twenty
 passes with congestion allowed, without repair, whose figure is the
 overflow; rqs-place-9 and rqs-cts-8 ran from the scripts of commit
 f507028 with the placement rows beside the partitions removed, which
-commit 5e82c81 holds. rqs-route-5 was stopped in its thirteenth pass; its DRC column gives the
-router's count after the twelfth. The runs of the testbench, the
+commit 5e82c81 holds. rqs-route-5 was stopped in its fourteenth pass; its DRC column gives the
+router's count after the thirteenth. The runs of the testbench, the
 mutants and the protocol models have records of their own.

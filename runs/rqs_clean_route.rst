@@ -96,12 +96,13 @@ Pass   Violations   Time
 10     200          6.0 min
 11     171          9.7 min
 12     170          18.5 min
-13     154 at 70%   stopped
+13     154          17.3 min
+14     149 at 70%   stopped
 =====  ===========  ==========
 
 From pass 10 on, the count fell by fewer than 30 a pass while the passes
-grew longer again (18.5 minutes for pass 12). The run was stopped in pass
-13, at 154 violations, when the working time ran out, and the router
+grew longer again (18.5 and 17.3 minutes for passes 12 and 13). The run was stopped in pass
+14, at 149 violations, when the working time ran out, and the router
 writes its database and marker report only at its end, so neither the
 routed database nor the places of the last markers were kept. The first
 pass's markers were spread over M2 to M6 with no layer or rule standing

@@ -15,7 +15,7 @@ check_groute_slack build/rqs/reports/6_groute_slack.txt
 
 # Fourteen threads for the router, which runs alone. It runs to its end:
 # a run that stops converging is stopped by hand and diagnosed, so its
-# markers are written every second pass (rqs-route-5 lost its last 154).
+# markers are written every second pass (rqs-route-5 lost its last 149).
 set_thread_count 14
 detailed_route \
     -droute_end_iter 64 \

@@ -73,8 +73,8 @@ gates (rqs-cts-9). The global route of the rebuilt top ends without
 overflow at the specification's capacities, with setup -14.1 ps at SS and
 hold -18.9 ps at FF on its estimates (rqs-groute-14, commit f396fc0). Its
 detailed route ran without an iteration cap and fell from 31,778
-violations after the first pass to 170 after pass 12 (rqs-route-5),
-and was stopped in pass 13 at 154 when the working time ran out; the router saves no database before it ends, so the route has to be run again from the saved global route. The ECO stage (flow/rqs/eco.tcl), which repairs the extracted
+violations after the first pass to 154 after pass 13 (rqs-route-5),
+and was stopped in pass 14 at 149 when the working time ran out; the router saves no database before it ends, so the route has to be run again from the saved global route. The ECO stage (flow/rqs/eco.tcl), which repairs the extracted
 route and takes a late delay buffer out of the held-task clock branch,
 has run only as a trial, so the sign-off figures above still come from
 rqs-route-3. An analysis of the new grid reads 2.1% of drop, set by how
@@ -112,7 +112,7 @@ each with the run that gave it.
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route at 170 router violations after pass 12 | rqs-groute-14, rqs-route-5 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route at 154 router violations after pass 13 | rqs-groute-14, rqs-route-5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
