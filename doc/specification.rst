@@ -815,18 +815,21 @@ M9 are capped at 4 x 4 cuts per crossing.
 
 The rest of the top's share is where the partitions join the grid. The
 sign-off analysis draws each partition's 42.8 mW from the centres of its
-supply pin shapes, and the abstract gives each M6 strap of the partition
-as one shape plus a small square at its west end, so the partition's
-61 mA per rail enters every strap at two points and runs along the
-partition's own 0.288 um M6 to the top's V6 cuts. An analysis of the grid
-with the partitions' power alone reads 14.7 mV (2.1%) at ``u_bank0``, of
-which about 11 mV lies along those M6 straps (with M6 given no resistance
-it reads 3.6 mV) and about 2.4 mV in the M7, M8 and M9 mesh. The drop is
-therefore set by the abstract's pin shapes rather than by the top's mesh:
-an abstract whose M6 pins are cut at each crossing with the top's M7
-straps draws the current where it enters in the layout. Short M7 straps
-over the two injection points of each strap read 10.6 mV, but they suit
-the model rather than the layout and are not used.
+supply pin shapes. In the layout the partition's current enters each M6
+strap at the strap's V5 vias, on the M5 straps every 5.4 um (2.7 um over
+the macros), and leaves it at the top's V6 cuts. The partition's abstract
+therefore gives each M6 strap as abutting pieces cut midway between its V5
+vias, one piece per via, and the analysis draws the current where the layout
+puts it. The views stage finds the vias by query in the routed partition.
+
+Written as one shape per strap, the same abstract drew each strap's current
+at two points and read 14.7 mV (2.1%) at ``u_bank0`` in an analysis of the
+grid with the partitions' power alone, about 11 mV of it along the
+partition's 0.288 um M6. Cut at 5.45 um it read 4.3 mV, and at 2.72 um
+3.7 mV (M6 given no resistance reads 3.6 mV), so the figure still depends
+on the model of the pin: the drop along M6 between a V5 via and the nearest
+top V6 cut, at most 2.7 um of strap, is counted in neither level's
+analysis.
 
 11.2 IR drop split
 ------------------
