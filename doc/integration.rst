@@ -31,6 +31,36 @@ The external delays assumed at each edge are the limits listed in the
 specification, section 9.1. A neighbour that needs more of the cycle
 must add its own register stage.
 
+The pins lie on the layers and spans listed below, as the top's floorplan
+stage places them. Spans are measured along the edge from the die's south
+west corner, on an outline of 416.616 x 298.240 um. The LEF view gives the
+exact place of every pin.
+
+=====  =============================================  =====  ==========  ===============
+Edge   Ports                                          Pins   Layers      Span (um)
+=====  =============================================  =====  ==========  ===============
+west   ``refill_task_data``                           2,048  M4, M6      91.2 to 206.8
+west   ``refill_task_lane``                           40     M4, M6      105.1 to 207.1
+west   ``refill_req_mask``                            32     M4, M6      148.5 to 150.2
+west   ``refill_req_valid``, ``refill_req_ready``,    12     M4, M6      147.9 to 150.3
+       ``refill_task_valid``, ``refill_task_last``,
+       ``refill_task_ready``, ``refill_beat_valid``
+north  ``drain_hit``                                  1,024  M7          11.3 to 405.8
+north  ``drain_valid``, ``drain_ready``               16     M7          10.8 to 362.3
+north  ``push_task``                                  512    M3, M5, M7  186.7 to 230.4
+north  ``push_valid``, ``push_ready``                 4      M7          186.3 to 186.6
+east   ``trav_hit``                                   512    M4, M6      93.1 to 206.2
+east   ``trav_class``, ``trav_valid``                 16     M4, M6      120.7 to 207.0
+east   ``trav_credit``, ``trav_stop``                 12     M4, M6      91.2 to 178.6
+south  ``clk``, ``ring_clk``, ``rst_n``               3      M5          208.4 to 220.0
+south  ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``  53     M5, M7      223.4 to 395.0
+south  ``scan_en``, ``scan_in``, ``scan_out``         91     M5, M7      21.1 to 207.7
+=====  =============================================  =====  ==========  ===============
+
+The ``drain_`` pins stand in four windows, one over each column of
+partitions, and each window holds the pins of that column's north and south
+partition (the specification, section 8.4).
+
 2. Traversal senders
 ====================
 
@@ -155,12 +185,54 @@ a frame naming a node that the unit does not hold passes through unchanged.
 
 ``clk`` and ``ring_clk`` enter on the south edge in the centre channel, and
 the chip's clock distribution should reach that pin with a balanced tap. The
-unit's own insertion delay is contained in its Liberty view.
+unit's own insertion delay is contained in its Liberty view. Its mean clock
+arrival at the top's registers and at the partitions' clock pins is listed
+below, as the top's clock tree stage reports it after repair (rqs-cts-10, an
+estimate on placement parasitics). The partitions' own trees add 258.4 ps at
+the slow corner and 145.2 ps at the fast corner (sign-off of qbank-route-5).
+
+=========  ===================  ==========================  ============
+Corner     Top registers (ps)   Partition clock pins (ps)   Offset (ps)
+=========  ===================  ==========================  ============
+SS         545.1                293.9                       251.2
+FF         340.0                197.0                       143.1
+=========  ===================  ==========================  ============
+
 Both resets are asynchronous and active low, and each must be held low for
 the time stated in the interface specification, section 2.1. They may be
-released in any order.
+released in any order, and each may be asserted alone while the other
+domain runs, with the effects listed below (the interface specification,
+section 7).
 
-The unit has 45 scan chains, each of which inverts. In shift mode
+==============  ============  ==============================================
+Reset           Domain        Effect when asserted alone
+==============  ============  ==============================================
+``rst_n``       ``clk``       Every queue is emptied and the pointers and
+                              credits are cleared. The ports close from
+                              cycle 3 and open 52 cycles after release, and
+                              each port's six credits return in cycles 68
+                              to 73. Ring registers are kept and sent to the
+                              core again.
+``ring_rst_n``  ``ring_clk``  Ring registers return to their reset values
+                              and frames are dropped. Frames are accepted
+                              from ring edge 4 after release, and queue
+                              traffic goes on.
+==============  ============  ==============================================
+
+The unit has 45 scan chains, each of which inverts. Their lengths are
+listed below, as the scan stages of both levels write them.
+
+==============================  ============  ======  ===============
+Chains                          Clock         Count   Flops a chain
+==============================  ============  ======  ===============
+top chains 0 to 3               ``clk``       4       2,494 to 2,495
+top chain 4                     ``ring_clk``  1       128
+partition chains 0 to 3         ``clk``       32      951
+partition chain 4               ``ring_clk``  8       94
+==============================  ============  ======  ===============
+
+The longest chain sets the shift time, 2,495 cycles of the shift clock a
+pattern. In shift mode
 ``scan_en`` is high and both clocks run at the shift frequency, and
 ``scan_en`` must be low in functional mode. Chains 4, 9, 14 and so on to 44
 are clocked by ``ring_clk`` (the top's chain 4 and the fifth chain of each
@@ -178,8 +250,26 @@ that mode.
 8.1 Digital supply
 ------------------
 
-``VDD`` and ``VSS`` are fed from bumps on the unit's M9 straps at a pitch of
-40 um. The unit's IR limit is met from the bumps inward, with 1% allowed in
+``VDD`` and ``VSS`` are fed from bumps on the unit's M9 straps. The bump
+sites form a grid of 10 columns by 8 rows at a pitch of 40 um, with columns
+at x = 42.9 + 40k um and rows at y = 9.1 + 40k um from the die's south west
+corner. ``VDD`` and ``VSS`` alternate over the grid as a checkerboard, 39
+sites each, and the quiet pair takes the two sites at x = 242.9 um (section
+8.2). Each bump pin of the LEF view covers the straps of its rail under a
+16 um pad footprint.
+
+The current per rail is listed below. The digital figure comes from the
+sign-off power check of rqs-route-3 on the testbench's sustained workload,
+and is an estimate, because the register files have a typical-only model.
+
+===========================  ===========  ============  ===========
+Rail pair                    Power        Current       Per bump
+===========================  ===========  ============  ===========
+``VDD``, ``VSS``             364 mW       520 mA        13.3 mA
+``VDD_SNS``, ``VSS_SNS``     0.8 mW       1.2 mA        1.2 mA
+===========================  ===========  ============  ===========
+
+The unit's IR limit is met from the bumps inward, with 1% allowed in
 each partition and 2% in the top's grid (the specification, section 11.2).
 Any drop in the package and bumps comes on top and is the chip's budget.
 
@@ -292,27 +382,27 @@ corner. The constrained budgets are listed below.
 Partition ports                        Dir   Outside   Checked by
 =====================================  ====  ========  ===========================
 ``task_data``                          out   400 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``drain_valid``, ``drain_hit``         out   750 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``drain_ready``                        in    750 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``grant``                              in    410 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``stall``                              in    470 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``hit_valid``, ``hit_data``            in    440 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``hit_free``, ``hit_stop``             out   450 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``push_*``                             in    350 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ``core_reset``, ``ring_reset_core``    in    330 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 core scan chains 0 to 3                both  770 ps    partition sign-off, flat
-                                                       timing (not yet run)
+                                                       timing
 ring ports, ``ring_reset``,            both  5,500 ps  partition sign-off, flat
-``core_reset_ring``, ``bank_index``,                   timing (not yet run)
+``core_reset_ring``, ``bank_index``,                   timing
 ring scan chain
 =====================================  ====  ========  ===========================
 
@@ -321,7 +411,10 @@ clock-to-output with no flight, and every output's is 0. In shift mode every
 port takes 3,300 ps in and out.
 
 The partition's sign-off met every budget, with a worst setup slack of
-+5.4 ps at the slow corner and a worst hold slack of +5.5 ps at the fast
-corner over all paths. The worst slack of each group has not been broken
-down. Flat timing across the eight placements, which checks the top's side
-of every budget, has not yet been run.
++14.7 ps at the slow corner and a worst hold slack of +7.2 ps at the fast
+corner over all paths (qbank-route-5). The worst slack of each group has not
+been broken down. Flat timing across the eight placements, which checks the
+top's side of every budget, last ran on rqs-route-3, whose route was
+unfinished: it failed on the top's own paths (setup -46.5 ps at SS), while
+every path through a partition kept its slack. It has not yet run on a
+finished route.

@@ -57,6 +57,9 @@ rqs-cts-9          5e82c81   clock tree      +5.6       0          +6.6      -- 
 rqs-groute-13      5e82c81   global route    --         --         --        349       --       --           rqs_closure.rst
 rqs-groute-14      f396fc0   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_clean_route.rst
 rqs-route-5        f396fc0   detailed route  --         --         --        --        154      --           rqs_clean_route.rst
+qbank-route-5      7c4a182   sign-off        +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
+rqs-place-11       7c4a182   placement       +11.8      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-10         7c4a182   clock tree      +5.6       0          +6.6      --        --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -79,5 +82,8 @@ passes with congestion allowed, without repair, whose figure is the
 overflow; rqs-place-9 and rqs-cts-8 ran from the scripts of commit
 f507028 with the placement rows beside the partitions removed, which
 commit 5e82c81 holds. rqs-route-5 was stopped in its fourteenth pass; its DRC column gives the
-router's count after the thirteenth. The runs of the testbench, the
+router's count after the thirteenth. qbank-route-5, rqs-place-11 and
+rqs-cts-10 rebuild both levels on a new machine with the cut partition
+abstract, and repeat the figures of qbank-route-4, rqs-place-10 and
+rqs-cts-9. The runs of the testbench, the
 mutants and the protocol models have records of their own.
