@@ -2,9 +2,9 @@
 .. rqs_rebuild.rst: both levels rebuilt with the cut partition abstract
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 qbank-route-5 to rqs-route-6: both levels rebuilt with the cut abstract
-=====================================================================
+=======================================================================
 
 These runs rebuild both levels from RTL at commit 7c4a182, on a machine
 whose build folder had been emptied. The only change from the previous
