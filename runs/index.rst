@@ -60,6 +60,8 @@ rqs-route-5        f396fc0   detailed route  --         --         --        -- 
 qbank-route-5      7c4a182   sign-off        +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
 rqs-place-11       7c4a182   placement       +11.8      0          --        --        --       --           rqs_rebuild.rst
 rqs-cts-10         7c4a182   clock tree      +5.6       0          +6.6      --        --       --           rqs_rebuild.rst
+rqs-groute-15      7c4a182   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_rebuild.rst
+rqs-route-6        7c4a182   detailed route  --         --         --        --        127      --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -85,5 +87,7 @@ commit 5e82c81 holds. rqs-route-5 was stopped in its fourteenth pass; its DRC co
 router's count after the thirteenth. qbank-route-5, rqs-place-11 and
 rqs-cts-10 rebuild both levels on a new machine with the cut partition
 abstract, and repeat the figures of qbank-route-4, rqs-place-10 and
-rqs-cts-9. The runs of the testbench, the
+rqs-cts-9. rqs-route-6 was stopped in its nineteenth pass after the count
+had stayed at 127 to 131 for four passes; its DRC column gives the
+router's count after pass 16. The runs of the testbench, the
 mutants and the protocol models have records of their own.
