@@ -122,5 +122,15 @@ as built (rqs-place-11)                 81% to 99%  +11.8 ps
 4 sites a side, squares over 60%        75% to 83%  +11.3 ps
 ======================================  ==========  ===========
 
-The last is taken into the flow (flow/rqs/place.tcl), and its route is
-rqs-groute-16 and rqs-route-7.
+The last is taken into the flow (flow/rqs/place.tcl). Its clock tree
+(rqs-cts-11) gave +1.4 ps at SS and +4.3 ps hold at FF after repair, and
+its global route (rqs-groute-16) ended without overflow::
+
+    Total         10501330       3295171           31.38%             0 /  0 /  0
+    slow corner after global route: setup WNS -21.2 ps TNS -72.1 ps, hold WNS -19.6 ps TNS -707.6 ps
+    fast corner after global route: setup WNS 155.2 ps TNS 0.0 ps, hold WNS -17.8 ps TNS -743.4 ps
+
+Setup is 7.1 ps worse than rqs-groute-15, on ``push_valid[1]`` into
+``u_push/occupancy[6]``, a path of the spread rows, and is left to the ECO
+stage's repair on the extracted route. Hold improves by 1.1 ps. The
+detailed route that follows is rqs-route-7.

@@ -266,6 +266,35 @@ unset_dont_touch $clock_nets
 foreach buffer $clock_roots {
     $buffer setPlacementStatus PLACED
 }
+
+# Repair puts its buffers at the drivers of the long push broadcast, and
+# legalisation packed them with the push registers into 84% to 105% of the
+# rows below the centre channel's mouth, where 96 of the router's last 132
+# markers lay (rqs-route-6). Every cell in a 5 um square over 60% full is
+# padded by four sites a side, so legalisation spreads it into the rows
+# around.
+set bin_size [dbu 5.0]
+set bin_area [expr {double($bin_size) * $bin_size}]
+set bin_cells [dict create]
+set bin_fill  [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "LOCKED"} continue
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]]
+    dict lappend bin_cells $key $inst
+    dict incr bin_fill $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+set padded 0
+dict for {key fill} $bin_fill {
+    if {$fill < 0.6 * $bin_area} continue
+    foreach inst [dict get $bin_cells $key] {
+        dpl::set_padding_inst $inst 4 4
+        incr padded
+    }
+}
+puts "cells padded in full squares: $padded"
 detailed_placement -max_displacement {20 10}
 optimize_mirroring
 check_placement -verbose
