@@ -62,6 +62,10 @@ rqs-place-11       7c4a182   placement       +11.8      0          --        -- 
 rqs-cts-10         7c4a182   clock tree      +5.6       0          +6.6      --        --       --           rqs_rebuild.rst
 rqs-groute-15      7c4a182   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_rebuild.rst
 rqs-route-6        7c4a182   detailed route  --         --         --        --        127      --           rqs_rebuild.rst
+rqs-place-12       803e807   placement       +11.3      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-11         803e807   clock tree      +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
+rqs-groute-16      803e807   global route    -21.2      -72.1      -17.8     0         --       --           rqs_rebuild.rst
+rqs-route-7        803e807   detailed route  --         --         --        --        7,575    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -89,5 +93,7 @@ rqs-cts-10 rebuild both levels on a new machine with the cut partition
 abstract, and repeat the figures of qbank-route-4, rqs-place-10 and
 rqs-cts-9. rqs-route-6 was stopped in its nineteenth pass after the count
 had stayed at 127 to 131 for four passes; its DRC column gives the
-router's count after pass 16. The runs of the testbench, the
+router's count after pass 16. rqs-route-7 was stopped in its fourth pass
+at the end of the working time; its DRC column gives the count after
+pass 2. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -132,5 +132,21 @@ its global route (rqs-groute-16) ended without overflow::
 
 Setup is 7.1 ps worse than rqs-groute-15, on ``push_valid[1]`` into
 ``u_push/occupancy[6]``, a path of the spread rows, and is left to the ECO
-stage's repair on the extracted route. Hold improves by 1.1 ps. The
-detailed route that follows is rqs-route-7.
+stage's repair on the extracted route. Hold improves by 1.1 ps.
+
+Its detailed route (rqs-route-7) was stopped by the end of the working
+time in its fourth pass. Its first three passes are compared below with
+those of rqs-route-6, with the markers in the box of x 170 to 215 um and y
+190 to 210 um counted from the report after pass 2.
+
+=====================  ============  ============
+Figure                 rqs-route-6   rqs-route-7
+=====================  ============  ============
+after pass 0           31,778        30,495
+after pass 1           9,864         8,775
+after pass 2           8,953         7,575
+in the box, pass 2     3,684         2,607
+=====================  ============  ============
+
+The padding takes 29% of the markers out of the packed box by pass 2. It
+has not been judged at the tail, where rqs-route-6 stalled.

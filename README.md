@@ -27,60 +27,41 @@ partitions' pin rows. The routed partition (run qbank-route-4, commit
 ## Status
 
 The design is **not signed off**. The partition `qbank` is routed, streamed
-to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-4,
-commit 1252f2f: setup +14.7 ps at SS, hold +7.2 ps at FF).
+to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-5,
+commit 7c4a182: setup +14.7 ps at SS, hold +7.2 ps at FF, IR 0.68%). Its
+abstract now gives each M6 supply strap as one piece per V5 via, so that
+the top's IR analysis draws the partition's current where the layout puts
+it (specification, section 11.1).
 
-The top `rqs` runs through `make` from RTL to a routed database and GDS,
-and the sign-off command has run on it to its verdict in both modes (run
-rqs-route-3, commit 9504712): SIGNOFF FAIL. Its detailed route stops after
-the router's first pass, which leaves 101,852 violations, so the routing,
-DRC and LVS checks fail on shorts and spacing beside the partitions' pin
-rows. The global route that it follows counted every track as free, and
-global routes with layer adjustments ended with about 10,500 overflow
-after 50 passes. Setup misses by 43.4 ps and hold by 19.9 ps at SS, 1,701 pins break
-the slew limit, port skew is 59.9 ps against 55.6 ps, and the supply drop
-is 5.4% against 2%. The sign-off checks of function, equivalence,
-structure, placement, grid, power, parasitics and constraints pass on it.
-The project's own checks on the same run give flat timing of -46.5 ps
-setup and -25.1 ps hold at SS, all on the top's own paths, a scan flush
-that passes on all 45 chains, and 0.954% of drop at the sensor's quiet
-supply pins against 1%. Every open item stands in signoff/pending with its
-figure, and the run record rqs-route-3 gives them by class with their
-causes.
+The top `rqs` has not yet been routed to its end. The only sign-off run of
+the top is rqs-route-3 (commit 9504712), whose detailed route stopped after
+the router's first pass: SIGNOFF FAIL, with routing, DRC and LVS failing on
+that unfinished route, setup -43.4 ps and hold -19.9 ps at SS, 1,701 slew
+misses, port skew 59.9 ps against 55.6 ps and IR 5.40% against 2%. The
+project's own checks on it gave flat timing of -46.5 ps setup and -25.1 ps
+hold at SS, a scan flush that passes on all 45 chains and 0.954% of drop
+at the sensor's quiet pins against 1%. Every open item stands in
+signoff/pending with its figure.
 
-Random-start simulation of the top's synthesised netlist found that the
-assertion arm and the bench's sensor model judged state before the first
-reset had acted. Both now wait for the reset, and synthesis still drops
-the arm. The partition's netlist is unchanged, but the top's synthesis
-maps in another order, so the top was rebuilt through placement, clock
-tree and global route (runs rqs-place-7 to rqs-groute-8). The global route
-now follows a repair of slew, setup and hold after the hold buffer move:
-no overflow, setup -26.3 ps at SS and hold -5.4 ps at FF. The routed
-figures above come from the netlist before that change (commit 9504712).
-The rebuilt top's first-pass route and GDS (rqs-route-4) give setup
--61.3 ps, 1,202 slew misses and 102,488 router violations from the flow's
-own reports; sign-off has not yet run on it.
-
-Since then the top's pin plan, placement rows, grid and global-route
-capacities have been reworked and judged at global route (record
-rqs-place-8 to rqs-groute-13). The north pins stand over the partitions
-they serve, the west and east pins within the spine, cells stay out of
-the channels, and the M8/M9 mesh is 2 um straps every 3 um. The global
-router was found to block M7 over the partitions, because it blocks the
-layer above a macro's highest obstruction, so M8 is given to it as a
-layer without capacity. The clock tree balances levels across the clock
-gates (rqs-cts-9). The global route of the rebuilt top ends without
-overflow at the specification's capacities, with setup -14.1 ps at SS and
-hold -18.9 ps at FF on its estimates (rqs-groute-14, commit f396fc0). Its
-detailed route ran without an iteration cap and fell from 31,778
-violations after the first pass to 154 after pass 13 (rqs-route-5),
-and was stopped in pass 14 at 149 when the working time ran out; the router saves no database before it ends, so the route has to be run again from the saved global route. The ECO stage (flow/rqs/eco.tcl), which repairs the extracted
-route and takes a late delay buffer out of the held-task clock branch,
-has run only as a trial, so the sign-off figures above still come from
-rqs-route-3. An analysis of the new grid reads 2.1% of drop, set by how
-the partition's abstract gives its M6 supply pins; cutting those pins at
-the partition's own strap pitch reads 0.62% in the same analysis, and is
-not yet adopted (record rqs-place-8 to rqs-groute-13, section 6).
+Since then the top's pin plan, placement rows, grid, clock tree and
+global-route capacities have been reworked (record rqs-place-8 to
+rqs-groute-13). The rebuilt top routes globally without overflow at the
+specification's capacities, with setup -14.1 ps at SS and hold -18.9 ps at
+FF on its estimates (rqs-groute-15, commit 7c4a182). Its detailed route
+without an iteration cap falls from 31,778 violations after the first pass
+to 127 after pass 15 and then stalls (rqs-route-6). 96 of the last 132
+markers lie in one 10 x 10 um box under the mouth of the channel that
+brings the push wires down, where legalisation had packed push registers
+and repair buffers into rows 84% to 105% full. Placement now pads the
+cells of any 5 um square over 60% full, which brings those rows to 75% to
+83% at +11.3 ps (record rqs-groute-15 and rqs-route-6, section 4). Its
+global route has no overflow, with setup -21.2 ps at SS and hold -17.8 ps
+at FF (rqs-groute-16, commit 803e807). Its detailed route (rqs-route-7)
+left 7,575 violations after pass 2, against 8,953 without the padding, and
+2,607 in the packed box against 3,684, but was stopped in its fourth pass
+by the end of the working time, so the tail has not been judged. The ECO stage
+(flow/rqs/eco.tcl), which repairs the extracted route and takes a late
+delay buffer out of the held-task clock branch, has run only as a trial.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
@@ -96,8 +77,8 @@ each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -43.4 ps at sign-off, -46.5 ps flat | qbank-route-4, rqs-route-3 |
-| Hold at FF | met | qbank +7.2 ps; rqs -12.8 ps at sign-off (-19.9 ps at SS), -13.9 ps flat | qbank-route-4, rqs-route-3 |
+| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -43.4 ps at sign-off, -46.5 ps flat | qbank-route-5, rqs-route-3 |
+| Hold at FF | met | qbank +7.2 ps; rqs -12.8 ps at sign-off (-19.9 ps at SS), -13.9 ps flat | qbank-route-5, rqs-route-3 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
@@ -109,10 +90,10 @@ each with the run that gave it.
 | Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
 | Top utilisation | none set | 57.1% after routing | rqs-route-3 |
 | SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
-| Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-4 |
+| Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-5 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route at 154 router violations after pass 13 | rqs-groute-14, rqs-route-5 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route stalled at 127 router violations | rqs-groute-15, rqs-route-6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
