@@ -8,8 +8,8 @@ export TMPDIR := /tmp
 
 .PHONY: all ci views signoff bench mutants early checks \
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
-        check-placed-qbank check-placed-rqs check-sensor-ir check-flat-timing check-scan-rqs \
-        signoff-qbank signoff-rqs FORCE
+        check-placed-qbank check-placed-rqs check-sensor-ir check-sensor-interface check-flat-timing \
+        check-scan-rqs signoff-qbank signoff-rqs FORCE
 .DEFAULT_GOAL := all
 
 all: views
@@ -106,6 +106,21 @@ check-sensor-ir:
 	    $(SIGNOFF_OUT)/rqs/ir/VDD_SNS.voltage.csv > $(SENSOR_IR_DAMAGED)/VDD_SNS.voltage.csv
 	! scripts/sensor_ir --ir $(SENSOR_IR_DAMAGED) --layout $(SIGNOFF_OUT)/rqs/layout/final.def
 
+# The sensor's interface slack at SS and FF, gathered from the top's sign-off
+# timing tables for the integration notes. The damaged run drops the paths
+# that end at the sensor's sample request from the fast table.
+SENSOR_IF_DAMAGED := build/checks/sensor_interface/damaged
+
+check-sensor-interface:
+	scripts/sensor_interface $(SIGNOFF_OUT)/rqs --out build/checks/sensor_interface/report.txt
+	rm -rf $(SENSOR_IF_DAMAGED)
+	mkdir -p $(SENSOR_IF_DAMAGED)/timing/func/SS $(SENSOR_IF_DAMAGED)/timing/func/FF
+	cp $(SIGNOFF_OUT)/rqs/timing/func/SS/sta.tsv $(SENSOR_IF_DAMAGED)/timing/func/SS/
+	awk -F'\t' '!($$1 == "slack" && $$6 == "u_sensor/sample_req")' \
+	    $(SIGNOFF_OUT)/rqs/timing/func/FF/sta.tsv > $(SENSOR_IF_DAMAGED)/timing/func/FF/sta.tsv
+	! scripts/sensor_interface $(SENSOR_IF_DAMAGED) | tee $(SENSOR_IF_DAMAGED)/report.txt
+	grep -q 'FAIL FF u_sensor/sample_req: no setup path' $(SENSOR_IF_DAMAGED)/report.txt
+
 # Flat timing of the top with its eight partitions, from the sign-off runs'
 # extracted parasitics. The damaged run drops every hundredth net of the
 # partition's fast-corner parasitics, which must be reported, not read as zero.
@@ -154,7 +169,8 @@ signoff: views
 	status=0; \
 	$(MAKE) signoff-qbank || status=1; \
 	$(MAKE) signoff-rqs || status=1; \
-	$(MAKE) checks check-sensor-ir check-flat-timing check-scan-rqs || status=1; \
+	$(MAKE) checks check-sensor-ir check-sensor-interface check-flat-timing check-scan-rqs \
+	    || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -143,7 +143,24 @@ foreach inst $changed {
         }
     }
 }
-foreach net $trimmed_nets {
+
+# The nets that the detailed route left with a violation are routed again
+# too, from new guides. rqs-route-8 ended with a few long nets from the
+# north input buffers that jog on M6 over a partition, where only M7 is
+# free, to leave an M7 track that they could not keep.
+set marked_nets {}
+set report [open build/rqs/reports/6_route_drc.rpt]
+foreach line [split [read $report] \n] {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $marked_nets} {
+            lappend marked_nets $net
+        }
+    }
+}
+close $report
+puts "nets with a violation after the detailed route: [llength $marked_nets]"
+foreach net [concat $trimmed_nets $marked_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

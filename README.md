@@ -117,7 +117,7 @@ levels, and ends with a line giving the passed and failed steps.
 | `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
-| `make check-sensor-ir`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, flat timing of both levels, scan flush of the final top |
+| `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF from the top's sign-off timing tables, flat timing of both levels, scan flush of the final top |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF and Liberty against the port budgets, which must also fail on a damaged view |
 | `make model` | the Murphi models (outside CI) |
 
