@@ -631,9 +631,14 @@ of the outer partitions, 2 to 75 um over ``u_bank1`` and 17 to 90 um over
 the push registers at the spine centre, on M7 over the partitions' edges
 and on M3, M5 and M7 over the channel between ``u_bank1`` and ``u_bank2``,
 with the bits of the two ports interleaved as on the partitions' push
-pins. Every other M7 strap pair in the push window stops at the north
-row's spine edge, which leaves 13.6 free M7 tracks per um there instead of
-11.3.
+pins. Every other M7 strap pair in the push window stops 2.16 um below
+the north row's spine edge, at the bottom of the pin-access strip, which
+leaves 13.6 free M7 tracks per um over the partitions there instead of
+11.3. A pair stopped at the edge itself left a wire that crosses the
+partition on the freed track no place to leave it before the strap's end:
+over the partition M7 is the only routing layer, so the router's jogs
+fell on M6 inside the partition (rqs-route-8). Stopped inside the strip,
+the strap's end leaves the jog to the spine's M6, which is free there.
 
 The global router sees less of M7 than there is. It blocks the layer above
 a macro's highest obstruction, so over the partitions, which obstruct M1
@@ -790,7 +795,7 @@ VDD and VSS pair every 5.4 um) over the whole die and a mesh on M8 and M9 fed
 from bumps at a pitch of 40 um. M8 and M9 carry power only. In the spine's
 bus band the top's straps are on M5 and M7, and M6 carries only their via
 landings, to keep the horizontal tracks free. Over the north push window
-every other M7 pair stops at the spine's edge (section 8.4). Each SRAM
+every other M7 pair stops just below the spine's edge (section 8.4). Each SRAM
 macro is counted at 1.8 mW (an estimate) and the sensor at 1.2 mA from its
 quiet pair.
 

@@ -230,9 +230,15 @@ foreach {net_name use bump_y} [list VDD_SNS POWER $quiet_north VSS_SNS GROUND $q
                                    [expr {$quiet_x + $pad_size / 2 + 1.0}] [expr {$high + 2.0}]]
 }
 
-# Push window: every other M7 strap pair stops at the north row's spine
-# edge, so that the push wires find their tracks (setup.tcl)
+# Push window: every other M7 strap pair stops below the north row's spine
+# edge, so that the push wires find their tracks (setup.tcl). A pair stops
+# at the bottom of the pin-access strip, where no cell stands, and not at the
+# edge: a wire that comes down over the partition on the track of a stopped
+# strap must leave that track before the strap's end, and over the partition
+# it has no horizontal layer for the jog. With the straps stopped at the
+# edge, rqs-route-8 ended with such jogs on M6 shorted to the partition.
 set spine_top [[[$block findInst u_bank0] getBBox] yMin]
+set strap_stop [expr {[um $spine_top] - 2.16}]
 set core_x_dbu [$core xMin]
 set thinned 0
 foreach net_name {VDD VSS} {
@@ -247,7 +253,7 @@ foreach net_name {VDD VSS} {
             }
             set pair [expr {int(round([um $offset_x] / $m7_strap_pitch))}]
             if {[m7_strap_kept_north $pair]} continue
-            lappend keepouts [list {M7} [expr {[um [$box xMin]] - 0.01}] [um $spine_top] \
+            lappend keepouts [list {M7} [expr {[um [$box xMin]] - 0.01}] $strap_stop \
                                         [expr {[um [$box xMax]] + 0.01}] [um [$box yMax]]]
             incr thinned
         }
