@@ -1,15 +1,17 @@
 .. ============================================================================
-.. rqs_rebuild.rst: both levels rebuilt with the cut partition abstract
+.. rqs_rebuild.rst: both levels rebuilt, and the top's detailed route
 .. ============================================================================
 
 =======================================================================
-qbank-route-5 to rqs-route-6: both levels rebuilt with the cut abstract
+qbank-route-5 to rqs-route-9: both levels rebuilt, the top's route tail
 =======================================================================
 
 These runs rebuild both levels from RTL at commit 7c4a182, on a machine
 whose build folder had been emptied. The only change from the previous
 builds is the partition's abstract, whose M6 supply pins are cut into one
-piece per V5 via (specification, section 11.1).
+piece per V5 via (specification, section 11.1). Sections 5 to 7 follow
+the top's detailed route to its last markers on the later commits 547aeb3
+and dd9511a.
 
 1. Partition
 ============
@@ -150,3 +152,127 @@ in the box, pass 2     3,684         2,607
 
 The padding takes 29% of the markers out of the packed box by pass 2. It
 has not been judged at the tail, where rqs-route-6 stalled.
+
+5. Detailed route with the padding (rqs-route-8)
+================================================
+
+The flow was run again from the committed placement (commit 547aeb3). The
+placement repeated rqs-place-12 to the byte, so the clock tree and global
+route of rqs-cts-11 and rqs-groute-16 stood, and the detailed route ran
+with fourteen threads and no iteration cap. Its count after each pass::
+
+    30495 8775 7575 1095 606 454 379 326 274 253 155 124 119 89 81 81 54
+    56 51 51 51 43 31 31 16 16 16 13 13 13 13 13 11 13 13 10 10 10 10 10
+    10 10 10 10 10 10 10 10 10 10 10 10 10
+
+The first three passes repeat rqs-route-7 to the figure. The passes took
+20, 22, 10, 7 and 3 minutes, then one to three. From pass 35 the count
+stayed at 10. Pass 53 then stayed at 40% of its tiles for over an hour
+(its last log line at 04:18, the run's clock at 3 h 15 min), with the
+router still busy on five cores. It was stopped after 65 minutes without
+a line, with no database saved, to free the machine for rqs-route-9.
+
+=====================  ===============  ===================
+Figure                 rqs-route-6      rqs-route-8
+=====================  ===============  ===================
+after pass 3           2,043            1,095
+after pass 6           891              379
+after pass 13          178              89
+after pass 16          127              54
+last count             131 (pass 17)    10 (passes 35-52)
+=====================  ===============  ===================
+
+The padding took the packed box out of the tail: after pass 22, 18 of the
+31 markers lay within 1 um of the mouth's corner at x 203.4 um, y 209.1
+um, and from pass 28 on the count stayed between 10 and 13.
+
+The markers that stayed are M6 shorts inside the north partitions and at
+the east edge of ``u_bank1``. Each belongs to a long net from an input
+buffer at the north margin to a hold buffer or register in the spine,
+which crosses the partition on one M7 track. Where that track is taken,
+the router leaves it by a jog on M6, which over the partition is the
+partition's obstruction and supply straps (section 7 gives the cause)::
+
+    Short M6 (193.5890, 221.4400) - (193.8350, 221.4720) | net:net86 net:VDD
+    Short M6 (223.9250, 215.5520) - (224.1710, 215.5840) | net:net1402 inst:u_bank2
+    Short M7 (191.0070, 208.9490) - (191.0090, 209.1200) | net:net264 net:VDD
+
+The ECO stage now routes again, from new guides, every net that the
+detailed route's final report names, besides the nets of the cells that
+repair changes.
+
+6. M6 strips beside the partitions (trial)
+==========================================
+
+At pass 12 of rqs-route-8, 41 of the 119 markers were M6 shorts at the
+side edges of the north partitions, mostly the east edge of ``u_bank1``.
+Their guides showed why: the global router changes layer inside a routing
+cell free of charge, and put M7 to M5 via stacks in the cells that
+straddle a partition's side edge, so that their M6 landings lay inside the
+partition. A trial global route (rqs-groute-17, on commit 547aeb3 with the
+change not committed) added an M6 obstruction over each partition's side
+edges, 0.65 um inside and 0.25 um into the channel.
+
+==========================================  =============  =============
+Figure                                      rqs-groute-16  rqs-groute-17
+==========================================  =============  =============
+overflow                                    0              0
+setup at SS                                 -21.2 ps       -10.2 ps
+hold at FF                                  -17.8 ps       -17.8 ps
+M6 guides in the strips, away from corners  116            73
+==========================================  =============  =============
+
+The obstruction does not stop the router from putting guides there, since
+a layer change inside a cell uses no edge capacity, and the detailed route
+of rqs-route-8 had cleared all but one of those edge shorts by pass 34 on
+its own. The trial was not taken into the flow.
+
+7. The stopped M7 straps (cause of the last markers)
+====================================================
+
+The markers left from pass 35 on were read against the grid. Nine of the
+ten lie on the tracks of the M7 straps that the push window stops at the
+north row's spine edge (specification, section 8.4)::
+
+    Short M7 (191.0070, 208.9490) - (191.0090, 209.1200) | net:net264 net:VDD
+    Short M6 (193.5890, 221.4400) - (193.8350, 221.4720) | net:net86 inst:u_bank1
+    Short M6 (194.2930, 220.8640) - (194.4750, 220.8960) | net:net189 inst:u_bank1
+    Short M6 (202.2290, 210.1760) - (202.5390, 210.2080) | net:net15422 inst:u_bank1
+    Short M6 (223.9250, 215.6800) - (224.1710, 215.7120) | net:net1402 inst:u_bank2
+
+=============  ===================================  ==========================
+Net            Strap stopped at y 209.12 um         Marker
+=============  ===================================  ==========================
+``net264``     VDD, x 191.008 to 191.552 um         M7 short at the strap end
+``net86``      VSS, x 193.708 to 194.252 um         M6 jog over ``u_bank1``
+``net189``     VSS, x 193.708 to 194.252 um         M6 jog over ``u_bank1``
+``net15422``   VDD, x 201.808 to 202.352 um         M6 jog over ``u_bank1``
+``net1402``    VDD, x 223.408 to 223.952 um         M6 jog over ``u_bank2``
+=============  ===================================  ==========================
+
+Each is a long net from an input buffer at the north margin, or from a
+partition's drain output, that crosses a north partition on M7 in the
+column of a stopped strap, where that column is free. Below the spine
+edge the strap takes the column, so the wire must leave its track before
+the strap's end. Over the partition it has no horizontal layer for that
+jog, and the global router, which counts the column's capacity without
+the strap's spacing, sends it straight down. The router's jogs on M6 then
+land inside the partition's obstruction and supply straps.
+
+The fix stops each of those straps 2.16 um below the spine edge, at the
+bottom of the pin-access strip where no cell stands, so that the jog
+falls inside the spine, where M6 is free (flow/rqs/pdn.tcl). The grid
+checks still connect every rail, and placement and clock tree repeat
+rqs-place-12 and rqs-cts-11 to the figure.
+
+Its global route (rqs-groute-18, commit dd9511a) ended without overflow::
+
+    Total         10501540       3292054           31.35%             0 /  0 /  0
+    slow corner after global route: setup WNS -11.5 ps TNS -30.7 ps, hold WNS -20.5 ps TNS -818.1 ps
+    fast corner after global route: setup WNS 170.7 ps TNS 0.0 ps, hold WNS -19.0 ps TNS -901.7 ps
+
+Setup is 9.7 ps better and hold 1.2 ps worse than rqs-groute-16, whose
+hold miss (``push_task`` into the held-task registers) the ECO stage
+takes on by trimming the held-task clock branch.
+
+@ROUTE9@

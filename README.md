@@ -56,12 +56,22 @@ and repair buffers into rows 84% to 105% full. Placement now pads the
 cells of any 5 um square over 60% full, which brings those rows to 75% to
 83% at +11.3 ps (record rqs-groute-15 and rqs-route-6, section 4). Its
 global route has no overflow, with setup -21.2 ps at SS and hold -17.8 ps
-at FF (rqs-groute-16, commit 803e807). Its detailed route (rqs-route-7)
-left 7,575 violations after pass 2, against 8,953 without the padding, and
-2,607 in the packed box against 3,684, but was stopped in its fourth pass
-by the end of the working time, so the tail has not been judged. The ECO stage
-(flow/rqs/eco.tcl), which repairs the extracted route and takes a late
-delay buffer out of the held-task clock branch, has run only as a trial.
+at FF (rqs-groute-16, commit 803e807). Its detailed route, run again
+without a cap (rqs-route-8, commit 547aeb3), fell to 10 violations by
+pass 35 and stayed there until pass 53 made no progress for an hour, so
+it was stopped without a database. Nine of the ten are jogs of long north
+nets on the tracks of the M7 straps that the push window stops at the
+spine's edge: a wire crossing a partition on such a track has no
+horizontal layer there to leave it before the strap's end. Those straps
+now stop inside the pin-access strip, 2.16 um below the edge, so that
+the jog falls on the spine's free M6. Global route gives no overflow,
+setup -11.5 ps at SS and hold -19.0 ps at FF (rqs-groute-18, commit
+dd9511a); its detailed route has not run to its end (record
+runs/rqs_rebuild.rst, sections 5 to 7). The ECO stage
+(flow/rqs/eco.tcl), which repairs the extracted route, takes a late
+delay buffer out of the held-task clock branch and routes again the nets
+that the detailed route left with a violation, has run only as a trial,
+before that last step was added.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
@@ -93,7 +103,7 @@ each with the run that gave it.
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-5 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route stalled at 127 router violations | rqs-groute-15, rqs-route-6 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route stalled at 10 router violations | rqs-groute-18, rqs-route-8 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
