@@ -275,4 +275,5 @@ Setup is 9.7 ps better and hold 1.2 ps worse than rqs-groute-16, whose
 hold miss (``push_task`` into the held-task registers) the ECO stage
 takes on by trimming the held-task clock branch.
 
-@ROUTE9@
+Its detailed route (rqs-route-9) was started from this global route and
+had not ended when this record was written.
