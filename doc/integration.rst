@@ -269,6 +269,11 @@ Rail pair                    Power        Current       Per bump
 ``VDD_SNS``, ``VSS_SNS``     0.8 mW       1.2 mA        1.2 mA
 ===========================  ===========  ============  ===========
 
+Of the digital figure, each partition draws 42.8 mW (qbank-route-5, of it
+40.7 mW in its register files) and the top's own logic about 22 mW; the
+specification, section 11.4, gives the split by level. Both are estimates
+on the same workload.
+
 The unit's IR limit is met from the bumps inward, with 1% allowed in
 each partition and 2% in the top's grid (the specification, section 11.2).
 Any drop in the package and bumps comes on top and is the chip's budget.

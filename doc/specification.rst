@@ -632,10 +632,10 @@ the push registers at the spine centre, on M7 over the partitions' edges
 and on M3, M5 and M7 over the channel between ``u_bank1`` and ``u_bank2``,
 with the bits of the two ports interleaved as on the partitions' push
 pins. Every other M7 strap pair in the push window stops 2.16 um below
-the north row's spine edge, at the bottom of the pin-access strip, which
-leaves 13.6 free M7 tracks per um over the partitions there instead of
-11.3. A pair stopped at the edge itself left a wire that crosses the
-partition on the freed track no place to leave it before the strap's end:
+the north row's spine edge, at the bottom of the pin-access strip. This
+leaves 13.6 free M7 tracks per um over the partitions there instead of 11.3.
+A pair stopped at the edge itself left a wire that crosses the partition
+on the freed track no place to leave it before the strap's end:
 over the partition M7 is the only routing layer, so the router's jogs
 fell on M6 inside the partition (rqs-route-8). Stopped inside the strip,
 the strap's end leaves the jog to the spine's M6, which is free there.
@@ -870,6 +870,31 @@ The bumps are modelled by their pad footprint rather than a point, because
 M9 is thin and a point source would overstate the drop. The sign-off IR run
 gives the voltage at each pin, and a project script (``make
 check-sensor-ir``) holds both quiet rails to 1% at the sensor's M4 pins.
+
+11.4 Power by level
+-------------------
+
+The sign-off power check reads the testbench's sustained workload (two
+tasks pushed a cycle, test ``workload``, seed 1) at TT with the activity
+of a run without cell delays, so glitch power is left out. Each figure
+is an estimate: the register files have a typical-only model, and the
+figures hold only the power that its Liberty view states.
+
+=============================  ============  ===============================  ==============
+Level                          Power         Of which                         Run
+=============================  ============  ===============================  ==============
+``qbank``, each                42.8 mW       40.7 mW in the six register      qbank-route-5
+                                             files, 0.8 mW clock, 0.8 mW
+                                             leakage
+``qbank``, all eight           342.4 mW
+``rqs`` own logic and sensor   about 22 mW   the unit's figure less the       rqs-route-3
+                                             partitions'
+unit                           364 mW                                         rqs-route-3
+=============================  ============  ===============================  ==============
+
+The unit's figure comes from the only sign-off run of the top, whose
+detailed route had stopped after its first pass; it sizes the grid
+(section 11.1) and is replaced by the figure of the top's signed-off run.
 
 12. Size
 ========
