@@ -69,6 +69,7 @@ rqs-route-7        803e807   detailed route  --         --         --        -- 
 rqs-route-8        547aeb3   detailed route  --         --         --        --        10       --           rqs_rebuild.rst
 rqs-groute-17      547aeb3   global route    -10.2      -33.1      -17.8     0         --       --           rqs_rebuild.rst
 rqs-groute-18      dd9511a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-9        dd9511a   detailed route  --         --         --        --        7,372    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -102,5 +103,7 @@ pass 2. rqs-route-8 repeats rqs-route-7 from the same placement and was
 stopped in pass 53, which made no progress for 65 minutes; its DRC column
 gives the count after passes 35 to 52, and no database was saved.
 rqs-groute-17 is a trial with M6 obstructions beside the partitions' side
-edges, not taken into the flow. The runs of the testbench, the
+edges, not taken into the flow. rqs-route-9 was stopped in its fourth
+pass at the end of the working time; its DRC column gives the count after
+pass 2. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -275,5 +275,19 @@ Setup is 9.7 ps better and hold 1.2 ps worse than rqs-groute-16, whose
 hold miss (``push_task`` into the held-task registers) the ECO stage
 takes on by trimming the held-task clock branch.
 
-Its detailed route (rqs-route-9) was started from this global route and
-had not ended when this record was written.
+Its detailed route (rqs-route-9) was stopped by the end of the working
+time in its fourth pass. Its first three passes are compared below with
+those of rqs-route-8; the last row counts the markers after pass 2 within
+0.3 um of a stopped strap's column and between y 205 and 230 um.
+
+==========================  ============  ============
+Figure                      rqs-route-8   rqs-route-9
+==========================  ============  ============
+after pass 0                30,495        30,286
+after pass 1                8,775         8,536
+after pass 2                7,575         7,372
+M6 over the north row       40            36
+at the stopped straps       124           84
+==========================  ============  ============
+
+The tail, where rqs-route-8 stalled, has not been judged.

@@ -66,7 +66,9 @@ horizontal layer there to leave it before the strap's end. Those straps
 now stop inside the pin-access strip, 2.16 um below the edge, so that
 the jog falls on the spine's free M6. Global route gives no overflow,
 setup -11.5 ps at SS and hold -19.0 ps at FF (rqs-groute-18, commit
-dd9511a); its detailed route has not run to its end (record
+dd9511a). Its detailed route (rqs-route-9) left 7,372 violations after
+pass 2, against 7,575, and 84 beside the stopped straps against 124, but
+was stopped in its fourth pass by the end of the working time (record
 runs/rqs_rebuild.rst, sections 5 to 7). The ECO stage
 (flow/rqs/eco.tcl), which repairs the extracted route, takes a late
 delay buffer out of the held-task clock branch and routes again the nets
