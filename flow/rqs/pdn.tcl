@@ -259,7 +259,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "M7 straps stopped at the spine edge in the push window: $thinned"
+puts "M7 straps stopped below the spine edge in the push window: $thinned"
 
 # Under each digital bump's footprint, and 1 um round it, M9 carries only
 # the bump's own rail, so the pad can land on nothing else
