@@ -130,7 +130,7 @@ puts "cells new, resized or moved by repair: [llength $changed]"
 # ============================================================================
 
 # Every net on a changed cell loses its wires, so the router connects it
-# again from new guides. The rest keep their routing.
+# again from new guides. The rest start from their routing.
 set rerouted 0
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -175,9 +175,15 @@ global_connect
 # The detailed router takes its layers from here and stops at M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set_thread_count 12
+# The router has no incremental mode in a new session. Its first pass
+# visits the whole die again and starts each net from the wires that the
+# database holds, which leaves some new violations (on the routed
+# partition, 176 after that pass from none), so it takes as long as the
+# route stage's first pass and needs passes of its own to clean up. The
+# pass limit is the route stage's, for the same reason (route.tcl).
+set_thread_count 14
 detailed_route \
-    -droute_end_iter 64 \
+    -droute_end_iter 40 \
     -output_drc build/rqs/reports/6_eco_drc.rpt \
     -verbose 1
 set_thread_count 4
