@@ -290,4 +290,57 @@ M6 over the north row       40            36
 at the stopped straps       124           84
 ==========================  ============  ============
 
-The tail, where rqs-route-8 stalled, has not been judged.
+The tail, where rqs-route-8 stalled, was judged by rqs-route-10
+(section 8).
+
+8. First clean route of the top (rqs-route-10)
+==============================================
+
+The build folder was empty at the start, so both levels were rebuilt from
+commit 688d4b7. The partition repeated qbank-route-5 (SIGNOFF PASS,
++14.7 ps setup at SS, +7.2 ps hold at FF), and the top repeated
+rqs-place-12 (+11.3 ps after legalisation) and rqs-groute-18 to the figure::
+
+    Total         10501540       3292054           31.35%             0 /  0 /  0
+    slow corner after global route: setup WNS -11.5 ps TNS -30.7 ps, hold WNS -20.5 ps TNS -818.1 ps
+    fast corner after global route: setup WNS 170.7 ps TNS 0.0 ps, hold WNS -19.0 ps TNS -901.7 ps
+
+The route stage now ends after pass 40, where rqs-route-8 had made no
+progress for 18 passes before it hung, so that a database is always
+written. This run did not reach the limit. Its count after each pass::
+
+    30286 8536 7372 1077 590 307 229 183 179 152 125 90 70 17 12 12 1 1 1 0
+
+The first three passes repeat rqs-route-9. From pass 3 the count stays
+below that of rqs-route-8 (307 against 454 after pass 5, 152 against 253
+after pass 9), and the router ended after pass 19 with no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1891572 um.
+    Total number of vias = 858506.
+    [INFO DRT-0267] cpu time = 13:58:28, elapsed time = 01:39:29, memory = 25043.76 (MB), peak = 30946.00 (MB)
+
+After pass 8, 162 of the 179 markers lay between x 180 and 220 um and y
+180 and 220 um, under the channel that brings the push wires down, and
+none at the stopped straps' columns north of the spine. So the two fixes
+of rqs-route-8 and rqs-route-9 (padding of the packed rows, straps
+stopped inside the pin-access strip) together gave the router room to
+finish.
+
+===============================  ================  ==============
+Figure                           rqs-route-8       rqs-route-10
+===============================  ================  ==============
+after pass 5                     454               307
+after pass 9                     253               152
+after pass 19                    51                0
+end                              hung in pass 53   after pass 19
+time to the end                  --                1 h 39 min
+===============================  ================  ==============
+
+The extracted route, read at the start of the ECO stage, misses setup
+by 29.4 ps at SS and hold by 25.7 ps at SS and 30.8 ps at FF, with 774
+pins over the slew limit::
+
+    slow corner after detailed route, extracted: setup WNS -29.4 ps TNS -104.9 ps, hold WNS -25.7 ps TNS -86.0 ps
+    fast corner after detailed route, extracted: setup WNS 137.5 ps TNS 0.0 ps, hold WNS -30.8 ps TNS -482.9 ps
+    electrical after detailed route, extracted: 774 slew, 0 capacitance
