@@ -70,6 +70,9 @@ rqs-route-8        547aeb3   detailed route  --         --         --        -- 
 rqs-groute-17      547aeb3   global route    -10.2      -33.1      -17.8     0         --       --           rqs_rebuild.rst
 rqs-groute-18      dd9511a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-route-9        dd9511a   detailed route  --         --         --        --        7,372    --           rqs_rebuild.rst
+rqs-groute-19      688d4b7   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-10       688d4b7   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
+rqs-eco-1          dcd273a   ECO route       --         --         --        --        6.2 M    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -105,5 +108,8 @@ gives the count after passes 35 to 52, and no database was saved.
 rqs-groute-17 is a trial with M6 obstructions beside the partitions' side
 edges, not taken into the flow. rqs-route-9 was stopped in its fourth
 pass at the end of the working time; its DRC column gives the count after
-pass 2. The runs of the testbench, the
+pass 2. rqs-groute-19 repeats rqs-groute-18 on a new machine, and
+rqs-route-10 is its detailed route taken to its end, whose slack is that
+of the extracted route. rqs-eco-1 was stopped after the first pass of its
+route, whose count its DRC column gives. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -344,3 +344,41 @@ pins over the slew limit::
     slow corner after detailed route, extracted: setup WNS -29.4 ps TNS -104.9 ps, hold WNS -25.7 ps TNS -86.0 ps
     fast corner after detailed route, extracted: setup WNS 137.5 ps TNS 0.0 ps, hold WNS -30.8 ps TNS -482.9 ps
     electrical after detailed route, extracted: 774 slew, 0 capacitance
+
+9. ECO stage on the clean route (rqs-eco-1)
+===========================================
+
+The ECO stage of commit dcd273a ran on rqs-route-10. It took the late
+delay buffer out of the held-task clock branch and repaired slew, setup
+and hold on the extracted route::
+
+    held-task clock 23.8 ps after the mean at u_hit_xbar/g_bank[6].bank_word[0]$_DFF_P_/CLK, u_push/delaybuf_18_clk delays 14.5 ps
+    removed u_push/delaybuf_18_clk
+    [INFO RSZ-0034] Found 639 slew violations.
+    [INFO RSZ-0039] Resized 116 instances.
+    [INFO RSZ-0038] Inserted 227 buffers in 530 nets.
+    [INFO RSZ-0051] Resized 22 instances: 10 up, 0 up match, 0 down, 12 VT
+    [INFO RSZ-0032] Inserted 96 hold buffers.
+    cells new, resized or moved by repair: 454
+    nets routed again: 568
+
+Its detailed route then ended its first pass with 6,178,859 violations::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 90% with 5802387 violations.
+        Completing 100% with 6178859 violations.
+
+The run was stopped there. The router has no incremental mode in a new
+session. Two probes on the routed partition showed it: a detailed route
+of the clean partition database, with two nets' wires removed, took its
+first pass over the whole die in the time of a fresh route and left 177
+violations; a second detailed route in the same session as the first
+took its first pass over the whole die again. Neither probe shows why the
+top's pass left millions of violations where the partition's left a few
+hundred, and the cause has not been found. The repair and the nets that
+it touched were judged only at the resizer's figures above.
+
+The ECO stage now keeps the routed database as it is and reports its
+extracted timing (flow/rqs/eco.tcl), so that the top's final, GDS and
+sign-off run on the clean route. Repair on the routed top stays open,
+with the slack, hold and slew misses listed at their extracted figures.

@@ -15,7 +15,7 @@ hardened partition `qbank`, each with six two-port 128 x 64 register files.
 
 ![Routed rqs top level](runs/rqs_routed.png)
 
-The picture shows the routed top (run rqs-route-3, commit 9504712): the
+The picture shows the routed top (run rqs-route-10, commit 83b68e7): the
 partitions in two rows, the south row mirrored, and the spine between them
 with the refill logic at the west end (blue), the push registers north of
 the spine's centre (green), the sensor (red) with the ring controller and
@@ -33,47 +33,21 @@ abstract now gives each M6 supply strap as one piece per V5 via, so that
 the top's IR analysis draws the partition's current where the layout puts
 it (specification, section 11.1).
 
-The top `rqs` has not yet been routed to its end. The only sign-off run of
-the top is rqs-route-3 (commit 9504712), whose detailed route stopped after
-the router's first pass: SIGNOFF FAIL, with routing, DRC and LVS failing on
-that unfinished route, setup -43.4 ps and hold -19.9 ps at SS, 1,701 slew
-misses, port skew 59.9 ps against 55.6 ps and IR 5.40% against 2%. The
-project's own checks on it gave flat timing of -46.5 ps setup and -25.1 ps
-hold at SS, a scan flush that passes on all 45 chains and 0.954% of drop
-at the sensor's quiet pins against 1%. Every open item stands in
-signoff/pending with its figure.
-
-Since then the top's pin plan, placement rows, grid, clock tree and
-global-route capacities have been reworked (record rqs-place-8 to
-rqs-groute-13). The rebuilt top routes globally without overflow at the
-specification's capacities, with setup -14.1 ps at SS and hold -18.9 ps at
-FF on its estimates (rqs-groute-15, commit 7c4a182). Its detailed route
-without an iteration cap falls from 31,778 violations after the first pass
-to 127 after pass 15 and then stalls (rqs-route-6). 96 of the last 132
-markers lie in one 10 x 10 um box under the mouth of the channel that
-brings the push wires down, where legalisation had packed push registers
-and repair buffers into rows 84% to 105% full. Placement now pads the
-cells of any 5 um square over 60% full, which brings those rows to 75% to
-83% at +11.3 ps (record rqs-groute-15 and rqs-route-6, section 4). Its
-global route has no overflow, with setup -21.2 ps at SS and hold -17.8 ps
-at FF (rqs-groute-16, commit 803e807). Its detailed route, run again
-without a cap (rqs-route-8, commit 547aeb3), fell to 10 violations by
-pass 35 and stayed there until pass 53 made no progress for an hour, so
-it was stopped without a database. Nine of the ten are jogs of long north
-nets on the tracks of the M7 straps that the push window stops at the
-spine's edge: a wire crossing a partition on such a track has no
-horizontal layer there to leave it before the strap's end. Those straps
-now stop inside the pin-access strip, 2.16 um below the edge, so that
-the jog falls on the spine's free M6. Global route gives no overflow,
-setup -11.5 ps at SS and hold -19.0 ps at FF (rqs-groute-18, commit
-dd9511a). Its detailed route (rqs-route-9) left 7,372 violations after
-pass 2, against 7,575, and 84 beside the stopped straps against 124, but
-was stopped in its fourth pass by the end of the working time (record
-runs/rqs_rebuild.rst, sections 5 to 7). The ECO stage
-(flow/rqs/eco.tcl), which repairs the extracted route, takes a late
-delay buffer out of the held-task clock branch and routes again the nets
-that the detailed route left with a violation, has run only as a trial,
-before that last step was added.
+The top `rqs` now has a clean detailed route: rqs-route-10 (commit
+688d4b7, final at commit 83b68e7) ended after pass 19 with no router
+violation (record runs/rqs_rebuild.rst, section 8). Its sign-off run gives
+SIGNOFF FAIL. LVS finds no open and no short, and no join of VDD, VSS and
+VSS_SNS, but 7 M2 wires of the database are missing from the GDS. DRC
+fails on M2 and M3 corner spacing (420 and 3,232), V1 enclosure by M2
+(27,243), V1 corner spacing (14) and M4 spacing (4), mostly under the
+push channel at the spine's centre. Output setup misses by 30.0 ps at SS
+(drain_hit), hold by 25.7 ps at SS and 30.8 ps at FF, with 774 slew
+misses at SS, port skew 80.2 ps against 55.6 ps, and the IR check fails.
+Flat timing gives -36.3 ps setup at SS and -30.8 ps hold at FF, and the
+scan flush passes on all 45 chains. The ECO stage only reports the
+extracted timing for now, because its route pass after repair left 6.2
+million violations (rqs-eco-1, section 9). signoff/pending has not yet
+been brought to these figures.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
