@@ -11,6 +11,14 @@ design_settings
 set ::clock_tree_built 1
 file mkdir build/rqs/reports
 
+# The database is saved before extraction. extract_parasitics rewrites the
+# wires that it reads: on the clean route rqs-route-10 the router's own
+# check found 4 markers in a 40 um square before extraction and 43,567
+# after it (shorts to VDD, minimum area, corner spacing), and the final
+# database and GDS made from the extracted one failed routing, DRC and
+# LVS (rqs-route-10 sign-off).
+write_db build/rqs/6_eco.odb
+
 # ============================================================================
 # Extracted timing
 # ============================================================================
@@ -30,15 +38,9 @@ puts [format "electrical after detailed route, extracted: %d slew, %d capacitanc
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # ============================================================================
-# Save
+# Reports
 # ============================================================================
 
-# No repair runs on the routed top for now. Cells that repair adds or
-# resizes need their nets routed again, and the router has no incremental
-# mode: in a new session its first pass visits the whole die and starts
-# every net from the wires in the database. On the clean route of
-# rqs-route-10, after repair of 454 cells, that pass ended with 6,178,859
-# violations (rqs-eco-1), so the stage keeps the routed database as it is
-# and reports its extracted timing, and the misses stay listed.
+# No repair runs on the routed top in this version of the stage: it keeps
+# the routed database and reports its extracted timing.
 report_worst_paths build/rqs/reports/6_eco
-write_db build/rqs/6_eco.odb
