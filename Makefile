@@ -20,6 +20,7 @@ all: views
 
 include flow/qbank/flow.mk
 include flow/rqs/flow.mk
+include flow/rqs/eco_repair.mk
 -include formal/model.mk
 
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4

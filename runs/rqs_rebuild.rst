@@ -382,3 +382,108 @@ The ECO stage now keeps the routed database as it is and reports its
 extracted timing (flow/rqs/eco.tcl), so that the top's final, GDS and
 sign-off run on the clean route. Repair on the routed top stays open,
 with the slack, hold and slew misses listed at their extracted figures.
+
+10. Extraction rewrites the wires (cause of rqs-eco-1 and of the layout faults)
+===============================================================================
+
+The sign-off run on rqs-route-10 (commit 83b68e7) found what the router
+had not: its routing check read 54,566 markers from the final database
+(27,962 of M2 minimum area, 5,377 of M3 corner spacing, 7,521 of M4
+minimum area and more on M3 to M7), and its DRC and LVS found 7 M2 wires
+of the database missing from the GDS, 27,243 markers of V1 enclosure by
+M2 and 3,652 of M2 and M3 corner spacing. The router had ended its
+pass 19 with none.
+
+The router's own check (``drt::check_drc``) on one 40 um square of the
+die (x 240 to 280 um, y 80 to 120 um) gave::
+
+    6_route.odb                                   4 markers
+    6_eco.odb                                43,567 markers
+    6_final.odb                              43,554 markers
+    6_route.odb, setup only (same session)        4 markers
+    6_route.odb, after extract_parasitics    43,567 markers
+
+with shorts to VDD on M2 to M7, minimum area, end-of-line and corner
+spacing among the 43,567. ``extract_parasitics`` changes the wires that
+it reads, and the ECO stage of commit 83b68e7 saved its database after
+extracting, so every later stage, the GDS and the sign-off saw the
+changed wires. The same cause explains rqs-eco-1 (section 9): its
+detailed route started from the extracted database.
+
+The ECO stage now saves the database before extraction (commit 9443b33).
+The partition and the final stage were not affected: their
+``write_final_views`` saves the database before it extracts.
+
+A sign-off run on the final database of commit 9443b33, the same route
+saved before extraction, gave::
+
+    FAIL  lvs          7 of 8 items passed, 1270 s
+            fail pending/*: nothing fails under the pending row rqs:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 2418 s
+            fail pending/*: nothing fails under the pending row rqs:drc: remove the row
+
+so LVS (no open, no short, no wire missing from the GDS) and DRC (no
+judged rule broken on the 252 windows drawn) pass on the clean route;
+only their stale pending rows failed. Slack and slew gave the figures of
+the first run (output setup -30.0 ps at SS, hold -30.8 ps at FF, 774
+slew misses at SS). The run was stopped after these groups, before its
+routing, clocks and IR checks ended, to leave the memory to the ECO's
+detailed route (section 11).
+
+11. Repair on the routed top (rqs-eco-2, stopped by the router)
+===============================================================
+
+The repair stage was tried again on rqs-route-10 as a trial outside the
+flow (flow/rqs/eco_repair.tcl with flow/rqs/clock_eco.tcl, parasitics
+from a session of their own, flow/rqs/eco_parasitics.tcl). Its clock
+corrections aim at the two clock misses of the sign-off:
+
+- Port skew. The tree builder's clustering hung four leaf buffers of the
+  register tree, over the push registers (x 160 to 172 um, y 94 to 204
+  um), on branch buffers at the spine's west end (62, 153 um and 67, 141
+  um), up to 150 um away. Their registers, among them u_push/occupancy
+  and u_push/ready, were clocked 80 to 86 ps after the registers' mean at
+  SS, and the long branch wires slowed the other leaves of those branches
+  too. Leaves clocked over 40 ps late and over 60 um from their branch
+  move to a new branch buffer of their own near them, fed from the net
+  that feeds their old branch::
+
+      far leaf clkbuf_leaf_52_clk_root4363_regs: 150.0 um from clkbuf_3_3_0_clk_root4363_regs, registers up to 80.6 ps after the mean
+      far leaf clkbuf_leaf_93_clk_root4363_regs: 144.5 um from clkbuf_3_1_0_clk_root4363_regs, registers up to 86.3 ps after the mean
+      ...
+      far leaves moved: 9 under 6 new branch buffers
+
+- Clock slew. Two ring clock leaves at the east edge reach the ring
+  output frame registers with up to 82.6 ps at SS (76.9 ps at TT against
+  60 ps). Drivers of clock nets over 55 ps at SS are sized up one step::
+
+      clock net clknet_4_11__leaf_ring_clk_root4364_regs: 79.5 ps at SS, clkbuf_4_11__f_ring_clk_root4364_regs sized to BUFx16f_ASAP7_75t_L
+
+Repair on the extracted parasitics then gave, before routing::
+
+    [INFO RSZ-0034] Found 935 slew violations.
+    [INFO RSZ-0038] Inserted 593 buffers in 798 nets.
+    [INFO RSZ-0051] Resized 38 instances: 18 up, 0 up match, 0 down, 20 VT
+    [INFO RSZ-0032] Inserted 323 hold buffers.
+    slow corner after repair, before routing: setup WNS 5.3 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+    fast corner after repair, before routing: setup WNS 152.4 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+    cells new, resized or moved by the ECO: 1105
+    nets routed again: 2148
+
+These figures rest on estimates for every net that the stage created
+(EST-0027), and are not sign-off's. The incremental global route took 30
+minutes. The detailed route, at eight threads beside a sign-off run,
+kept the wires of the unchanged nets and still revisited the whole die::
+
+    [INFO DRT-0199]   Number of violations = 29975.
+    [INFO DRT-0267] cpu time = 04:05:40, elapsed time = 00:32:22, memory = 27399.82 (MB), peak = 30933.24 (MB)
+    [INFO DRT-0199]   Number of violations = 4835.
+    [ERROR DRT-1231] Pin u_refill_out/g_slot\[4\].skid_word\[18\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_refill_out/g_slot\[0\].skid_word\[37\]$_DFF_P_/SI does not have access point
+
+The router stopped in its third pass without saving a database. The
+trial's next run (rqs-eco-3) routes every signal net from its guides, as
+a fresh route does, since the first pass costs as much either way; it was
+started beside the sign-off run of section 12, its detailed route held
+until that run ended, and had not ended when this
+record was written.
