@@ -259,8 +259,9 @@ sites each, and the quiet pair takes the two sites at x = 242.9 um (section
 16 um pad footprint.
 
 The current per rail is listed below. The digital figure comes from the
-sign-off power check of rqs-route-3 on the testbench's sustained workload,
-and is an estimate, because the register files have a typical-only model.
+sign-off power check of rqs-final-10 (364.5 mW at TT, 343.3 mW of it in
+the partitions) on the testbench's sustained workload, and is an
+estimate, because the register files have a typical-only model.
 
 ===========================  ===========  ============  ===========
 Rail pair                    Power        Current       Per bump
@@ -285,6 +286,22 @@ Any drop in the package and bumps comes on top and is the chip's budget.
 never joined to ``VDD`` or ``VSS`` inside the unit, and the chip must not
 join them on the die. The two quiet bump sites are fixed first in the unit's
 bump map, and the chip's bump plan must keep them at those places.
+
+In the sign-off run rqs-final-10, LVS traced the GDS's metal to the cells'
+pins and found no short, so no wire joins ``VDD_SNS`` or ``VSS_SNS`` to the
+digital rails inside the unit, and the project's quiet-supply check read
+6.68 mV (0.954%) at the ``VDD_SNS`` pin and 4.85 mV (0.693%) at the
+``VSS_SNS`` pin, against 1%.
+
+The sensor's inputs hold in the routed design (rqs-final-10, the project's
+``make check-sensor-interface`` on the sign-off timing tables): the worst
+setup slack of ``sample_req`` and ``trim`` is +830.4 ps at SS and +909.5 ps
+at FF against the 90 ps setup, and the worst hold slack +64.5 ps at SS and
++15.6 ps at FF against the 25 ps hold. The outputs' figures (180 ps
+clock-to-out) are not yet given: the sign-off tables keep one path per
+endpoint, and the check finds the sensor as the start of the worst path
+only for ``code_valid`` hold (+228.6 ps at SS), so it fails for the other
+outputs and stays a listed miss.
 
 The sensor's quiet pins are on its west side on M4. The quiet straps run on
 M9 from the two pads and come down to M4 just west of the sensor's outline,
@@ -419,7 +436,7 @@ The partition's sign-off met every budget, with a worst setup slack of
 +14.7 ps at the slow corner and a worst hold slack of +7.2 ps at the fast
 corner over all paths (qbank-route-5). The worst slack of each group has not
 been broken down. Flat timing across the eight placements, which checks the
-top's side of every budget, last ran on rqs-route-3, whose route was
-unfinished: it failed on the top's own paths (setup -46.5 ps at SS), while
-every path through a partition kept its slack. It has not yet run on a
-finished route.
+top's side of every budget, last ran on the clean route (rqs-final-10): it
+fails on the top's own paths (setup -36.3 ps at SS, hold -30.8 ps at FF,
+ring_clk hold -8.7 ps at FF), while every path through a partition keeps
+its slack (+7.2 ps hold at FF inside the partitions).

@@ -800,7 +800,7 @@ macro is counted at 1.8 mW (an estimate) and the sensor at 1.2 mA from its
 quiet pair.
 
 The mesh is sized from the current. The unit draws about 364 mW (sign-off
-power check of rqs-route-3), 520 mA per rail at 0.7 V, or 4.2 uA per um2
+power check of rqs-route-3; 364.5 mW in rqs-final-10), 520 mA per rail at 0.7 V, or 4.2 uA per um2
 over the 124,200 um2 of the die. The 80 bump sites on the 40 um grid give 39
 digital bumps per rail (the quiet pair takes two), 13.3 mA per bump. The
 sign-off analysis counts M7, M8 and M9 at 0.401 ohm per square. A first mesh
@@ -887,14 +887,15 @@ Level                          Power         Of which                         Ru
                                              files, 0.8 mW clock, 0.8 mW
                                              leakage
 ``qbank``, all eight           342.4 mW
-``rqs`` own logic and sensor   about 22 mW   the unit's figure less the       rqs-route-3
+``rqs`` own logic and sensor   21.3 mW       the unit's figure less the       rqs-final-10
                                              partitions'
-unit                           364 mW                                         rqs-route-3
+unit                           364.5 mW                                       rqs-final-10
 =============================  ============  ===============================  ==============
 
-The unit's figure comes from the only sign-off run of the top, whose
-detailed route had stopped after its first pass; it sizes the grid
-(section 11.1) and is replaced by the figure of the top's signed-off run.
+The unit's figure comes from the sign-off run of the clean route
+rqs-final-10, which is not signed off (slack, clock and slew misses); the
+grid (section 11.1) was sized from the 364 mW of rqs-route-3, and the top's
+drop measured 1.48% on it.
 
 12. Size
 ========

@@ -73,6 +73,8 @@ rqs-route-9        dd9511a   detailed route  --         --         --        -- 
 rqs-groute-19      688d4b7   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-route-10       688d4b7   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
 rqs-eco-1          dcd273a   ECO route       --         --         --        --        6.2 M    --           rqs_rebuild.rst
+rqs-final-10       9443b33   sign-off        -30.0      -110.6     -30.8     0         0        69,767       rqs_rebuild.rst
+rqs-eco-2          3f7768b   ECO route       --         --         --        --        4,835    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -111,5 +113,11 @@ pass at the end of the working time; its DRC column gives the count after
 pass 2. rqs-groute-19 repeats rqs-groute-18 on a new machine, and
 rqs-route-10 is its detailed route taken to its end, whose slack is that
 of the extracted route. rqs-eco-1 was stopped after the first pass of its
-route, whose count its DRC column gives. The runs of the testbench, the
+route, whose count its DRC column gives. rqs-final-10 is the final stage
+and sign-off of rqs-route-10 from the database saved before extraction;
+its slack is sign-off's output setup at SS, whose TNS sums the 9 missing
+endpoints, and its area is the cell and partition area that sign-off
+reports. rqs-eco-2 ran the repair trial's scripts before they took their
+committed form in commit 3f7768b, and stopped on DRT-1231 in its third
+pass; its DRC column gives the count after its second. The runs of the testbench, the
 mutants and the protocol models have records of their own.

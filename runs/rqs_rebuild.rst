@@ -487,3 +487,50 @@ a fresh route does, since the first pass costs as much either way; it was
 started beside the sign-off run of section 12, its detailed route held
 until that run ended, and had not ended when this
 record was written.
+
+12. Sign-off of the clean route (rqs-final-10)
+==============================================
+
+The final stage and GDS of commit 9443b33 on rqs-route-10, then the full
+sign-off run (``make signoff-rqs``, 78 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 687 s
+    PASS  power        4 of 4 items passed, 1729 s
+    OPEN  electrical   7 of 13 items passed, 2246 s
+    OPEN  slack        23 of 30 items passed, 2247 s
+    PASS  drc          3 of 3 items passed, 2326 s
+    OPEN  clocks       11 of 16 items passed, 3911 s
+    PASS  ir           4 of 4 items passed, 4280 s
+    FAIL  routing      6 of 7 items passed, 4700 s
+            fail pending/*: nothing fails under the pending row rqs:routing: remove the row
+    SIGNOFF FAIL rqs (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Routing, DRC, LVS and IR pass; the routing row of the pending list was
+stale and is removed. The figures:
+
+==========================  ====================================================
+Check                       Figure
+==========================  ====================================================
+IR drop                     VDD 1.48% (10.4 mV), VSS 1.32%, VDD_SNS 0.95%,
+                            VSS_SNS 0.69%
+Power, sustained workload   364.5 mW at TT, 343.3 mW of it in the partitions
+Output setup, SS            -30.0 ps, u_bank5/drain_hit[43] to drain_hit[683],
+                            9 of 3,216 endpoints
+Hold, SS / TT / FF          -25.7 / -29.6 / -30.8 ps, u_push/occupancy[7] to
+                            the scan input of u_push/occupancy[10]
+Slew, SS                    774 pins over, worst 670.8 ps at output1459/A
+Port skew, SS               80.2 ps (limit 55.6), u_push/occupancy[0]
+Clock slew, TT              76.9 ps (limit 60), u_ring_top/ring_out_frame[18]
+Utilisation                 57.0%
+==========================  ====================================================
+
+The hold miss's capture register is clocked 71 ps after its launch
+register at FF: its leaf buffer hangs on a branch buffer 129 um away (the
+far leaves of section 11). The slew misses are the inputs of the north
+output port buffers, driven from the partitions across their rows.
+
+The project's checks on this run: flat timing fails on the top's own
+paths (SS setup -36.3 ps, hold -25.7 ps; FF hold -30.8 ps; ring_clk hold
+-8.7 ps at FF) and keeps the partitions' inside paths (+7.2 ps hold at
+FF); the scan flush passes on all 45 chains and fails on both cut
+chains, as it must.

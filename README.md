@@ -33,21 +33,45 @@ abstract now gives each M6 supply strap as one piece per V5 via, so that
 the top's IR analysis draws the partition's current where the layout puts
 it (specification, section 11.1).
 
-The top `rqs` now has a clean detailed route: rqs-route-10 (commit
-688d4b7, final at commit 83b68e7) ended after pass 19 with no router
-violation (record runs/rqs_rebuild.rst, section 8). Its sign-off run gives
-SIGNOFF FAIL. LVS finds no open and no short, and no join of VDD, VSS and
-VSS_SNS, but 7 M2 wires of the database are missing from the GDS. DRC
-fails on M2 and M3 corner spacing (420 and 3,232), V1 enclosure by M2
-(27,243), V1 corner spacing (14) and M4 spacing (4), mostly under the
-push channel at the spine's centre. Output setup misses by 30.0 ps at SS
-(drain_hit), hold by 25.7 ps at SS and 30.8 ps at FF, with 774 slew
-misses at SS, port skew 80.2 ps against 55.6 ps, and the IR check fails.
-Flat timing gives -36.3 ps setup at SS and -30.8 ps hold at FF, and the
-scan flush passes on all 45 chains. The ECO stage only reports the
-extracted timing for now, because its route pass after repair left 6.2
-million violations (rqs-eco-1, section 9). signoff/pending has not yet
-been brought to these figures.
+The top `rqs` has a clean detailed route, rqs-route-10 (commit 688d4b7),
+ended after pass 19 with no router violation. Its final database, GDS and
+sign-off run come from commit 9443b33, which saves the ECO stage's
+database before extraction: extraction had rewritten the wires of the
+earlier final database, and the routing, DRC and LVS faults of the first
+sign-off run came from that (runs/rqs_rebuild.rst, section 10). The
+sign-off run of commit 9443b33 (run rqs-final-10) ends SIGNOFF FAIL, only
+because the pending row of routing had not yet been removed when it
+started; that row is removed in the commit that records the run, and
+every miss that remains is on signoff/pending:
+
+- passed: routing (no open, no router rule broken on the read-back),
+  DRC (no judged rule broken on 252 windows), LVS (no open, no short, no
+  join of VDD, VSS and VSS_SNS, no wire missing from the GDS), IR (VDD
+  1.48%, VSS 1.32%, sensor pair 0.95% and 0.69%), power, crossings, the
+  bench, mutants and the rest, 25 checks in all;
+- open: output setup -30.0 ps at SS on drain_hit (9 endpoints); hold
+  -25.7 ps at SS and -30.8 ps at FF on a scan path in the push registers
+  (59 endpoints at FF); 774 slew misses at SS on the north output port
+  buffers' inputs; port skew 80.2 ps against 55.6 ps; clock slew 76.9 ps
+  against 60 ps at TT on two ring clock leaves; the record, which waits
+  for a passing run.
+
+Flat timing of both levels fails on the same paths (-36.3 ps setup at SS,
+-30.8 ps hold at FF, and -8.7 ps ring_clk hold at FF), while every path
+through a partition keeps its slack. The scan flush passes on all 45
+chains of the final top, and the sensor's quiet supply holds (0.954% at
+the VDD_SNS pin). The sensor interface check passes the sensor's inputs
+but fails on its outputs, whose paths the sign-off tables do not keep
+(signoff/pending). The hand-off read-back of the unit's Liberty misses
+the drain output setup budget by 8.4 ps at SS, the same miss as above.
+
+The misses come from the clock tree and the wires of the routed top, and
+their repair on the routed database is not yet in the flow. A repair
+stage (make rqs-eco-repair) moves the far clock leaves, sizes up the slow
+clock leaves and repairs slew, setup and hold; its first run stopped in
+the router's third pass (rqs-eco-2, section 11), and a second run, which
+routes every net from its guides, had not ended when these figures were
+written.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
@@ -63,8 +87,11 @@ each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -43.4 ps at sign-off, -46.5 ps flat | qbank-route-5, rqs-route-3 |
-| Hold at FF | met | qbank +7.2 ps; rqs -12.8 ps at sign-off (-19.9 ps at SS), -13.9 ps flat | qbank-route-5, rqs-route-3 |
+| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -30.0 ps at sign-off (output setup), -36.3 ps flat | qbank-route-5, rqs-final-10 |
+| Hold at FF | met | qbank +7.2 ps; rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat | qbank-route-5, rqs-final-10 |
+| Top port skew | at most 55.6 ps | 80.2 ps at SS | rqs-final-10 |
+| Top slew | 320 ps, clock 60 ps at TT | 774 pins over at SS; clock 76.9 ps at TT | rqs-final-10 |
+| Top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | rqs-route-10, rqs-final-10 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
@@ -74,12 +101,13 @@ each with the run that gave it.
 | rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
 | Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
-| Top utilisation | none set | 57.1% after routing | rqs-route-3 |
+| Top utilisation | none set | 57.0% after routing | rqs-final-10 |
 | SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-5 |
-| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 5.40% (VDD), 5.29% (VSS); sensor 0.954% at sign-off; 2.1% in an analysis of the new grid (no cells) | rqs-route-3, rqs-place-8 |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.48% (VDD), 1.32% (VSS); sensor 0.95% (VDD_SNS), 0.69% (VSS_SNS) | rqs-final-10 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route stalled at 10 router violations | rqs-groute-18, rqs-route-8 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 19 | rqs-groute-19, rqs-route-10 |
+| Unit power, sustained workload | estimate | 364.5 mW at TT (343.3 mW in the partitions) | rqs-final-10 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
@@ -100,6 +128,7 @@ levels, and ends with a line giving the passed and failed steps.
 |---|---|
 | `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, top databases, GDS and layout picture in build/rqs |
 | `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-final` | one level up to the named stage |
+| `make rqs-eco-repair` | trial of repair on the routed top into build/rqs/6_eco_repair.odb, outside the flow: the final stage does not read it |
 | `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
