@@ -75,6 +75,7 @@ rqs-route-10       688d4b7   detailed route  -29.4      -104.9     -30.8     0  
 rqs-eco-1          dcd273a   ECO route       --         --         --        --        6.2 M    --           rqs_rebuild.rst
 rqs-final-10       9443b33   sign-off        -30.0      -110.6     -30.8     0         0        69,767       rqs_rebuild.rst
 rqs-eco-2          3f7768b   ECO route       --         --         --        --        4,835    --           rqs_rebuild.rst
+rqs-eco-3          3f7768b   ECO route       --         --         --        --        1,081    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -119,5 +120,7 @@ its slack is sign-off's output setup at SS, whose TNS sums the 9 missing
 endpoints, and its area is the cell and partition area that sign-off
 reports. rqs-eco-2 ran the repair trial's scripts before they took their
 committed form in commit 3f7768b, and stopped on DRT-1231 in its third
-pass; its DRC column gives the count after its second. The runs of the testbench, the
+pass; its DRC column gives the count after its second. rqs-eco-3 routes
+every net from its guides and was stopped in its eighth pass at the end
+of the working time; its DRC column gives the count after pass 6. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -430,8 +430,8 @@ slew misses at SS). The run was stopped after these groups, before its
 routing, clocks and IR checks ended, to leave the memory to the ECO's
 detailed route (section 11).
 
-11. Repair on the routed top (rqs-eco-2, stopped by the router)
-===============================================================
+11. Repair on the routed top (rqs-eco-2 and rqs-eco-3, not finished)
+====================================================================
 
 The repair stage was tried again on rqs-route-10 as a trial outside the
 flow (flow/rqs/eco_repair.tcl with flow/rqs/clock_eco.tcl, parasitics
@@ -485,8 +485,21 @@ The router stopped in its third pass without saving a database. The
 trial's next run (rqs-eco-3) routes every signal net from its guides, as
 a fresh route does, since the first pass costs as much either way; it was
 started beside the sign-off run of section 12, its detailed route held
-until that run ended, and had not ended when this
-record was written.
+until that run ended (18:40 UTC). Its passes, at fourteen threads::
+
+    pass         0       1      2      3      4      5      6
+    violations   32,720  9,687  8,704  1,982  1,409  1,274  1,081
+
+against 30,286, 8,536, 7,372, 1,077, 590, 307 and 229 for rqs-route-10.
+After pass 6, 956 of the 1,081 markers lie in x 160 to 240 um, y 160 to
+240 um, the push channel at the spine's centre, where the repair's hold
+buffers and the new clock branch buffers were added; most are M2 and M3
+end-of-line keep-outs and shorts. The run was stopped by the end of the
+working time, before it ended, and saved no database. The 1,105 cells
+that repair changed crowd the channel that already set the clean route's
+last markers, so the next trial spreads the repair there (hold buffers at
+their loads outside the channel, padding around the new buffers) rather
+than routing the same crowding again.
 
 12. Sign-off of the clean route (rqs-final-10)
 ==============================================

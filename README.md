@@ -70,8 +70,9 @@ their repair on the routed database is not yet in the flow. A repair
 stage (make rqs-eco-repair) moves the far clock leaves, sizes up the slow
 clock leaves and repairs slew, setup and hold; its first run stopped in
 the router's third pass (rqs-eco-2, section 11), and a second run, which
-routes every net from its guides, had not ended when these figures were
-written.
+routes every net from its guides (rqs-eco-3), was stopped at the end of
+the working time with 1,081 router violations after pass 6, most in the
+push channel where the repair's buffers crowd (section 11).
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
