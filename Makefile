@@ -107,20 +107,21 @@ check-sensor-ir:
 	    $(SIGNOFF_OUT)/rqs/ir/VDD_SNS.voltage.csv > $(SENSOR_IR_DAMAGED)/VDD_SNS.voltage.csv
 	! scripts/sensor_ir --ir $(SENSOR_IR_DAMAGED) --layout $(SIGNOFF_OUT)/rqs/layout/final.def
 
-# The sensor's interface slack at SS and FF, gathered from the top's sign-off
-# timing tables for the integration notes. The damaged run drops the paths
-# that end at the sensor's sample request from the fast table.
+# The sensor's interface slack at SS and FF, queried on the top's sign-off
+# database and parasitics for the integration notes. The damaged view asks
+# 125 ps hold at the sample request instead of 25 ps, at FF.
 SENSOR_IF_DAMAGED := build/checks/sensor_interface/damaged
 
 check-sensor-interface:
 	scripts/sensor_interface $(SIGNOFF_OUT)/rqs --out build/checks/sensor_interface/report.txt
 	rm -rf $(SENSOR_IF_DAMAGED)
-	mkdir -p $(SENSOR_IF_DAMAGED)/timing/func/SS $(SENSOR_IF_DAMAGED)/timing/func/FF
-	cp $(SIGNOFF_OUT)/rqs/timing/func/SS/sta.tsv $(SENSOR_IF_DAMAGED)/timing/func/SS/
-	awk -F'\t' '!($$1 == "slack" && $$6 == "u_sensor/sample_req")' \
-	    $(SIGNOFF_OUT)/rqs/timing/func/FF/sta.tsv > $(SENSOR_IF_DAMAGED)/timing/func/FF/sta.tsv
-	! scripts/sensor_interface $(SENSOR_IF_DAMAGED) | tee $(SENSOR_IF_DAMAGED)/report.txt
-	grep -q 'FAIL FF u_sensor/sample_req: no setup path' $(SENSOR_IF_DAMAGED)/report.txt
+	mkdir -p $(SENSOR_IF_DAMAGED)
+	awk '/pin \(sample_req\)/ { pin = 1 } pin && /hold_rising/ { hold = 1 } \
+	    pin && hold && /values \("25"\)/ { sub(/"25"/, "\"125\""); count++ } count == 2 { pin = 0 } 1' \
+	    views/tdsensor_ff.lib > $(SENSOR_IF_DAMAGED)/tdsensor_ff.lib
+	! scripts/sensor_interface $(SIGNOFF_OUT)/rqs --views $(SENSOR_IF_DAMAGED) --corners FF \
+	    --work $(SENSOR_IF_DAMAGED)/work | tee $(SENSOR_IF_DAMAGED)/report.txt
+	grep -q 'FAIL FF u_sensor/sample_req: hold slack' $(SENSOR_IF_DAMAGED)/report.txt
 
 # Flat timing of the top with its eight partitions, from the sign-off runs'
 # extracted parasitics. The damaged run drops every hundredth net of the
