@@ -293,15 +293,22 @@ digital rails inside the unit, and the project's quiet-supply check read
 6.68 mV (0.954%) at the ``VDD_SNS`` pin and 4.85 mV (0.693%) at the
 ``VSS_SNS`` pin, against 1%.
 
-The sensor's inputs hold in the routed design (rqs-final-10, the project's
-``make check-sensor-interface`` on the sign-off timing tables): the worst
-setup slack of ``sample_req`` and ``trim`` is +830.4 ps at SS and +909.5 ps
-at FF against the 90 ps setup, and the worst hold slack +64.5 ps at SS and
-+15.6 ps at FF against the 25 ps hold. The outputs' figures (180 ps
-clock-to-out) are not yet given: the sign-off tables keep one path per
-endpoint, and the check finds the sensor as the start of the worst path
-only for ``code_valid`` hold (+228.6 ps at SS), so it fails for the other
-outputs and stays a listed miss.
+The sensor's interface holds in the routed design. The table below gives
+the worst slack at its pins in the sign-off run rqs-final-10, from the
+project's ``make check-sensor-interface``, which queries the paths at each
+pin on the sign-off database and parasitics. Input slacks are against the
+sensor's 90 ps setup and 25 ps hold, output slacks count its 180 ps
+clock-to-out.
+
+===============  =========  ===========  ===========  ===========  ===========
+pins             direction  setup SS ps  hold SS ps   setup FF ps  hold FF ps
+===============  =========  ===========  ===========  ===========  ===========
+``sample_req``   input      +852.7       +82.9        +923.1       +21.9
+``trim``         input      +830.4       +64.5        +909.5       +15.6
+``temp_code``    output     +690.9       +241.4       +782.8       +192.2
+``code_valid``   output     +665.4       +228.6       +761.8       +191.6
+``droop_alert``  output     +814.8       +169.5       +844.1       +157.2
+===============  =========  ===========  ===========  ===========  ===========
 
 The sensor's quiet pins are on its west side on M4. The quiet straps run on
 M9 from the two pads and come down to M4 just west of the sensor's outline,

@@ -60,9 +60,9 @@ Flat timing of both levels fails on the same paths (-36.3 ps setup at SS,
 -30.8 ps hold at FF, and -8.7 ps ring_clk hold at FF), while every path
 through a partition keeps its slack. The scan flush passes on all 45
 chains of the final top, and the sensor's quiet supply holds (0.954% at
-the VDD_SNS pin). The sensor interface check passes the sensor's inputs
-but fails on its outputs, whose paths the sign-off tables do not keep
-(signoff/pending). The hand-off read-back of the unit's Liberty misses
+the VDD_SNS pin). The sensor interface check, which queries the paths at
+the sensor's pins on the sign-off database, passes at SS and FF (worst
+hold +15.6 ps at FF on the trim inputs, commit bdd64f2 on rqs-final-10). The hand-off read-back of the unit's Liberty misses
 the drain output setup budget by 8.4 ps at SS, the same miss as above.
 
 The misses come from the clock tree and the wires of the routed top, and
@@ -133,7 +133,7 @@ levels, and ends with a line giving the passed and failed steps.
 | `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
-| `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF from the top's sign-off timing tables, flat timing of both levels, scan flush of the final top |
+| `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, scan flush of the final top |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF and Liberty against the port budgets, which must also fail on a damaged view |
 | `make model` | the Murphi models (outside CI) |
 
