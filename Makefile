@@ -20,7 +20,7 @@ all: views
 
 include flow/qbank/flow.mk
 include flow/rqs/flow.mk
-include flow/rqs/eco_repair.mk
+include flow/rqs/eco.mk
 -include formal/model.mk
 
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4
@@ -191,13 +191,17 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF)/manifest.txt
 # The unit's LEF and Liberty under a one-instance wrapper, against the port
 # budgets at the slow and fast corners. The damaged runs drop the timing arc
 # of one output from the slow Liberty, then one pin from the LEF, and each
-# must fail on what was dropped.
+# must fail on what was dropped. A miss at one corner is kept until the
+# other corner and the damaged runs have been seen.
 HANDOFF_DAMAGED := build/checks/handoff/damaged
+HANDOFF_MISSED  := build/checks/handoff/missed
 
 check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF)/lib/rqs_slow.lib $(HANDOFF)/lib/rqs_fast.lib \
                $(HANDOFF)/netlist/rqs.v
-	CORNER=slow $(OPENROAD_CHECK) scripts/check_handoff.tcl
-	CORNER=fast $(OPENROAD_CHECK) scripts/check_handoff.tcl
+	mkdir -p $(dir $(HANDOFF_MISSED))
+	rm -f $(HANDOFF_MISSED)
+	CORNER=slow $(OPENROAD_CHECK) scripts/check_handoff.tcl || echo slow >> $(HANDOFF_MISSED)
+	CORNER=fast $(OPENROAD_CHECK) scripts/check_handoff.tcl || echo fast >> $(HANDOFF_MISSED)
 	rm -rf $(HANDOFF_DAMAGED)
 	mkdir -p $(HANDOFF_DAMAGED)
 	awk '/pin\("refill_beat_valid"\)/ { port = 1 } port && /timing\(\) \{/ { drop = 1 } \
@@ -210,6 +214,7 @@ check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF)/lib/rqs_slow.lib $(HANDOFF)/lib
 	! CORNER=slow LEF=$(HANDOFF_DAMAGED)/rqs.lef $(OPENROAD_CHECK) scripts/check_handoff.tcl \
 	    | tee $(HANDOFF_DAMAGED)/lef.log
 	grep -q 'FAIL  slow/lef/pins .*missing trav_credit\[3\];' $(HANDOFF_DAMAGED)/lef.log
+	! test -e $(HANDOFF_MISSED) || { echo "hand-off check missed at: $$(cat $(HANDOFF_MISSED))"; exit 1; }
 
 # ============================================================================
 # Continuous integration

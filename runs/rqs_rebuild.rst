@@ -547,3 +547,35 @@ paths (SS setup -36.3 ps, hold -25.7 ps; FF hold -30.8 ps; ring_clk hold
 -8.7 ps at FF) and keeps the partitions' inside paths (+7.2 ps hold at
 FF); the scan flush passes on all 45 chains and fails on both cut
 chains, as it must.
+
+13. Repair stage in the flow (rqs-eco-4)
+=========================================
+
+The repair of section 11 replaces the ECO stage of the flow (flow/rqs/eco.tcl
+to the incremental global route, flow/rqs/eco_route.tcl for the detailed
+route, rules in flow/rqs/eco.mk). Three changes follow from rqs-eco-2 and
+rqs-eco-3:
+
+- The detailed route starts from the wires of the unchanged nets again.
+  Started that way, rqs-eco-2 left 4,835 violations after its second pass,
+  against 9,687 for the route from the guides.
+- A changed cell in a 5 um square over 60% full is padded by four sites a
+  side before legalisation, as in the placement stage, so that repair
+  cells leave the packed rows of the push channel (85 cells padded).
+- The nets of the cells beside a changed cell in its row are routed again
+  too (1,896 cells, 4,879 nets in all against 2,148), because the router's
+  pin access follows a cell's neighbours and rqs-eco-2 stopped on DRT-1231
+  at two such scan inputs. If the router still stops on DRT-1231, the make
+  rule lists the named pins and runs the detailed route again, at most
+  twice, with their nets' wires taken out.
+
+Repair gave the same figures as in section 11 (593 slew buffers, 157 and
+38 cells resized, 323 hold buffers, 1,105 cells changed; estimated setup
++5.3 ps at SS and hold +8.0 ps at FF). The incremental global route of
+4,879 nets took 2 hours in FastRoute's maze routing, against 30 minutes
+for 2,148 nets in rqs-eco-2; the global route database is saved
+(6_eco_groute.odb), so the detailed route can start again from it. The
+detailed route, at fourteen threads::
+
+    [INFO DRT-0199]   Number of violations = 40784.
+    [INFO DRT-0199]   Number of violations = 5379.

@@ -162,13 +162,7 @@ $(RQS_BUILD)/route.stamp: $(RQS_BUILD)/6_groute.odb FORCE
 $(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
 	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_route.log 2>&1
 
-# The ECO stage repairs the routed top on its extracted parasitics and
-# routes again only the nets of the cells that it changed
-$(RQS_BUILD)/eco.stamp: $(RQS_BUILD)/6_route.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/eco.tcl constraints/rqs_func.sdc
-
-$(RQS_BUILD)/6_eco.odb: $(RQS_BUILD)/eco.stamp
-	$(RQS_OPENROAD) flow/rqs/eco.tcl > $(RQS_LOGS)/6_eco.log 2>&1
+# The ECO stage's rules are in eco.mk
 
 $(RQS_BUILD)/final.stamp: $(RQS_BUILD)/6_eco.odb FORCE
 	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/final.tcl constraints/rqs_func.sdc

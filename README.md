@@ -128,8 +128,7 @@ levels, and ends with a line giving the passed and failed steps.
 | Command | Result |
 |---|---|
 | `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, top databases, GDS and layout picture in build/rqs |
-| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-final` | one level up to the named stage |
-| `make rqs-eco-repair` | trial of repair on the routed top into build/rqs/6_eco_repair.odb, outside the flow: the final stage does not read it |
+| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again |
 | `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
