@@ -579,3 +579,37 @@ detailed route, at fourteen threads::
 
     [INFO DRT-0199]   Number of violations = 40784.
     [INFO DRT-0199]   Number of violations = 5379.
+
+In its third pass the router stopped again on DRT-1231, at the same two
+scan inputs as in rqs-eco-2, whose nets kept their wires, since neither
+register nor its neighbours in the row were changed::
+
+    [ERROR DRT-1231] Pin u_refill_out/g_slot\[4\].skid_word\[18\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_refill_out/g_slot\[0\].skid_word\[37\]$_DFF_P_/SI does not have access point
+
+Both registers sit at x = 8.5 um, beside the west margin's port buffers.
+The rerouting of neighbours' nets therefore does not prevent the stop. The
+make rule's second attempt started from the saved global route with these
+two nets' wires taken out (net17882 and u_refill_out/_05930_). The stage
+is now split at the saved global route (eco.mk), so that a detailed route
+that is stopped or changed starts again from it instead of from the global
+route.
+
+The second attempt went as the first (40,797 and 5,339 violations after
+passes 0 and 1) and stopped in its third pass at two other pins, neither
+changed by the ECO::
+
+    [ERROR DRT-1231] Pin u_hit_xbar/g_bank\[7\].bank_word\[20\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin g_land\[0\].u_hit_land/g_entry\[0\].hit_word\[106\]$_DFF_P_/SI does not have access point
+
+Taking out the named nets moves the stop elsewhere, at 65 minutes an
+attempt, so the stage no longer keeps any wire: the detailed route starts
+every signal net from its guides, as rqs-eco-3 did without a stop in six
+passes, and the retry loop is gone. The neighbours' nets are no longer
+rerouted in the global route, which did not prevent the stop.
+
+A second global route without the neighbours' nets had been run beside
+rqs-eco-4 from the same script otherwise (1 hour 47 minutes, sharing the
+machine with rqs-eco-4's router, against 30 minutes for rqs-eco-2). Its
+saved global route is the start of rqs-eco-5, the detailed route from the
+guides with the repair cells padded.

@@ -163,31 +163,11 @@ puts "cells new, resized or moved by the ECO: [llength $changed]"
 # ============================================================================
 
 # Every net on a changed cell, and every clock net whose pins moved, loses
-# its wires, so that the router connects it again from new guides. So do
-# the nets of the cells beside a changed cell in its row: the router's
-# pin access follows a cell's neighbours, and a route that kept such a net
-# stopped in its third pass on DRT-1231, a scan input beside repair
-# buffers without an access point (rqs-eco-2). The rest keep their routing.
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend row_cells [[$inst getBBox] yMin] $inst
-}
-set reach [ord::microns_to_dbu 1.0]
-set neighbours {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [dict get $row_cells [$box yMin]] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        lappend neighbours $other
-    }
-}
-puts "cells beside changed cells: [llength [lsort -unique $neighbours]]"
-
+# its wires and gets new guides. The rest keep theirs until the detailed
+# route (eco_route.tcl). Rerouting the nets of the changed cells' row
+# neighbours too did not keep the router off DRT-1231 (rqs-eco-4).
 set rerouted [dict create]
-foreach inst [concat $changed $neighbours] {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

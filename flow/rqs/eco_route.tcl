@@ -13,29 +13,22 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 file mkdir build/rqs/reports
 
-# Pins without an access point
-#
-# The router can still stop with DRT-1231 on a pin whose net kept its
-# wires. The make rule then lists those pins and runs this stage again, and
-# their nets lose their wires, so that the router connects them from their
-# guides.
-set access_list build/rqs/eco_access_pins.txt
-if {[file exists $access_list]} {
-    set stream [open $access_list]
-    foreach pin_name [split [string trim [read $stream]] \n] {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco_route.tcl: no instance for $pin_name"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "routed again for a pin without access point: [$net getName]"
+# Every signal net is routed from its guides. Started from the kept wires
+# of the unchanged nets, the router stopped in its third pass on DRT-1231,
+# a register pin without an access point, on nets that the ECO had not
+# touched, and again at other pins once those nets had lost their wires
+# (rqs-eco-2, rqs-eco-4). Routed from the guides, rqs-eco-3 ran six passes
+# without it.
+set stale 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stale
     }
-    close $stream
 }
+puts "signal nets routed from their guides: $stale"
 
 # The detailed router stops at M7. The pass limit is the route stage's.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -62,17 +62,19 @@ through a partition keeps its slack. The scan flush passes on all 45
 chains of the final top, and the sensor's quiet supply holds (0.954% at
 the VDD_SNS pin). The sensor interface check, which queries the paths at
 the sensor's pins on the sign-off database, passes at SS and FF (worst
-hold +15.6 ps at FF on the trim inputs, commit bdd64f2 on rqs-final-10). The hand-off read-back of the unit's Liberty misses
-the drain output setup budget by 8.4 ps at SS, the same miss as above.
+hold +15.6 ps at FF on the trim inputs, commit bdd64f2 on rqs-final-10).
+The hand-off read-back of the unit's Liberty misses the drain output setup
+budget by 8.4 ps at SS, the same miss as above, and passes at FF (worst
+hold +25.3 ps on push_task).
 
-The misses come from the clock tree and the wires of the routed top, and
-their repair on the routed database is not yet in the flow. A repair
-stage (make rqs-eco-repair) moves the far clock leaves, sizes up the slow
-clock leaves and repairs slew, setup and hold; its first run stopped in
-the router's third pass (rqs-eco-2, section 11), and a second run, which
-routes every net from its guides (rqs-eco-3), was stopped at the end of
-the working time with 1,081 router violations after pass 6, most in the
-push channel where the repair's buffers crowd (section 11).
+The misses come from the clock tree and the wires of the routed top. Their
+repair on the routed database is now the flow's ECO stage (make rqs-eco,
+commit d1fc554): it moves the far clock leaves, sizes up the slow clock
+leaves, repairs slew, setup and hold on extracted parasitics, saves the
+incremental global route and routes again from the kept wires. Its first
+run in the flow, rqs-eco-4, is the subject of runs/rqs_rebuild.rst,
+section 13; the figures above are those of rqs-final-10 until a final
+database of the repaired top has been signed off.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
