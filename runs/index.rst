@@ -76,6 +76,8 @@ rqs-eco-1          dcd273a   ECO route       --         --         --        -- 
 rqs-final-10       9443b33   sign-off        -30.0      -110.6     -30.8     0         0        69,767       rqs_rebuild.rst
 rqs-eco-2          3f7768b   ECO route       --         --         --        --        4,835    --           rqs_rebuild.rst
 rqs-eco-3          3f7768b   ECO route       --         --         --        --        1,081    --           rqs_rebuild.rst
+rqs-eco-4          d1fc554   ECO route       --         --         --        --        5,339    --           rqs_rebuild.rst
+rqs-eco-5          1a6c0f4   ECO route       --         --         --        --        9,749    --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -122,5 +124,10 @@ reports. rqs-eco-2 ran the repair trial's scripts before they took their
 committed form in commit 3f7768b, and stopped on DRT-1231 in its third
 pass; its DRC column gives the count after its second. rqs-eco-3 routes
 every net from its guides and was stopped in its eighth pass at the end
-of the working time; its DRC column gives the count after pass 6. The runs of the testbench, the
+of the working time; its DRC column gives the count after pass 6. rqs-eco-4
+is the ECO stage in the flow, routed from the kept wires; it stopped on
+DRT-1231 in its third pass in both attempts, and its DRC column gives the
+count after pass 1 of the second. rqs-eco-5 routes every net from its
+guides after the padded repair and was stopped by the end of the working
+time in its third pass; its DRC column gives the count after pass 1. The runs of the testbench, the
 mutants and the protocol models have records of their own.

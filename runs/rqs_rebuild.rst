@@ -613,3 +613,29 @@ rqs-eco-4 from the same script otherwise (1 hour 47 minutes, sharing the
 machine with rqs-eco-4's router, against 30 minutes for rqs-eco-2). Its
 saved global route is the start of rqs-eco-5, the detailed route from the
 guides with the repair cells padded.
+
+rqs-eco-5 (commit 1a6c0f4) left, at fourteen threads::
+
+    pass                     0       1
+    rqs-eco-5, padded        33,551  9,749
+    rqs-eco-3, not padded    32,720  9,687
+    rqs-route-10, no ECO     30,286  8,536
+
+The padding of 85 repair cells does not change the first passes, as the
+markers of rqs-eco-3 sat in the channel's rows whether or not the new
+cells were padded. The run was stopped in its third pass by the end of
+the working time and saved no database. Its global route is kept
+(6_eco_groute.odb), and the next run of the stage starts from it. The
+three routes of the repaired top compare as follows.
+
+==========================  ==============  ==============  ==============
+Router violations           rqs-eco-2       rqs-eco-4       rqs-eco-5
+==========================  ==============  ==============  ==============
+Start                       kept wires      kept wires      guides
+After pass 0                29,975          40,784          33,551
+After pass 1                4,835           5,379           9,749
+Pass 2                      DRT-1231        DRT-1231 twice  not reached
+==========================  ==============  ==============  ==============
+
+Not checked: timing after any of these routes, since none ended; the
+figures of sign-off remain those of rqs-final-10.

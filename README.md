@@ -72,9 +72,13 @@ repair on the routed database is now the flow's ECO stage (make rqs-eco,
 commit d1fc554): it moves the far clock leaves, sizes up the slow clock
 leaves, repairs slew, setup and hold on extracted parasitics, saves the
 incremental global route and routes again from the kept wires. Its first
-run in the flow, rqs-eco-4, is the subject of runs/rqs_rebuild.rst,
-section 13; the figures above are those of rqs-final-10 until a final
-database of the repaired top has been signed off.
+run in the flow, rqs-eco-4, started from the kept wires and stopped on
+DRT-1231 in the router's third pass twice, so the stage now routes every
+signal net from its guides (commit 1a6c0f4). Its run rqs-eco-5 reached
+9,749 router violations after pass 1 and was stopped by the end of the
+working time (runs/rqs_rebuild.rst, section 13). The figures above are
+those of rqs-final-10 until a final database of the repaired top has been
+signed off.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
