@@ -78,6 +78,7 @@ rqs-eco-2          3f7768b   ECO route       --         --         --        -- 
 rqs-eco-3          3f7768b   ECO route       --         --         --        --        1,081    --           rqs_rebuild.rst
 rqs-eco-4          d1fc554   ECO route       --         --         --        --        5,339    --           rqs_rebuild.rst
 rqs-eco-5          1a6c0f4   ECO route       --         --         --        --        9,749    --           rqs_rebuild.rst
+rqs-eco-6          dfe6cd6   ECO route       --         --         --        --        301      --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -129,5 +130,8 @@ is the ECO stage in the flow, routed from the kept wires; it stopped on
 DRT-1231 in its third pass in both attempts, and its DRC column gives the
 count after pass 1 of the second. rqs-eco-5 routes every net from its
 guides after the padded repair and was stopped by the end of the working
-time in its third pass; its DRC column gives the count after pass 1. The runs of the testbench, the
+time in its third pass; its DRC column gives the count after pass 1.
+rqs-eco-6 is the detailed route of rqs-eco-5's saved global route, stopped
+in pass 15 after the count had fallen by 7% a pass for three passes; its
+DRC column gives the count after pass 14. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -639,3 +639,76 @@ Pass 2                      DRT-1231        DRT-1231 twice  not reached
 
 Not checked: timing after any of these routes, since none ended; the
 figures of sign-off remain those of rqs-final-10.
+
+14. Route of the padded repair (rqs-eco-6)
+==========================================
+
+rqs-eco-6 is the detailed route of rqs-eco-5's saved global route, started
+again from it (commit dfe6cd6, fourteen threads). Passes 0 and 1 repeated
+rqs-eco-5 to the figure. The router's counts were::
+
+    [INFO DRT-0199]   Number of violations = 33551.
+    [INFO DRT-0199]   Number of violations = 9749.
+    [INFO DRT-0199]   Number of violations = 8637.
+    [INFO DRT-0199]   Number of violations = 2281.
+    ...
+    [INFO DRT-0199]   Number of violations = 365.
+    [INFO DRT-0199]   Number of violations = 323.
+    [INFO DRT-0199]   Number of violations = 301.
+
+The table compares it with the clean route of the unrepaired top.
+
+==========================  ==============  ==============
+Router violations           rqs-eco-6       rqs-route-10
+==========================  ==============  ==============
+After pass 0                33,551          30,286
+After pass 2                8,637           7,372
+After pass 6                1,371           229
+After pass 10               672             125
+After pass 14               301             12
+Pass time after pass 10     11 to 16 min    3 to 4 min
+==========================  ==============  ==============
+
+The count fell by 7% a pass over the last three passes while each pass
+took longer, so the run was stopped in pass 15. It saved no database. The
+marker report after pass 14 places 268 of the 301 markers in one box of
+20 x 25 um (x 195 to 215 um, y 190 to 215 um), at the mouth of the
+channel between u_bank1 and u_bank2 where the push wires come down to the
+spine. They are shorts and end-of-line spacing on M2 to M6, on the nets of
+the push broadcast registers (push_task_a, push_task_b), the held-task
+registers and the task returns that pass the box.
+
+The repair added only 63 cells to that box (54 hold buffers and 9 slew
+buffers, 4.6 um2; 1,215 cells and 244.9 um2 before, 1,278 and 249.5 um2
+after), and the clean route had routed the same box with the cells that
+were there before. Two causes remain:
+
+- The incremental global route of the changed nets ran without the
+  capacity reductions of the global route stage, because layer
+  adjustments are set per session and eco.tcl set only the one for M8. It
+  therefore counted every M2 to M7 track in the box as free, and its
+  guides for the 2,148 rerouted nets gave no evidence of room. It also
+  took two hours.
+- 277 of the box's cells are hold buffers, and in the 30 x 30 um square
+  around it 282 hold buffers drive held-task D inputs. A query on the
+  extracted clean route gives the reason: the held-task registers are clocked
+  526 to 530 ps at SS, and the broadcast registers 516 to 526 ps, against
+  the registers' mean of 483 ps (318 ps against 293 ps at FF), because the
+  tree builder hung the four push clock gates on a chain of five delay
+  buffers that runs from x 119 um back east to x 178 um to balance levels.
+  push_task then misses hold by 15.8 ps at FF, which hold repair mends with
+  a buffer on each held-task input.
+
+The ECO stage is changed at both causes:
+
+- After the repair, every signal wire is taken out and the whole top is
+  global routed again at the global route stage's capacities (one file,
+  flow/rqs/groute_layers.tcl, now read by both stages), with the same
+  options. The full global route of the top took 25 minutes in the stage.
+- The buffers of the chain that feed the push clock gates alone are taken
+  out, nearest the gates first, while the held-task registers' earliest
+  arrival is later than the mean by more than 5 ps. The held-task gates
+  keep their own delay buffer, so that the held-task and broadcast
+  registers keep their skew, since the paths between them are one
+  inverter and had +12.8 ps hold at FF. This replaces the removal of that
+  delay buffer alone, which left the held-task registers 9 ps late at SS.

@@ -2,8 +2,7 @@
 # clock_eco.tcl: clock tree corrections on the routed top
 # ============================================================================
 # Sourced by eco.tcl after the extracted parasitics are read. Each procedure
-# prints what it changed and returns the nets whose pins it moved, so that
-# their wires are taken out and routed again.
+# prints what it changed and returns the clock nets whose pins it moved.
 
 # Clock arrival at a pin at one corner in ps: the mean of its early and
 # late arrival, as the port budgets and the sign-off's port skew count it

@@ -2,11 +2,12 @@
 # eco.mk: rqs repair and route of the routed top
 # ============================================================================
 
-# Extraction and repair to the incremental global route, which took two
-# hours in rqs-eco-4, are saved apart from the detailed route
+# Extraction, repair and global route are saved apart from the detailed
+# route, so that a stopped detailed route starts again from them
 $(RQS_BUILD)/eco.stamp: $(RQS_BUILD)/6_route.odb FORCE
 	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/eco_parasitics.tcl \
-	    flow/rqs/eco.tcl flow/rqs/clock_eco.tcl flow/rqs/extracted.tcl constraints/rqs_func.sdc
+	    flow/rqs/eco.tcl flow/rqs/clock_eco.tcl flow/rqs/extracted.tcl flow/rqs/groute_layers.tcl \
+	    constraints/rqs_func.sdc
 
 $(RQS_BUILD)/6_eco_groute.odb: $(RQS_BUILD)/eco.stamp
 	$(RQS_OPENROAD) flow/rqs/eco_parasitics.tcl > $(RQS_LOGS)/6_eco_parasitics.log 2>&1

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl: rqs repair of the routed top, to its incremental global route
+# eco.tcl: rqs repair of the routed top, to its global route
 # ============================================================================
 # Reads the routed database with the parasitics that eco_parasitics.tcl
 # extracted from it. Writes 6_eco_groute.odb, which eco_route.tcl routes.
@@ -13,7 +13,6 @@ design_settings
 
 # M8 is a global routing layer without capacity, as in groute.tcl
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M8 1.00
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -27,13 +26,11 @@ set_propagated_clock [all_clocks]
 report_corner_slack "detailed route, extracted"
 
 # Each cell's master and place before the ECO, so that only new and resized
-# cells move in legalisation and only their nets are routed again
+# cells move in legalisation
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-global_route -start_incremental
 
 # ============================================================================
 # Clock tree
@@ -42,52 +39,77 @@ global_route -start_incremental
 # Late leaves of the register tree move to branch buffers near them, and
 # clock drivers with slow edges are sized up (clock_eco.tcl). Port
 # registers are marked 40 ps after the mean, against the 55.6 ps limit.
-set clock_nets [regroup_far_leaves 40.0 60.0 40.0]
-lappend clock_nets {*}[upsize_slow_clock_drivers 55.0]
+regroup_far_leaves 40.0 60.0 40.0
+upsize_slow_clock_drivers 55.0
 
 # ============================================================================
-# Clock of the held-task registers
+# Clock of the push registers
 # ============================================================================
 
-# The push ports' held-task registers sit behind two clock gates whose
-# branch the tree balanced on placement estimates. With routed wires they
-# were clocked late, and push_task missed hold by 18.9 ps at FF
-# (rqs-groute-14). Their setup slack is over 240 ps, so the delay buffer
-# ahead of the gates is taken out, rather than hold buffers added on 512
-# inputs, whenever the branch is later than the registers' mean by more
-# than that buffer's delay. On rqs-route-10 the branch was 23.8 ps late and
-# the buffer delayed it 14.5 ps (rqs-eco-1).
+# The push ports' held-task and broadcast registers sit behind four clock
+# gates, which the tree builder hung on a chain of delay buffers to balance
+# levels. On the clean route their registers were clocked 33 to 47 ps after
+# the registers' mean at SS (25 ps at FF), so push_task missed hold by
+# 15.8 ps at FF, and 282 hold buffers on the held-task inputs filled the
+# rows of the push channel's mouth, where rqs-eco-6's route stalled. Their
+# setup slack from the pins is over 240 ps. The buffers of the chain that
+# feed these gates alone are therefore taken out, nearest the gates first,
+# while the held-task registers' earliest arrival (the fast corner's) is
+# later than the mean by more than late_mark. The held-task gates keep
+# their own delay buffer, so that the
+# held-task and broadcast registers keep their skew, which the paths
+# between them (one inverter) need for hold.
 proc clock_arrival {pin_name} {
     get_property [get_pins $pin_name] arrival_min_rise
 }
 
-set gate [$block findInst {u_push/g_port\[0\].u_held_gate/u_icg}]
-set gate_net [[$gate findITerm CLK] getNet]
-set delay_buffer ""
-foreach iterm [$gate_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *delaybuf* [[$iterm getInst] getName]]} {
-        set delay_buffer [$iterm getInst]
+proc feeds_only {output insts} {
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $insts} { return 0 }
+    }
+    return 1
+}
+
+set late_mark    5.0
+set push_gates   {}
+foreach inst [$block getInsts] {
+    if {[string match u_push/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend push_gates $inst
     }
 }
-if {$delay_buffer ne ""} {
-    set buffer_name [$delay_buffer getName]
-    set buffer_delay [expr {[clock_arrival $buffer_name/Y] - [clock_arrival $buffer_name/A]}]
-    set mean_pin [sta::get_full_name [lindex $::core_outside end]]
-    set late [expr {[clock_arrival {u_push/held_task[0]$_DFF_P_/CLK}] - [clock_arrival $mean_pin]}]
-    puts [format "held-task clock %.1f ps after the mean at %s, %s delays %.1f ps" \
-        $late $mean_pin $buffer_name $buffer_delay]
-    if {$late > $buffer_delay} {
-        set input_net [[$delay_buffer findITerm A] getNet]
-        foreach iterm [$gate_net getITerms] {
-            if {[$iterm getInst] eq $delay_buffer} continue
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-        odb::dbInst_destroy $delay_buffer
-        odb::dbNet_destroy $gate_net
-        lappend clock_nets $input_net
-        puts "removed $buffer_name"
+set mean_pin [sta::get_full_name [lindex $::core_outside end]]
+set held_pin {u_push/held_task[0]$_DFF_P_/CLK}
+set broadcast_gate [$block findInst {u_push/g_port\[0\].u_broadcast_gate/u_icg}]
+while 1 {
+    set late [expr {[clock_arrival $held_pin] - [clock_arrival $mean_pin]}]
+    set branch_net [[$broadcast_gate findITerm CLK] getNet]
+    set driver [[$branch_net getFirstOutput] getInst]
+    puts [format "held-task clock %.1f ps after the mean at %s, branch driven by %s" \
+        $late $mean_pin [$driver getName]]
+    if {$late <= $late_mark || ![eco_is_buffer $driver]} break
+
+    # Only a buffer whose net reaches the push gates alone, directly or
+    # through the held-task gates' delay buffer, is taken out
+    set others 0
+    foreach iterm [$branch_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {$load in $push_gates} continue
+        if {[eco_is_buffer $load] && [feeds_only [$load findITerm Y] $push_gates]} continue
+        incr others
     }
+    if {$others > 0} break
+
+    set input_net [[$driver findITerm A] getNet]
+    foreach iterm [$branch_net getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    set driver_name [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $branch_net
+    puts "removed $driver_name"
 }
 
 # The port budgets count from the registers' mean arrival, which the clock
@@ -159,32 +181,36 @@ foreach inst [$block getInsts] {
 puts "cells new, resized or moved by the ECO: [llength $changed]"
 
 # ============================================================================
-# Incremental route
+# Global route
 # ============================================================================
 
-# Every net on a changed cell, and every clock net whose pins moved, loses
-# its wires and gets new guides. The rest keep theirs until the detailed
-# route (eco_route.tcl). Rerouting the nets of the changed cells' row
-# neighbours too did not keep the router off DRT-1231 (rqs-eco-4).
-set rerouted [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted $net 1
+# Every signal net is routed again from new guides, at the capacities of
+# the global route stage. Started from the kept wires of the unchanged
+# nets, the detailed router stopped on DRT-1231, a register pin without an
+# access point, on nets that the ECO had not touched (rqs-eco-2, rqs-eco-4).
+# An incremental global route of the changed nets ran without those
+# capacities, since they are set per session, and took two hours; the
+# detailed route from its guides stalled at about 300 violations, 268 of
+# them in the push channel's mouth (rqs-eco-6).
+set stale 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stale
     }
 }
-foreach net $clock_nets {
-    dict set rerouted $net 1
-}
-set rerouted [dict keys $rerouted]
-foreach net $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "nets routed again: [llength $rerouted]"
+puts "signal nets routed from new guides: $stale"
 
-global_route -end_incremental
+source flow/rqs/groute_layers.tcl
+global_route -congestion_iterations 50 -verbose -resistance_aware \
+    -congestion_report_file build/rqs/reports/6_eco_congestion.rpt
+
+estimate_parasitics -global_routing
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_corner_slack "ECO global route"
 global_connect
 
 write_db build/rqs/6_eco_groute.odb

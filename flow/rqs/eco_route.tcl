@@ -13,22 +13,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 file mkdir build/rqs/reports
 
-# Every signal net is routed from its guides. Started from the kept wires
-# of the unchanged nets, the router stopped in its third pass on DRT-1231,
-# a register pin without an access point, on nets that the ECO had not
-# touched, and again at other pins once those nets had lost their wires
-# (rqs-eco-2, rqs-eco-4). Routed from the guides, rqs-eco-3 ran six passes
-# without it.
-set stale 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stale
-    }
-}
-puts "signal nets routed from their guides: $stale"
+# Every signal net starts from the guides of the ECO stage's global route,
+# which took out every wire (eco.tcl)
 
 # The detailed router stops at M7. The pass limit is the route stage's.
 set_routing_layers -signal M2-M7 -clock M4-M7

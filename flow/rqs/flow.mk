@@ -150,7 +150,8 @@ $(RQS_BUILD)/5_cts.odb: $(RQS_BUILD)/cts.stamp
 	$(RQS_OPENROAD) flow/rqs/cts.tcl > $(RQS_LOGS)/5_cts.log 2>&1
 
 $(RQS_BUILD)/groute.stamp: $(RQS_BUILD)/5_cts.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/groute.tcl constraints/rqs_func.sdc
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/groute.tcl \
+	    flow/rqs/groute_layers.tcl constraints/rqs_func.sdc
 
 $(RQS_BUILD)/6_groute.odb: $(RQS_BUILD)/groute.stamp
 	$(RQS_OPENROAD) flow/rqs/groute.tcl > $(RQS_LOGS)/6_groute.log 2>&1

@@ -50,28 +50,13 @@ detailed_placement
 # Global route
 # ============================================================================
 
+source flow/rqs/groute_layers.tcl
+
 # Resistance-aware layer assignment puts the long nets between the spine
 # and the north pins and west partitions on the upper layers. Without it
 # they lay on M2 to M4 while M7 was 3.8% used, and setup fell from +2.3 ps
 # after the clock tree to -314.9 ps at SS; with it, -61.2 ps, for 48 minutes
 # of global routing instead of 27.
-# Capacity left after what the router's grid does not see (specification,
-# section 8.3): cell pins and their access on M2, and via landings and
-# end-of-line spacing at the partitions' pin rows on M3 and M4. Straps and
-# partition obstructions are deducted by the router itself. Heavier
-# reductions (50, 30, 30, 15, 15% and 15% of M7 in the spine alone) left
-# 349 overflow after 50 passes (rqs-groute-13), in routing cells that
-# straddle a partition's spine edge, and the region adjustment on M7
-# raised the layer's reported resource from about 1.6 to 13.9 million, so
-# it is not used.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
-set_global_routing_layer_adjustment M8 1.00
-
 file mkdir build/rqs/reports
 global_route -congestion_iterations 50 -verbose -resistance_aware \
     -congestion_report_file build/rqs/reports/6_congestion.rpt
