@@ -711,4 +711,54 @@ The ECO stage is changed at both causes:
   keep their own delay buffer, so that the held-task and broadcast
   registers keep their skew, since the paths between them are one
   inverter and had +12.8 ps hold at FF. This replaces the removal of that
-  delay buffer alone, which left the held-task registers 9 ps late at SS.
+  delay buffer alone, which left the held-task registers 9 ps late at FF.
+
+15. ECO stage with the push clock and a full global route (rqs-eco-7)
+=====================================================================
+
+rqs-eco-7 runs the changed ECO stage (commit a7c8b50) on the clean route.
+The push clock correction took out two buffers of the chain and stopped at
+the third, with the held-task registers just ahead of the mean (earliest
+arrival, the fast corner's)::
+
+    held-task clock 23.8 ps after the mean at u_hit_xbar/g_bank[6].bank_word[0]$_DFF_P_/CLK, branch driven by clkbuf_leaf_3_clk_root4363
+    removed clkbuf_leaf_3_clk_root4363
+    held-task clock 6.3 ps after the mean at u_hit_xbar/g_bank[6].bank_word[0]$_DFF_P_/CLK, branch driven by delaybuf_20_clk
+    removed delaybuf_20_clk
+    held-task clock -8.0 ps after the mean at u_hit_xbar/g_bank[6].bank_word[0]$_DFF_P_/CLK, branch driven by delaybuf_19_clk
+
+The table compares the repair with that of rqs-eco-5, on the same
+extracted parasitics. The slack after the repair is the resizer's
+estimate, with the new nets on wire load models.
+
+================================  ==============  ==============
+Repair before routing             rqs-eco-5       rqs-eco-7
+================================  ==============  ==============
+Hold at FF before repair          -13.7 ps        -15.9 ps
+Worst hold endpoint               u_reset SI      u_refill_alloc D
+Hold buffers added                323             138
+Cells changed                     1,105           923
+Cells padded in full squares      85              49
+Cells added to the channel mouth  63              11
+Setup at SS after repair          +5.3 ps         +5.3 ps
+Hold at FF after repair           +8.0 ps         +8.0 ps
+================================  ==============  ==============
+
+The global route of the whole repaired top, at the stage's capacities,
+took 13 extra passes and 25 minutes and ended with no overflow::
+
+    Total         10501540       3299767           31.42%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:25:19
+    slow corner after ECO global route: setup WNS -53.4 ps TNS -291.1 ps, hold WNS 23.6 ps TNS 0.0 ps
+    fast corner after ECO global route: setup WNS 163.4 ps TNS 0.0 ps, hold WNS -3.6 ps TNS -7.8 ps
+
+The setup estimate on the global route is worse than that of the global
+route stage (-11.5 ps at rqs-groute-19). The worst path, read on the
+saved database, runs from refill_req_mask[16] into the allocator's
+head_rank[1][30] through two hold buffers that the ECO's hold repair had
+put on the input, 94.6 ps of delay between them at SS. The repair judged
+their setup cost with the new nets on wire load models, which saw none of
+it. The next change to the stage is therefore to keep setup margin in the
+hold repair. The hold buffers that the earlier stages put on the held-task
+inputs (223 in the channel's mouth) are still in place, although the
+registers are no longer late.

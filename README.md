@@ -68,17 +68,26 @@ budget by 8.4 ps at SS, the same miss as above, and passes at FF (worst
 hold +25.3 ps on push_task).
 
 The misses come from the clock tree and the wires of the routed top. Their
-repair on the routed database is now the flow's ECO stage (make rqs-eco,
-commit d1fc554): it moves the far clock leaves, sizes up the slow clock
-leaves, repairs slew, setup and hold on extracted parasitics, saves the
-incremental global route and routes again from the kept wires. Its first
-run in the flow, rqs-eco-4, started from the kept wires and stopped on
-DRT-1231 in the router's third pass twice, so the stage now routes every
-signal net from its guides (commit 1a6c0f4). Its run rqs-eco-5 reached
-9,749 router violations after pass 1 and was stopped by the end of the
-working time (runs/rqs_rebuild.rst, section 13). The figures above are
-those of rqs-final-10 until a final database of the repaired top has been
-signed off.
+repair on the routed database is the flow's ECO stage (make rqs-eco): it
+moves the far clock leaves, sizes up the slow clock leaves, takes out the
+delay buffers that clock the push registers late, repairs slew, setup and
+hold on extracted parasitics, global routes the whole top again at the
+global route stage's capacities and routes it from those guides. None of
+its detailed routes has yet ended. rqs-eco-6 (commit dfe6cd6), the route
+of the earlier stage's incremental global route, stalled at about 300
+router violations after pass 14, 268 of them in the mouth of the push
+channel, and was stopped (runs/rqs_rebuild.rst, section 14). Its two
+causes are fixed in the stage (commit a7c8b50): the incremental global
+route had run without the stage's capacity reductions, and the push
+registers were clocked 33 to 47 ps after the registers' mean, so that
+hold repair crowded that channel with buffers on the held-task inputs.
+With both changes, rqs-eco-7 added 138 hold buffers instead of 323 and
+11 cells to the channel's mouth instead of 63, and its global route ended
+with no overflow in 25 minutes, but with an estimated setup slack of
+-53.4 ps at SS on a refill input path that its hold repair had buffered
+(section 15). Its detailed route had not ended when this was written. The
+figures above are those of rqs-final-10 until a final
+database of the repaired top has been signed off.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
