@@ -752,8 +752,9 @@ took 13 extra passes and 25 minutes and ended with no overflow::
     slow corner after ECO global route: setup WNS -53.4 ps TNS -291.1 ps, hold WNS 23.6 ps TNS 0.0 ps
     fast corner after ECO global route: setup WNS 163.4 ps TNS 0.0 ps, hold WNS -3.6 ps TNS -7.8 ps
 
-The setup estimate on the global route is worse than that of the global
-route stage (-11.5 ps at rqs-groute-19). The worst path, read on the
+With no overflow, the router wrote no congestion report, so no map was
+drawn for this run. The setup estimate on the global route is worse than
+that of the global route stage (-11.5 ps at rqs-groute-19). The worst path, read on the
 saved database, runs from refill_req_mask[16] into the allocator's
 head_rank[1][30] through two hold buffers that the ECO's hold repair had
 put on the input, 94.6 ps of delay between them at SS. The repair judged
@@ -762,3 +763,38 @@ it. The next change to the stage is therefore to keep setup margin in the
 hold repair. The hold buffers that the earlier stages put on the held-task
 inputs (223 in the channel's mouth) are still in place, although the
 registers are no longer late.
+
+The hold miss that those buffers mend is on the clean route already. A
+query on its extracted parasitics gives -14.1 ps at FF from
+refill_req_mask[17] to head_rank[1][4], with the allocator's registers
+clocked 528 ps at SS and 330 ps at FF against the mean's 483 ps and
+293 ps, and +35.3 ps setup at SS into head_rank[1][30]. The clean route
+had mended it with one buffer on the short branch (hold17205, after the
+XNOR gate), and the ECO's buffers went onto the segment that the long
+branch shares. Not checked: whether a setup margin in the hold repair
+moves its buffers onto the short branches, and whether the hold buffers
+on the held-task inputs can be taken out now that their registers are no
+longer late.
+
+The detailed route was started from this global route to judge the
+channel's routability, although its timing will need another repair. Up
+to the end of the working time it left, at fourteen threads:
+
+==========================  ==========  ==========  ============  ==========
+Router violations           rqs-eco-7   rqs-eco-6   rqs-route-10  in the box
+==========================  ==========  ==========  ============  ==========
+After pass 0                30,695      33,551      30,286        --
+After pass 1                8,329       9,749       8,536         --
+After pass 2                7,734       8,637       7,372         1,951
+After pass 3                1,312       2,281       1,077         --
+After pass 4                672         1,765       590           536
+After pass 6                378         1,371       229           324
+After pass 8                305         973         183           --
+==========================  ==========  ==========  ============  ==========
+
+The last column counts rqs-eco-7's markers in the box of the channel's
+mouth (x 195 to 215 um, y 190 to 215 um). The same count for
+rqs-route-10 after passes 2, 4 and 6 is 1,800, 408 and 128. The first
+passes now follow the clean route, but the markers that remain still lie
+in the box, and the fall from pass 7 to pass 8 was 3%. The run went on
+past this record, which has no figure after pass 8.

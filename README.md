@@ -85,9 +85,12 @@ With both changes, rqs-eco-7 added 138 hold buffers instead of 323 and
 11 cells to the channel's mouth instead of 63, and its global route ended
 with no overflow in 25 minutes, but with an estimated setup slack of
 -53.4 ps at SS on a refill input path that its hold repair had buffered
-(section 15). Its detailed route had not ended when this was written. The
-figures above are those of rqs-final-10 until a final
-database of the repaired top has been signed off.
+(section 15). Its detailed route followed the clean route's first passes
+(30,695, 8,329 and 7,734 violations after passes 0 to 2, against 30,286,
+8,536 and 7,372) and had 305 left after pass 8, most of them still in
+that channel, when this was written. The figures above are those of
+rqs-final-10 until a final database of the repaired top has been signed
+off.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
