@@ -796,5 +796,7 @@ The last column counts rqs-eco-7's markers in the box of the channel's
 mouth (x 195 to 215 um, y 190 to 215 um). The same count for
 rqs-route-10 after passes 2, 4 and 6 is 1,800, 408 and 128. The first
 passes now follow the clean route, but the markers that remain still lie
-in the box, and the fall from pass 7 to pass 8 was 3%. The run went on
-past this record, which has no figure after pass 8.
+in the box, and the fall from pass 7 to pass 8 was 3%. Passes 9 to 13
+then left 291, 114, 115, 107 and 89 violations, against 125 after pass 10
+and 12 after pass 14 for rqs-route-10. The run went on past this record,
+which has no figure after pass 13.

@@ -87,8 +87,8 @@ with no overflow in 25 minutes, but with an estimated setup slack of
 -53.4 ps at SS on a refill input path that its hold repair had buffered
 (section 15). Its detailed route followed the clean route's first passes
 (30,695, 8,329 and 7,734 violations after passes 0 to 2, against 30,286,
-8,536 and 7,372) and had 305 left after pass 8, most of them still in
-that channel, when this was written. The figures above are those of
+8,536 and 7,372) and had 89 left after pass 13, against 305 after pass 8,
+when this was written. The figures above are those of
 rqs-final-10 until a final database of the repaired top has been signed
 off.
 
