@@ -80,6 +80,7 @@ rqs-eco-4          d1fc554   ECO route       --         --         --        -- 
 rqs-eco-5          1a6c0f4   ECO route       --         --         --        --        9,749    --           rqs_rebuild.rst
 rqs-eco-6          dfe6cd6   ECO route       --         --         --        --        301      --           rqs_rebuild.rst
 rqs-eco-7          a7c8b50   ECO route       -53.4      -291.1     -3.6      0         89       --           rqs_rebuild.rst
+rqs-eco-8          a7c8b50   ECO route       -21.7      -72.8      -10.9     0         0        --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -137,5 +138,7 @@ in pass 15 after the count had fallen by 7% a pass for three passes; its
 DRC column gives the count after pass 14. rqs-eco-7 runs the ECO stage
 with the push clock correction and a global route of the whole top; its
 slack is the estimate on that global route, and its DRC column gives the
-router's count after pass 13, the last before this record. The runs of the testbench, the
+router's count after pass 13, the last before this record. rqs-eco-8
+routes rqs-eco-7's saved global route again to its end; its slack is that
+of the extracted ECO route. The runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -800,3 +800,56 @@ in the box, and the fall from pass 7 to pass 8 was 3%. Passes 9 to 13
 then left 291, 114, 115, 107 and 89 violations, against 125 after pass 10
 and 12 after pass 14 for rqs-route-10. The run went on past this record,
 which has no figure after pass 13.
+
+16. Detailed route of rqs-eco-7's global route to its end (rqs-eco-8)
+=====================================================================
+
+rqs-eco-8 routes rqs-eco-7's saved global route again from its first
+pass, at the same fourteen threads, since the working time had ended in
+pass 14. Passes 0 to 13 repeated rqs-eco-7's counts exactly. The router
+spent 26 minutes on pass 14, on one thread, because 73 of its 77 markers
+lay in a 20 um square at the push channel's mouth (x 200 to 210 um, y 190
+to 210 um), mostly M3 spacing and M2 and M4 end-of-line rules beside the
+push clock net and the held-task inputs. It then cleared them and ended
+after pass 27 with no violation, in 2 hours 54 minutes::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 16:39:40, elapsed time = 02:54:04, memory = 23276.25 (MB), peak = 30176.49 (MB)
+
+==========================  ==========  ============
+Router violations           rqs-eco-8   rqs-route-10
+==========================  ==========  ============
+After pass 10               114         125
+After pass 14               77          12
+After pass 19               27          0
+After pass 21               18          --
+After pass 27               0           --
+==========================  ==========  ============
+
+The stage's extraction of the routed database gave, against the clean
+route it started from::
+
+    slow corner after the ECO route, extracted: setup WNS -21.7 ps TNS -72.8 ps, hold WNS 11.6 ps TNS 0.0 ps
+    fast corner after the ECO route, extracted: setup WNS 159.4 ps TNS 0.0 ps, hold WNS -10.9 ps TNS -43.9 ps
+
+=======================  ============  ============
+Extracted slack          rqs-route-10  rqs-eco-8
+=======================  ============  ============
+Setup at SS              -29.4 ps      -21.7 ps
+Setup TNS at SS          -104.9 ps     -72.8 ps
+Hold at SS               -25.7 ps      +11.6 ps
+Hold at FF               -30.8 ps      -10.9 ps
+Hold TNS at FF           -482.9 ps     -43.9 ps
+=======================  ============  ============
+
+Two causes remain. The worst setup paths run from u_bank5 to the north
+drain pins (drain_hit[658], -21.7 ps): the partition's output reaches the
+top 759 ps into the cycle, and the top's wire to the pin, over the north
+row, where only M7 is free, takes 358 ps, of which 228 ps lie between the
+last repeater and the port buffer. The repair had brought these paths to
++5.3 ps on the extracted wires of the clean route, and the new route lost
+27 ps on them. The other setup path (refill_req_mask[17] to head_rank[1][30],
+-20.5 ps) and most hold misses at FF (trav_valid[1] into the landing
+FIFO's count, -10.9 ps; refill_req_mask into the allocator, -6.0 ps) end at
+registers without a clock gate, clocked up to 78 ps after the reference
+register at FF.

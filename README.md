@@ -72,25 +72,18 @@ repair on the routed database is the flow's ECO stage (make rqs-eco): it
 moves the far clock leaves, sizes up the slow clock leaves, takes out the
 delay buffers that clock the push registers late, repairs slew, setup and
 hold on extracted parasitics, global routes the whole top again at the
-global route stage's capacities and routes it from those guides. None of
-its detailed routes has yet ended. rqs-eco-6 (commit dfe6cd6), the route
-of the earlier stage's incremental global route, stalled at about 300
-router violations after pass 14, 268 of them in the mouth of the push
-channel, and was stopped (runs/rqs_rebuild.rst, section 14). Its two
-causes are fixed in the stage (commit a7c8b50): the incremental global
-route had run without the stage's capacity reductions, and the push
-registers were clocked 33 to 47 ps after the registers' mean, so that
-hold repair crowded that channel with buffers on the held-task inputs.
-With both changes, rqs-eco-7 added 138 hold buffers instead of 323 and
-11 cells to the channel's mouth instead of 63, and its global route ended
-with no overflow in 25 minutes, but with an estimated setup slack of
--53.4 ps at SS on a refill input path that its hold repair had buffered
-(section 15). Its detailed route followed the clean route's first passes
-(30,695, 8,329 and 7,734 violations after passes 0 to 2, against 30,286,
-8,536 and 7,372) and had 89 left after pass 13, against 305 after pass 8,
-when this was written. The figures above are those of
-rqs-final-10 until a final database of the repaired top has been signed
-off.
+global route stage's capacities and routes it from those guides. Its first
+detailed route to end is rqs-eco-8 (commit a7c8b50), which routed rqs-
+eco-7's global route with no violation after pass 27, in 2 hours 54
+minutes. On its extracted parasitics setup is -21.7 ps at SS (against -29.4
+ps on the clean route) and hold -10.9 ps at FF (against -30.8 ps) and +11.6
+ps at SS (runs/rqs_rebuild.rst, section 16). The setup misses are the drain
+outputs of the south partitions, whose top wire crosses the north row, and
+the allocator's inputs; the hold misses end at registers without a clock
+gate, which the tree clocks up to 78 ps after the reference register at FF.
+The repaired top has not yet been through the final stage and sign-off. The
+figures above are those of rqs-final-10 until a final database of the
+repaired top has been signed off.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
