@@ -24,6 +24,25 @@ proc eco_is_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
 }
 
+# Takes a buffer out of its net: its loads move to its input net, which is
+# returned. Deleting buffers one by one avoids remove_buffers, which took
+# out every buffer of the design when given a list.
+proc eco_take_out_buffer {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+        error "[$buffer getName] drives a port and stays"
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return $input
+}
+
 # ============================================================================
 # Far leaves of the register tree
 # ============================================================================
@@ -152,6 +171,134 @@ proc upsize_slow_clock_drivers {slew_mark} {
         lappend changed $net
         puts [format "clock net %s: %.1f ps at SS, %s sized to %s" \
             [$net getName] $slew [$driver getName] $larger]
+    }
+    return $changed
+}
+
+# ============================================================================
+# Delay chain of the ungated registers
+# ============================================================================
+
+# Buffers, inverters and clock gates between a register's clock pin and the
+# clock port, nearest the register first, and whether a gate is among them
+proc clock_ancestors {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend found $inst
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            lappend found $inst
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $found
+}
+
+proc clock_gated {ancestors} {
+    foreach inst $ancestors {
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Mean clock arrival of the registers without a clock gate, after the mean
+# of all registers on clk, in ps at the slow and fast corners. The measure
+# asks for the mean first, which brings the timing up to date after a
+# netlist change; the arrivals read before it lag one change behind.
+proc ungated_clock_arrival {ungated} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set sums {slow 0.0 fast 0.0}
+    set count 0
+    dict for {pin corners} $pins {
+        if {![dict exists $ungated [sta::get_full_name $pin]]} continue
+        incr count
+        foreach corner {slow fast} {
+            dict set sums $corner [expr {[dict get $sums $corner] + [dict get $corners $corner]}]
+        }
+    }
+    if {$count == 0} { error "no register without a clock gate is timed on clk" }
+    return [list $count \
+        [expr {([dict get $sums slow] / $count - [dict get $means slow]) * 1e12}] \
+        [expr {([dict get $sums fast] / $count - [dict get $means fast]) * 1e12}]]
+}
+
+# The registers on clk without a clock gate hang below a chain of delay
+# buffers that the tree builder added to balance them against the gated
+# trees. On the clean route they were clocked 34.1 ps after the mean of
+# all registers at SS and 28.8 ps at FF, while the 9,288 gated registers
+# sat 2.5 ps before it, so the allocator's inputs from refill_req_mask
+# missed hold at FF and took hold buffers that cost the long branches
+# their setup (rqs-eco-7). The buffer of that chain nearest the registers
+# is taken out while their mean at FF is later than the mean of all
+# registers by more than late_mark. Only a buffer whose input net feeds it
+# alone, and whose registers are all ungated and hold at least half of the
+# ungated registers, is taken out, so no gated register moves. Returns the
+# clock nets whose pins moved.
+proc advance_ungated_registers {late_mark} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set ungated [dict create]
+    set reach [dict create]
+    dict for {pin corners} $pins {
+        set ancestors [clock_ancestors [sta::sta_to_db_pin $pin]]
+        set gated [clock_gated $ancestors]
+        if {!$gated} { dict set ungated [sta::get_full_name $pin] 1 }
+        foreach inst $ancestors {
+            set key [$inst getName]
+            if {![dict exists $reach $key]} { dict set reach $key {0 0} }
+            lassign [dict get $reach $key] gated_count ungated_count
+            dict set reach $key [list [expr {$gated_count + $gated}] [expr {$ungated_count + !$gated}]]
+        }
+    }
+
+    set changed {}
+    while 1 {
+        lassign [ungated_clock_arrival $ungated] count slow fast
+        puts [format "ungated registers (%d) %.1f ps after the mean at SS, %.1f ps at FF" \
+            $count $slow $fast]
+        if {$fast <= $late_mark} break
+
+        # The shared buffers form one chain, so the deepest is nearest the
+        # registers
+        set chosen ""
+        set chosen_depth -1
+        dict for {key counts} $reach {
+            lassign $counts gated_count ungated_count
+            if {$gated_count > 0 || 2 * $ungated_count < [dict size $ungated]} continue
+            set inst [[ord::get_db_block] findInst $key]
+            if {![eco_is_buffer $inst]} continue
+            set input [$inst findITerm A]
+            if {[load_count [$input getNet]] != 1} continue
+            set depth [llength [clock_ancestors $input]]
+            if {$depth > $chosen_depth} {
+                set chosen $inst
+                set chosen_depth $depth
+            }
+        }
+        if {$chosen eq ""} {
+            puts "no plain buffer left on the ungated registers' shared clock path"
+            break
+        }
+        set chosen_name [$chosen getName]
+        set net [eco_take_out_buffer $chosen]
+        dict unset reach $chosen_name
+        lappend changed $net
+        puts "removed $chosen_name"
     }
     return $changed
 }

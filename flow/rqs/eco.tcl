@@ -100,17 +100,18 @@ while 1 {
     }
     if {$others > 0} break
 
-    set input_net [[$driver findITerm A] getNet]
-    foreach iterm [$branch_net getITerms] {
-        if {[$iterm getInst] eq $driver} continue
-        $iterm disconnect
-        $iterm connect $input_net
-    }
     set driver_name [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $branch_net
+    eco_take_out_buffer $driver
     puts "removed $driver_name"
 }
+
+# ============================================================================
+# Clock of the ungated registers
+# ============================================================================
+
+# The allocator's registers and the other registers without a clock gate
+# are brought back to the mean by the same mark (clock_eco.tcl)
+advance_ungated_registers $late_mark
 
 # The port budgets count from the registers' mean arrival, which the clock
 # changes have moved
