@@ -81,6 +81,13 @@ rqs-eco-5          1a6c0f4   ECO route       --         --         --        -- 
 rqs-eco-6          dfe6cd6   ECO route       --         --         --        --        301      --           rqs_rebuild.rst
 rqs-eco-7          a7c8b50   ECO route       -53.4      -291.1     -3.6      0         89       --           rqs_rebuild.rst
 rqs-eco-8          a7c8b50   ECO route       -21.7      -72.8      -10.9     0         0        --           rqs_rebuild.rst
+rqs-eco-9          68147fe   ECO repair      +5.4       0          +8.0      --        --       --           rqs_rebuild.rst
+qbank-route-6      c85d48b   sign-off        +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
+rqs-place-13       c85d48b   placement       +11.3      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-12         c85d48b   clock tree      +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
+rqs-groute-20      c85d48b   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-11       c85d48b   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
+rqs-eco-10         68147fe   ECO groute      -12.3      -23.9      -1.0      0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -140,5 +147,14 @@ with the push clock correction and a global route of the whole top; its
 slack is the estimate on that global route, and its DRC column gives the
 router's count after pass 13, the last before this record. rqs-eco-8
 routes rqs-eco-7's saved global route again to its end; its slack is that
-of the extracted ECO route. The runs of the testbench, the
+of the extracted ECO route. rqs-eco-9 ran the ECO stage with the clock
+correction of the ungated registers up to its repair, on rqs-route-10's
+extracted parasitics, before that correction took its committed form in
+commit 68147fe; its slack is the repair's own on those parasitics.
+qbank-route-6 to rqs-route-11 rebuild both levels on a replaced machine
+and repeat the figures of qbank-route-5, rqs-place-12, rqs-cts-11,
+rqs-groute-19 and rqs-route-10. rqs-eco-10 is the ECO stage of commit
+68147fe on rqs-route-11 up to its global route, whose estimate its slack
+gives; its detailed route was stopped at its start. The
+runs of the testbench, the
 mutants and the protocol models have records of their own.
