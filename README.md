@@ -28,13 +28,15 @@ partitions' pin rows. The routed partition (run qbank-route-4, commit
 
 The design is **not signed off**. The partition `qbank` is routed, streamed
 to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-5,
-commit 7c4a182: setup +14.7 ps at SS, hold +7.2 ps at FF, IR 0.68%). Its
+commit 7c4a182: setup +14.7 ps at SS, hold +7.2 ps at FF, IR 0.68%; run
+qbank-route-6 repeats it on a replaced machine at commit c85d48b). Its
 abstract now gives each M6 supply strap as one piece per V5 via, so that
 the top's IR analysis draws the partition's current where the layout puts
 it (specification, section 11.1).
 
 The top `rqs` has a clean detailed route, rqs-route-10 (commit 688d4b7),
-ended after pass 19 with no router violation. Its final database, GDS and
+ended after pass 19 with no router violation, which rqs-route-11 repeats
+(commit c85d48b). Its final database, GDS and
 sign-off run come from commit 9443b33, which saves the ECO stage's
 database before extraction: extraction had rewritten the wires of the
 earlier final database, and the routing, DRC and LVS faults of the first
@@ -70,20 +72,31 @@ hold +25.3 ps on push_task).
 The misses come from the clock tree and the wires of the routed top. Their
 repair on the routed database is the flow's ECO stage (make rqs-eco): it
 moves the far clock leaves, sizes up the slow clock leaves, takes out the
-delay buffers that clock the push registers late, repairs slew, setup and
-hold on extracted parasitics, global routes the whole top again at the
-global route stage's capacities and routes it from those guides. Its first
-detailed route to end is rqs-eco-8 (commit a7c8b50), which routed rqs-
-eco-7's global route with no violation after pass 27, in 2 hours 54
-minutes. On its extracted parasitics setup is -21.7 ps at SS (against -29.4
-ps on the clean route) and hold -10.9 ps at FF (against -30.8 ps) and +11.6
-ps at SS (runs/rqs_rebuild.rst, section 16). The setup misses are the drain
-outputs of the south partitions, whose top wire crosses the north row, and
-the allocator's inputs; the hold misses end at registers without a clock
-gate, which the tree clocks up to 78 ps after the reference register at FF.
-The repaired top has not yet been through the final stage and sign-off. The
-figures above are those of rqs-final-10 until a final database of the
-repaired top has been signed off.
+delay buffers that clock the push registers and the registers without a
+clock gate late, repairs slew, setup and hold on extracted parasitics,
+global routes the whole top again at the global route stage's capacities
+and routes it from those guides. Its first detailed route to end is
+rqs-eco-8 (commit a7c8b50), which routed with no violation after pass 27,
+in 2 hours 54 minutes. On its extracted parasitics setup is -21.7 ps at SS
+(against -29.4 ps on the clean route) and hold -10.9 ps at FF (against
+-30.8 ps) and +11.6 ps at SS (runs/rqs_rebuild.rst, section 16).
+
+Its hold misses ended at the registers without a clock gate, which the tree
+clocked 28.8 ps after the mean at FF. The ECO stage now brings them to the
+mean (commit 68147fe). On the rebuilt clean route (rqs-route-11, which
+repeats rqs-route-10) that stage, rqs-eco-10, ends its global route without
+overflow with an estimate of -12.3 ps setup at SS and -1.0 ps hold at FF,
+against -53.4 ps and -3.6 ps for rqs-eco-7 (section 20). Its detailed route
+has not yet been run.
+
+The setup misses that remain are on the drain outputs, and they share their
+cause with most slew misses: 621 of the 1,032 drain nets into the north
+port buffers do not cross the north partitions on M7 but run around them
+through the channels and the north margin on M2 to M5, up to 254 um for a
+102 um distance, because the global router counts fewer M7 tracks over a
+partition than there are and its guides already take that way (section 19).
+The repaired top has not yet been through the final stage and sign-off, so
+the figures above are those of rqs-final-10.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
