@@ -651,6 +651,17 @@ about 4 after the 10% reduction, against 2.9 to 3.6 drain wires per um in
 the windows. The push window needs about 12 wires per um, most of them
 over the channel, whose M3, M5 and M7 are all free.
 
+The routed top shows that this capacity is not enough in practice. The
+global router crosses a partition almost only beside a channel, and 621
+of the 1,032 drain nets run round the north partitions through the
+channels and the north margin on M2 to M5, up to 2.5 times their
+distance (run rqs-route-11), which costs the drain outputs their setup
+and causes most slew misses. The same route without the partition's M6
+obstruction (run rqs-groute-23) was unchanged, so the router's cut of
+M7 comes from the partition's other shapes, most likely its M6 supply
+pins. Until the router counts the real M7 tracks, this plan does not
+give every top-level wire a legal short path.
+
 No rows are made beside the partition rows. Standard cells stand only in
 the spine and in the north and south margins, where the port buffers are,
 because a cell in a channel or beside a row sends its wires sideways

@@ -88,6 +88,9 @@ rqs-cts-12         c85d48b   clock tree      +1.4       0          +4.3      -- 
 rqs-groute-20      c85d48b   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-route-11       c85d48b   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
 rqs-eco-10         68147fe   ECO groute      -12.3      -23.9      -1.0      0         --       --           rqs_rebuild.rst
+rqs-groute-21      b71853a   global route    -22.7      -88.1      -19.4     0         --       --           rqs_rebuild.rst
+rqs-groute-22      b71853a   global route    -533.4     -7,304     -47.6     24,150    --       --           rqs_rebuild.rst
+rqs-groute-23      b71853a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -155,6 +158,11 @@ qbank-route-6 to rqs-route-11 rebuild both levels on a replaced machine
 and repeat the figures of qbank-route-5, rqs-place-12, rqs-cts-11,
 rqs-groute-19 and rqs-route-10. rqs-eco-10 is the ECO stage of commit
 68147fe on rqs-route-11 up to its global route, whose estimate its slack
-gives; its detailed route was stopped at its start. The
+gives; its detailed route was stopped at its start. rqs-groute-21 to
+rqs-groute-23 are global route trials on rqs-cts-12 with scripts kept
+outside the flow (a region adjustment of M7 over the north partitions,
+the tool's second global router, and the partition without its M6
+obstruction); the overflow of rqs-groute-22
+counts nets, as that router reports it. The
 runs of the testbench, the
 mutants and the protocol models have records of their own.
