@@ -657,10 +657,11 @@ of the 1,032 drain nets run round the north partitions through the
 channels and the north margin on M2 to M5, up to 2.5 times their
 distance (run rqs-route-11), which costs the drain outputs their setup
 and causes most slew misses. The same route without the partition's M6
-obstruction (run rqs-groute-23) was unchanged, so the router's cut of
-M7 comes from the partition's other shapes, most likely its M6 supply
-pins. Until the router counts the real M7 tracks, this plan does not
-give every top-level wire a legal short path.
+obstruction, and also without its M6 supply pin shapes (runs
+rqs-groute-23 and rqs-groute-24), was unchanged to the figure, so the
+source of the router's cut of M7 is not yet known. Until the router
+counts the real M7 tracks, this plan does not give every top-level wire
+a legal short path.
 
 No rows are made beside the partition rows. Standard cells stand only in
 the spine and in the north and south margins, where the port buffers are,

@@ -91,6 +91,7 @@ rqs-eco-10         68147fe   ECO groute      -12.3      -23.9      -1.0      0  
 rqs-groute-21      b71853a   global route    -22.7      -88.1      -19.4     0         --       --           rqs_rebuild.rst
 rqs-groute-22      b71853a   global route    -533.4     -7,304     -47.6     24,150    --       --           rqs_rebuild.rst
 rqs-groute-23      b71853a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-groute-24      64ef839   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -159,10 +160,10 @@ and repeat the figures of qbank-route-5, rqs-place-12, rqs-cts-11,
 rqs-groute-19 and rqs-route-10. rqs-eco-10 is the ECO stage of commit
 68147fe on rqs-route-11 up to its global route, whose estimate its slack
 gives; its detailed route was stopped at its start. rqs-groute-21 to
-rqs-groute-23 are global route trials on rqs-cts-12 with scripts kept
+rqs-groute-24 are global route trials on rqs-cts-12 with scripts kept
 outside the flow (a region adjustment of M7 over the north partitions,
-the tool's second global router, and the partition without its M6
-obstruction); the overflow of rqs-groute-22
+the tool's second global router, the partition without its M6
+obstruction, and also without its M6 supply shapes); the overflow of rqs-groute-22
 counts nets, as that router reports it. The
 runs of the testbench, the
 mutants and the protocol models have records of their own.

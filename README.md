@@ -95,8 +95,13 @@ port buffers do not cross the north partitions on M7 but run around them
 through the channels and the north margin on M2 to M5, up to 254 um for a
 102 um distance, because the global router counts fewer M7 tracks over a
 partition than there are and its guides already take that way (section 19).
-The repaired top has not yet been through the final stage and sign-off, so
-the figures above are those of rqs-final-10.
+Four global route trials (rqs-groute-21 to rqs-groute-24) did not find a
+setting that lets the router cross the partitions: a region adjustment of
+M7 breaks the router's capacity, the tool's second global router does not
+route the design, and taking the partition's M6 obstruction and supply
+shapes out of its master in the session left the route unchanged to the
+figure. The repaired top has not yet been through the final stage and
+sign-off, so the figures above are those of rqs-final-10.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
