@@ -584,8 +584,8 @@ M4     20%        end-of-line spacing at the partitions' pin rows and the
 M5     10%        via landings between the M4 and M6 buses
 M6     10%        the M5 to M7 strap joints every 5.4 um in the spine
 M7     10%        via landings of the north buses at the spine's edges
-M8     100%       power only, and a routing layer of the global router so
-                  that it counts M7 over the partitions (section 8.4)
+M8     100%       power only, and a routing layer of the global router
+                  without capacity (section 8.4)
 =====  =========  ==========================================================
 
 Reductions of 50, 30, 30, 15 and 15% on M2 to M6, with 15% of M7 in the
@@ -640,28 +640,24 @@ over the partition M7 is the only routing layer, so the router's jogs
 fell on M6 inside the partition (rqs-route-8). Stopped inside the strip,
 the strap's end leaves the jog to the spine's M6, which is free there.
 
-The global router sees less of M7 than there is. It blocks the layer above
-a macro's highest obstruction, so over the partitions, which obstruct M1
-to M6, it counted no M7 track at all while M7 was its top layer, and 4 of
-9 tracks in each routing cell once M8 was above it. The top's global route
-therefore runs with M8 as a routing layer without capacity, so that no
-guide uses it, and the detailed router stops at M7. With the straps, the
-global router then sees about 4.5 M7 tracks per um over a partition, and
-about 4 after the 10% reduction, against 2.9 to 3.6 drain wires per um in
-the windows. The push window needs about 12 wires per um, most of them
-over the channel, whose M3, M5 and M7 are all free.
-
-The routed top shows that this capacity is not enough in practice. The
-global router crosses a partition almost only beside a channel, and 621
-of the 1,032 drain nets run round the north partitions through the
-channels and the north margin on M2 to M5, up to 2.5 times their
-distance (run rqs-route-11), which costs the drain outputs their setup
-and causes most slew misses. The same route without the partition's M6
-obstruction, and also without its M6 supply pin shapes (runs
-rqs-groute-23 and rqs-groute-24), was unchanged to the figure, so the
-source of the router's cut of M7 is not yet known. Until the router
-counts the real M7 tracks, this plan does not give every top-level wire
-a legal short path.
+The global router closes more than half of the tracks of the layer just
+above a macro's highest obstruction, so over the partitions, which
+obstruct M1 to M6, it counted no M7 track at all while M7 was its top
+layer, and 3 to 4 of 9 tracks in each routing cell once M8 was above it.
+At that capacity 727 of the 1,032 drain nets were sent round the north
+partitions through the channels and the north margin on M2 to M5 (run
+rqs-route-11), which cost the drain outputs their setup and caused most
+slew misses. The global route therefore runs on a copy of the partition
+master without its M6 obstruction, with M6 closed over every placement by
+a region adjustment of 100%, and every placement returns to the true
+master before the routed database is written, so the detailed router
+sees the partition's own abstract. M8 stays a routing layer without
+capacity, so that no guide uses it, and the detailed router stops at M7.
+With the straps the global router then sees about 11 free M7 tracks per
+um over a partition, against 2.9 to 3.6 drain wires per um in the
+windows, and 52 of the 1,032 drain nets still take a detour (run
+rqs-groute-25). The push window needs about 12 wires per um, most of
+them over the channel, whose M3, M5 and M7 are all free.
 
 No rows are made beside the partition rows. Standard cells stand only in
 the spine and in the north and south margins, where the port buffers are,

@@ -92,6 +92,7 @@ rqs-groute-21      b71853a   global route    -22.7      -88.1      -19.4     0  
 rqs-groute-22      b71853a   global route    -533.4     -7,304     -47.6     24,150    --       --           rqs_rebuild.rst
 rqs-groute-23      b71853a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-groute-24      64ef839   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-groute-25      0097aac   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -163,7 +164,11 @@ gives; its detailed route was stopped at its start. rqs-groute-21 to
 rqs-groute-24 are global route trials on rqs-cts-12 with scripts kept
 outside the flow (a region adjustment of M7 over the north partitions,
 the tool's second global router, the partition without its M6
-obstruction, and also without its M6 supply shapes); the overflow of rqs-groute-22
-counts nets, as that router reports it. The
+obstruction, and also without its M6 supply shapes, neither of which
+removal took effect, as section 21 of the record shows); the overflow of
+rqs-groute-22 counts nets, as that router reports it. rqs-groute-25
+routes rqs-groute-20's repaired database again on a copy of the partition
+master without its M6 obstruction (script outside the flow, global route
+only). The
 runs of the testbench, the
 mutants and the protocol models have records of their own.

@@ -205,8 +205,10 @@ foreach net [$block getNets] {
 puts "signal nets routed from new guides: $stale"
 
 source flow/rqs/groute_layers.tcl
+use_groute_master
 global_route -congestion_iterations 50 -verbose -resistance_aware \
     -congestion_report_file build/rqs/reports/6_eco_congestion.rpt
+restore_partition_master
 
 estimate_parasitics -global_routing
 read_flow_constraints

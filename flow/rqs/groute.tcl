@@ -10,13 +10,14 @@ design_settings
 
 set block [ord::get_db_block]
 
-# The global router blocks the layer above a macro's highest obstruction:
+# The global router closes the layer above a macro's highest obstruction:
 # over the partitions, obstructed up to M6, it counted no M7 track while M7
 # was its top layer, and put the north buses on M3 and M5 there instead
-# (116,581 overflow on M3 after two passes). With M8 above it, 4 of 9 M7
-# tracks remain in each routing cell. M8 is therefore a routing layer here
-# with no capacity, so no guide uses it, and the detailed router stops at
-# M7, which keeps M8 and M9 for power.
+# (116,581 overflow on M3 after two passes). M8 is therefore a routing
+# layer here with no capacity, so no guide uses it, and the detailed router
+# stops at M7, which keeps M8 and M9 for power. The global route itself
+# runs on a copy of the partition master without its M6 obstruction
+# (groute_layers.tcl), which leaves M7 open over the partitions.
 set_routing_layers -signal M2-M8 -clock M4-M7
 
 # The port budgets count from the registers' mean clock arrival, which the
@@ -58,8 +59,10 @@ source flow/rqs/groute_layers.tcl
 # after the clock tree to -314.9 ps at SS; with it, -61.2 ps, for 48 minutes
 # of global routing instead of 27.
 file mkdir build/rqs/reports
+use_groute_master
 global_route -congestion_iterations 50 -verbose -resistance_aware \
     -congestion_report_file build/rqs/reports/6_congestion.rpt
+restore_partition_master
 
 estimate_parasitics -global_routing
 read_timed_constraints

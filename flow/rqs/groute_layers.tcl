@@ -19,3 +19,98 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 set_global_routing_layer_adjustment M8 1.00
+
+# ============================================================================
+# Partition master seen by the global router
+# ============================================================================
+
+# The global router closes more than half of the tracks of the layer just
+# above a macro's highest obstruction. Over the partitions, obstructed up
+# to M6, it left 3 of 9 M7 tracks in a routing cell, so the drain nets of
+# both rows went round the north partitions (rqs-groute-25). For the global
+# route alone the partitions take a copy of their master without the M6
+# obstruction, and a region adjustment closes M6 over them instead. The
+# copy is made from the partition views in use, and every placement
+# returns to the true master before the database is written, so the
+# detailed router and every later stage see the partition's own abstract.
+
+set groute_master_dir build/rqs/groute_master
+
+proc write_groute_master {} {
+    global groute_master_dir
+    file mkdir $groute_master_dir
+
+    set source_lef [open $::env(RQS_VIEWS)/qbank.lef]
+    set copy_lef   [open $groute_master_dir/qbank_groute.lef w]
+    set in_obstruction 0
+    set skip_layer 0
+    foreach line [split [read $source_lef] \n] {
+        if {[regexp {^  OBS} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^  END} $line]} {
+            set in_obstruction 0
+            set skip_layer 0
+        } elseif {$in_obstruction && [regexp {LAYER (\S+) ;} $line -> layer]} {
+            set skip_layer [expr {$layer eq "M6"}]
+        }
+        if {$in_obstruction && $skip_layer} continue
+        regsub {^MACRO qbank$} $line {MACRO qbank_groute} line
+        regsub {^END qbank$}   $line {END qbank_groute} line
+        puts $copy_lef $line
+    }
+    close $source_lef
+    close $copy_lef
+
+    foreach corner $::timing_corners {
+        set source_lib [open $::env(RQS_VIEWS)/qbank_$corner.lib]
+        set copy_lib   [open $groute_master_dir/qbank_groute_$corner.lib w]
+        set text [read $source_lib]
+        regsub {library \(qbank_} $text {library (qbank_groute_} text
+        regsub {cell \("qbank"\)} $text {cell ("qbank_groute")} text
+        puts -nonewline $copy_lib $text
+        close $source_lib
+        close $copy_lib
+    }
+}
+
+# Liberty copies come first, because the timer follows every master swap
+proc use_groute_master {} {
+    global groute_master_dir
+    write_groute_master
+    foreach corner $::timing_corners {
+        read_liberty -corner $corner $groute_master_dir/qbank_groute_$corner.lib
+    }
+    read_lef -library $groute_master_dir/qbank_groute.lef
+
+    set db               [ord::get_db]
+    set block            [ord::get_db_block]
+    set partition_master [$db findMaster qbank]
+    set routing_master   [$db findMaster qbank_groute]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $partition_master} continue
+        $inst swapMaster $routing_master
+        incr swapped
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+            -layer M6 -adjustment 1.0
+    }
+    puts "partitions on the global routing master: $swapped"
+}
+
+proc restore_partition_master {} {
+    set db               [ord::get_db]
+    set block            [ord::get_db_block]
+    set partition_master [$db findMaster qbank]
+    set routing_master   [$db findMaster qbank_groute]
+    set restored 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $routing_master} continue
+        $inst swapMaster $partition_master
+        incr restored
+    }
+    odb::dbLib_destroy [$routing_master getLib]
+    puts "partitions back on their own master: $restored"
+}
