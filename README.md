@@ -93,15 +93,18 @@ The setup misses that remain are on the drain outputs, and they share their
 cause with most slew misses: 621 of the 1,032 drain nets into the north
 port buffers do not cross the north partitions on M7 but run around them
 through the channels and the north margin on M2 to M5, up to 254 um for a
-102 um distance, because the global router counts fewer M7 tracks over a
-partition than there are and its guides already take that way (section 19).
-Four global route trials (rqs-groute-21 to rqs-groute-24) did not find a
-setting that lets the router cross the partitions: a region adjustment of
-M7 breaks the router's capacity, the tool's second global router does not
-route the design, and taking the partition's M6 obstruction and supply
-shapes out of its master in the session left the route unchanged to the
-figure. The repaired top has not yet been through the final stage and
-sign-off, so the figures above are those of rqs-final-10.
+102 um distance, because the global router's guides already take that way
+(section 19). The cause is the global router's own rule for macros: it
+closes more than half of the tracks of the layer just above a macro's
+highest obstruction, so over the partitions it left 3 of 9 M7 tracks per
+routing cell (section 21). The global route now runs on a copy of the
+partition master without its M6 obstruction, with M6 closed over the
+partitions by a region adjustment, and the detailed router sees the true
+master. On rqs-groute-20's database this takes the drain detours from 727
+to 52 of 1,032 nets, with no overflow (trial rqs-groute-25, commit
+2edd6b9). The top is being routed again from that global route. The
+repaired top has not yet been through the final stage and sign-off, so
+the figures above are those of rqs-final-10.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
