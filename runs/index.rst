@@ -93,6 +93,7 @@ rqs-groute-22      b71853a   global route    -533.4     -7,304     -47.6     24,
 rqs-groute-23      b71853a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-groute-24      64ef839   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
 rqs-groute-25      0097aac   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
+rqs-groute-26      2edd6b9   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
