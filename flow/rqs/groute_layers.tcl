@@ -36,6 +36,14 @@ set_global_routing_layer_adjustment M8 1.00
 
 set groute_master_dir build/rqs/groute_master
 
+# The region adjustment closes only the routing cells wholly inside its
+# box, so the cells across a partition's west and east edges kept M6, and
+# three push wires jogged on M6 into u_bank2 from such a cell, which the
+# detailed router could not mend (rqs-route-12). The box reaches 1.2 um,
+# two routing cells, beyond those edges. Its north and south edges stay on
+# the partition's, since pins are reached on M6 along the spine edge.
+set groute_m6_margin 1.2
+
 proc write_groute_master {} {
     global groute_master_dir
     file mkdir $groute_master_dir
@@ -73,44 +81,45 @@ proc write_groute_master {} {
     }
 }
 
+# Every placement of one master moved to another, the moved ones returned
+proc swap_partition_master {from to} {
+    set db          [ord::get_db]
+    set from_master [$db findMaster $from]
+    set to_master   [$db findMaster $to]
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] ne $from_master} continue
+        $inst swapMaster $to_master
+        lappend moved $inst
+    }
+    return $moved
+}
+
 # Liberty copies come first, because the timer follows every master swap
 proc use_groute_master {} {
-    global groute_master_dir
+    global groute_master_dir groute_m6_margin
     write_groute_master
     foreach corner $::timing_corners {
         read_liberty -corner $corner $groute_master_dir/qbank_groute_$corner.lib
     }
     read_lef -library $groute_master_dir/qbank_groute.lef
 
-    set db               [ord::get_db]
-    set block            [ord::get_db_block]
-    set partition_master [$db findMaster qbank]
-    set routing_master   [$db findMaster qbank_groute]
-    set swapped 0
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $partition_master} continue
-        $inst swapMaster $routing_master
-        incr swapped
+    set moved [swap_partition_master qbank qbank_groute]
+    foreach inst $moved {
         set box [$inst getBBox]
         set_global_routing_region_adjustment [list \
-            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+            [expr {[ord::dbu_to_microns [$box xMin]] - $groute_m6_margin}] \
+            [ord::dbu_to_microns [$box yMin]] \
+            [expr {[ord::dbu_to_microns [$box xMax]] + $groute_m6_margin}] \
+            [ord::dbu_to_microns [$box yMax]]] \
             -layer M6 -adjustment 1.0
     }
-    puts "partitions on the global routing master: $swapped"
+    puts "partitions on the global routing master: [llength $moved]"
 }
 
 proc restore_partition_master {} {
-    set db               [ord::get_db]
-    set block            [ord::get_db_block]
-    set partition_master [$db findMaster qbank]
-    set routing_master   [$db findMaster qbank_groute]
-    set restored 0
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $routing_master} continue
-        $inst swapMaster $partition_master
-        incr restored
-    }
+    set routing_master [[ord::get_db] findMaster qbank_groute]
+    set moved [swap_partition_master qbank_groute qbank]
     odb::dbLib_destroy [$routing_master getLib]
-    puts "partitions back on their own master: $restored"
+    puts "partitions back on their own master: [llength $moved]"
 }
