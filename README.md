@@ -89,22 +89,27 @@ overflow with an estimate of -12.3 ps setup at SS and -1.0 ps hold at FF,
 against -53.4 ps and -3.6 ps for rqs-eco-7 (section 20). Its detailed route
 has not yet been run.
 
-The setup misses that remain are on the drain outputs, and they share their
-cause with most slew misses: 621 of the 1,032 drain nets into the north
-port buffers do not cross the north partitions on M7 but run around them
-through the channels and the north margin on M2 to M5, up to 254 um for a
-102 um distance, because the global router's guides already take that way
-(section 19). The cause is the global router's own rule for macros: it
-closes more than half of the tracks of the layer just above a macro's
-highest obstruction, so over the partitions it left 3 of 9 M7 tracks per
-routing cell (section 21). The global route now runs on a copy of the
-partition master without its M6 obstruction, with M6 closed over the
-partitions by a region adjustment, and the detailed router sees the true
-master. On rqs-groute-20's database this takes the drain detours from 727
-to 52 of 1,032 nets, with no overflow (trial rqs-groute-25, commit
-2edd6b9). The top is being routed again from that global route. The
-repaired top has not yet been through the final stage and sign-off, so
-the figures above are those of rqs-final-10.
+The drain output setup misses and most slew misses came from the drain
+wires: 621 of the 1,032 drain nets into the north port buffers ran around
+the north partitions through the channels and the north margin on M2 to
+M5, up to 254 um for a 102 um distance, because the global router's
+guides already took that way (runs/rqs_rebuild.rst, section 19). The
+cause is the global router's own rule for macros: it closes more than
+half of the tracks of the layer just above a macro's highest obstruction,
+so over the partitions it left 3 of 9 M7 tracks per routing cell (section
+21). The global route now runs on a copy of the partition master without
+its M6 obstruction, with M6 closed over the partitions by a region
+adjustment, and the detailed router sees the true master. This took the
+drain detours from 727 to 52 of 1,032 nets (rqs-groute-25). Its detailed
+route, rqs-route-12 (commit 2edd6b9), extracted before any ECO repair,
+has setup +7.2 ps at SS (rqs-route-11: -29.4 ps), hold -12.4 ps at FF
+(-30.8 ps) and 427 slew misses (774), none of them on a drain port
+(section 22). It kept six router markers, three push wires that stepped
+on M6 into ``u_bank2`` across a routing cell that the region adjustment
+had left open; the region now reaches past the partitions' side edges
+(commit 9ada5d5), and the global and detailed routes are being run again.
+None of this has yet been through the ECO stage, the final stage and
+sign-off, so the sign-off figures above are still those of rqs-final-10.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
