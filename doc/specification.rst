@@ -649,7 +649,10 @@ partitions through the channels and the north margin on M2 to M5 (run
 rqs-route-11), which cost the drain outputs their setup and caused most
 slew misses. The global route therefore runs on a copy of the partition
 master without its M6 obstruction, with M6 closed over every placement by
-a region adjustment of 100%, and every placement returns to the true
+a region adjustment of 100% that reaches 1.2 um past its west and east
+edges (the adjustment closes only routing cells wholly inside its box,
+and a cell left open across a partition's edge let wires step on M6 into
+the partition, run rqs-route-12), and every placement returns to the true
 master before the routed database is written, so the detailed router
 sees the partition's own abstract. M8 stays a routing layer without
 capacity, so that no guide uses it, and the detailed router stops at M7.
