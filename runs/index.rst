@@ -172,6 +172,8 @@ removal took effect, as section 21 of the record shows); the overflow of
 rqs-groute-22 counts nets, as that router reports it. rqs-groute-25
 routes rqs-groute-20's repaired database again on a copy of the partition
 master without its M6 obstruction (script outside the flow, global route
-only). The
+only). The slack of rqs-route-12 is that of its extraction before any ECO
+repair, run outside the flow with the ECO stage's extraction script, and
+its DRC column gives the router's count at the end of the stage. The
 runs of the testbench, the
 mutants and the protocol models have records of their own.
