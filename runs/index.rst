@@ -96,6 +96,7 @@ rqs-groute-25      0097aac   global route    -10.1      -30.4      -19.1     0  
 rqs-groute-26      2edd6b9   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
 rqs-route-12       2edd6b9   detailed route  +7.2       0          -12.4     0         6        --           rqs_rebuild.rst
 rqs-groute-27      9ada5d5   global route    -13.3      -35.5      -22.5     0         --       --           rqs_rebuild.rst
+rqs-route-13       9ada5d5   detailed route  --         --         --        0         0        --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
