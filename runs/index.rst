@@ -96,7 +96,8 @@ rqs-groute-25      0097aac   global route    -10.1      -30.4      -19.1     0  
 rqs-groute-26      2edd6b9   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
 rqs-route-12       2edd6b9   detailed route  +7.2       0          -12.4     0         6        --           rqs_rebuild.rst
 rqs-groute-27      9ada5d5   global route    -13.3      -35.5      -22.5     0         --       --           rqs_rebuild.rst
-rqs-route-13       9ada5d5   detailed route  --         --         --        0         0        --           rqs_rebuild.rst
+rqs-route-13       9ada5d5   detailed route  +4.7       0          -33.2     0         0        --           rqs_rebuild.rst
+rqs-eco-11         9ada5d5   ECO groute      +0.5       0          -6.2      0         --       --           rqs_rebuild.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -175,6 +176,8 @@ routes rqs-groute-20's repaired database again on a copy of the partition
 master without its M6 obstruction (script outside the flow, global route
 only). The slack of rqs-route-12 is that of its extraction before any ECO
 repair, run outside the flow with the ECO stage's extraction script, and
-its DRC column gives the router's count at the end of the stage. The
+its DRC column gives the router's count at the end of the stage. The slack of rqs-route-13 is that of
+the ECO stage's extraction of it, and rqs-eco-11 is the ECO stage on it up
+to its global route, whose estimate its slack gives. The
 runs of the testbench, the
 mutants and the protocol models have records of their own.
