@@ -100,16 +100,20 @@ so over the partitions it left 3 of 9 M7 tracks per routing cell (section
 21). The global route now runs on a copy of the partition master without
 its M6 obstruction, with M6 closed over the partitions by a region
 adjustment, and the detailed router sees the true master. This took the
-drain detours from 727 to 52 of 1,032 nets (rqs-groute-25). Its detailed
-route, rqs-route-12 (commit 2edd6b9), extracted before any ECO repair,
-has setup +7.2 ps at SS (rqs-route-11: -29.4 ps), hold -12.4 ps at FF
-(-30.8 ps) and 427 slew misses (774), none of them on a drain port
-(section 22). It kept six router markers, three push wires that stepped
-on M6 into ``u_bank2`` across a routing cell that the region adjustment
-had left open; the region now reaches past the partitions' side edges
-(commit 9ada5d5), and the global and detailed routes are being run again.
-None of this has yet been through the ECO stage, the final stage and
-sign-off, so the sign-off figures above are still those of rqs-final-10.
+drain detours from 727 to 52 of 1,032 nets (rqs-groute-25). A first route
+from those guides, rqs-route-12 (commit 2edd6b9), kept three push wires
+that stepped on M6 into ``u_bank2`` across a routing cell that the region
+adjustment had left open (section 22). With the region reaching past the
+partitions' side edges (commit 9ada5d5), rqs-route-13 routed with no
+violation after pass 16. Extracted before any repair it has setup +4.7 ps
+at SS (rqs-route-11: -29.4 ps), hold -33.2 ps at FF on the push scan path
+whose capture leaf hangs far from its branch (-30.8 ps), and 385 slew
+misses (774), none at a drain port (section 23). The ECO stage on it,
+rqs-eco-11, ends its global route without overflow with setup +0.5 ps at
+SS and hold -6.2 ps at FF on the estimate (section 24). Its detailed
+route (about three hours, make rqs-eco), the final stage and sign-off
+have not yet run, so the sign-off figures above are still those of
+rqs-final-10.
 
 RTL freeze was declared at commit 1252f2f. The only RTL change since is the
 assertion arm described above, which no netlist contains. The outline
