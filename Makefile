@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci views signoff bench mutants early checks \
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
+        check-floorplan-rqs-route \
         check-placed-qbank check-placed-rqs check-sensor-ir check-sensor-interface check-flat-timing \
         check-scan-rqs signoff-qbank signoff-rqs FORCE
 .DEFAULT_GOAL := all
@@ -63,6 +64,12 @@ check-floorplan-qbank: qbank-place
 check-floorplan-rqs: rqs-place
 	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb FAULT=channel_wide $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=rqs STAGE=place ODB=build/rqs/4_place.odb FAULT=sensor_strip $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# The routed top adds the check that no top shape lies inside the sensor's
+# outline off a pin's track
+check-floorplan-rqs-route: rqs-final
+	LEVEL=rqs STAGE=route ODB=build/rqs/6_final.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 check-placed-qbank: qbank-place
 	mkdir -p build/checks
@@ -73,6 +80,8 @@ check-placed-qbank: qbank-place
 	! ODB=build/checks/qbank_place.odb SDC=build/checks/unmatched.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
 	grep -v 'task_data\*\]' constraints/qbank_func.sdc > build/checks/unconstrained.sdc
 	! ODB=build/checks/qbank_place.odb SDC=build/checks/unconstrained.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
+	grep -v -- '-cell_check' constraints/qbank_func.sdc > build/checks/delay_derate_only.sdc
+	! ODB=build/checks/qbank_place.odb SDC=build/checks/delay_derate_only.sdc $(OPENROAD_CHECK) scripts/check_placed.tcl
 
 check-placed-rqs: rqs-place
 	mkdir -p build/checks
@@ -151,8 +160,8 @@ check-scan-rqs: qbank-final rqs-final
 	! scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs_cut_bank --cut 17 \
 	    $(SCAN_RQS_CHAINS) $(SCAN_RQS_NETS)
 
-checks: check-floorplan-qbank check-floorplan-rqs check-placed-qbank check-placed-rqs \
-        check-four-state check-slvt check-scan
+checks: check-floorplan-qbank check-floorplan-rqs check-floorplan-rqs-route check-placed-qbank \
+        check-placed-rqs check-four-state check-slvt check-scan
 
 # ============================================================================
 # Sign-off of every level

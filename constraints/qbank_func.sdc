@@ -19,9 +19,13 @@ set_clock_uncertainty -hold  10 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The register file macro has a typical view only, so it takes 10%.
+# The register file macro has a typical view only, so it takes 10% on its
+# delays and on its setup and hold checks. The hold check takes the early
+# factor, which must exceed 1 to raise the requirement.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeregfile_128x64]
 
 # ============================================================================
 # Mode

@@ -33,13 +33,19 @@ module cdc_handshake #(
 
     assign src_idle = (acknowledge_seen == request_toggle);
 
+    // The clear leaves the held data alone, because the destination may be
+    // capturing it until its own clear arrives a few of its cycles later
     always_ff @(posedge src_clk) begin
         if (src_clear) begin
             request_toggle <= 1'b0;
-            held_data      <= RESET_VALUE;
         end else if (src_send && src_idle) begin
             request_toggle <= ~request_toggle;
-            held_data      <= src_data;
+        end
+    end
+
+    always_ff @(posedge src_clk) begin
+        if (!src_clear && src_send && src_idle) begin
+            held_data <= src_data;
         end
     end
 
@@ -63,5 +69,27 @@ module cdc_handshake #(
             dst_data           <= held_data;
         end
     end
+
+    // ========================================================================
+    // Assertions
+    // ========================================================================
+
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (src_clk),
+        .reset (src_clear),
+        .armed (checks_armed)
+    );
+
+    logic             request_was_open;
+    logic [WIDTH-1:0] held_data_before;
+
+    always_ff @(posedge src_clk) begin
+        request_was_open <= !src_idle;
+        held_data_before <= held_data;
+    end
+
+    held_data_steady: assert property (@(posedge src_clk) disable iff (!checks_armed) !request_was_open || held_data == held_data_before);
 
 endmodule

@@ -1,8 +1,8 @@
 # ============================================================================
 # check_floorplan.tcl: floorplan and flow settings against the targets
 # ============================================================================
-# Run by openroad with LEVEL (qbank or rqs), ODB and STAGE (floorplan or
-# place) in the environment. FAULT names a damage to apply before checking,
+# Run by openroad with LEVEL (qbank or rqs), ODB and STAGE (floorplan, place
+# or route) in the environment. FAULT names a damage to apply before checking,
 # so that a failing run can be shown; the script then passes only if the
 # check fails.
 
@@ -276,6 +276,199 @@ if {$level eq "qbank"} {
 }
 
 # ============================================================================
+# Sensor outline
+# ============================================================================
+
+# The pieces of a box that a list of rectangles leaves open, found slab by
+# slab between the rectangles' edges in y
+proc open_pieces {rects x0 y0 x1 y1} {
+    set edges [list $y0 $y1]
+    foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$ry0 > $y0 && $ry0 < $y1} { lappend edges $ry0 }
+        if {$ry1 > $y0 && $ry1 < $y1} { lappend edges $ry1 }
+    }
+    set edges [lsort -integer -unique $edges]
+    set pieces {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set spans {}
+        foreach rect $rects {
+            lassign $rect rx0 ry0 rx1 ry1
+            if {$ry0 <= $low && $ry1 >= $high && $rx1 > $x0 && $rx0 < $x1} {
+                lappend spans [list [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}]]
+            }
+        }
+        set reach $x0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span sx0 sx1
+            if {$sx0 > $reach} { lappend pieces [list $reach $low $sx0 $high] }
+            set reach [expr {max($reach, $sx1)}]
+        }
+        if {$reach < $x1} { lappend pieces [list $reach $low $x1 $high] }
+    }
+    return $pieces
+}
+
+proc inside {piece box} {
+    lassign $piece px0 py0 px1 py1
+    lassign $box bx0 by0 bx1 by1
+    expr {$px0 >= $bx0 && $py0 >= $by0 && $px1 <= $bx1 && $py1 <= $by1}
+}
+
+proc overlaps {piece box} {
+    lassign $piece px0 py0 px1 py1
+    lassign $box bx0 by0 bx1 by1
+    expr {$px0 < $bx1 && $px1 > $bx0 && $py0 < $by1 && $py1 > $by0}
+}
+
+# The sensor's M4 pins with their access windows, in the master's frame: the
+# pin and 72 nm above and below it, the M4 spacing next to wide metal
+proc sensor_windows {master} {
+    global dbu
+    set band [expr {round(0.072 * $dbu)}]
+    set windows {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend windows [list [$mterm getName] $pin \
+                    [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [expr {[$box yMax] + $band}]]]
+            }
+        }
+    }
+    return $windows
+}
+
+# M1 to M5 obstructed over the outline, with M4 open only in the windows.
+# Fault sensor_strip opens M4 over the west 1.1 um, pins and all.
+proc sensor_abstract {sensor} {
+    global dbu fault
+    set master [$sensor getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set windows [sensor_windows $master]
+
+    foreach layer {M1 M2 M3 M4 M5} {
+        set obstructions($layer) {}
+    }
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        if {[info exists obstructions($layer)]} {
+            lappend obstructions($layer) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$fault eq "sensor_strip"} {
+        set obstructions(M4) [list [list [expr {round(1.1 * $dbu)}] 0 $width $height]]
+    }
+
+    set strays {}
+    foreach layer {M1 M2 M3 M4 M5} {
+        foreach piece [open_pieces $obstructions($layer) 0 0 $width $height] {
+            set in_window 0
+            if {$layer eq "M4"} {
+                foreach window $windows {
+                    if {[inside $piece [lindex $window 2]]} { set in_window 1 }
+                }
+            }
+            if {!$in_window} {
+                lappend strays "$layer [format {(%.3f %.3f)-(%.3f %.3f)} {*}[lmap v $piece {um $v}]]"
+            }
+        }
+    }
+    judge sensor/abstract [expr {[llength $strays] == 0}] \
+        "[llength $strays] open pieces of M1 to M5 outside the pin windows [lrange $strays 0 1]"
+
+    set blocked {}
+    foreach window $windows {
+        foreach rect $obstructions(M4) {
+            if {[overlaps [lindex $window 2] $rect]} {
+                lappend blocked [lindex $window 0]
+                break
+            }
+        }
+    }
+    judge sensor/pin_windows [expr {[llength $windows] > 0 && [llength $blocked] == 0}] \
+        "[llength $windows] M4 pins, [llength $blocked] with an obstructed window [lrange $blocked 0 3]"
+}
+
+# Every top shape on M1 to M5 inside the outline, vias by their lower layer,
+# lies in a pin's window and within the pin's own track
+proc sensor_top_shapes {sensor} {
+    global block
+    set origin [$sensor getLocation]
+    lassign $origin ox oy
+    set box [$sensor getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set tracks {}
+    foreach window [sensor_windows [$sensor getMaster]] {
+        lassign [lindex $window 1] px0 py0 px1 py1
+        lassign [lindex $window 2] wx0 wy0 wx1 wy1
+        lappend tracks [list [expr {$wx0 + $ox}] [expr {$py0 + $oy}] [expr {$wx1 + $ox}] [expr {$py1 + $oy}]]
+    }
+    set low_layers {M1 M2 M3 M4 M5}
+
+    set shapes {}
+    set itr    [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $pshape]} {
+                set shape [$pshape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                lappend shapes [list [$net getName] $layer \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$sbox getTechLayer] getName]
+                }
+                lappend shapes [list [$net getName] $layer \
+                    [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+            }
+        }
+    }
+
+    set off_track {}
+    foreach item $shapes {
+        lassign $item name layer rect
+        if {![overlaps $rect $outline]} continue
+        if {$layer ni $low_layers} continue
+        set clipped [list [expr {max([lindex $rect 0], [lindex $outline 0])}] \
+                          [expr {max([lindex $rect 1], [lindex $outline 1])}] \
+                          [expr {min([lindex $rect 2], [lindex $outline 2])}] \
+                          [expr {min([lindex $rect 3], [lindex $outline 3])}]]
+        set on_track 0
+        if {$layer eq "M4"} {
+            foreach track $tracks {
+                if {[inside $clipped $track]} { set on_track 1 }
+            }
+        }
+        if {!$on_track} {
+            lappend off_track "$name $layer"
+        }
+    }
+    judge sensor/top_shapes [expr {[llength $off_track] == 0}] \
+        "[llength $off_track] top shapes on M1 to M5 inside the outline off a pin's track [lrange $off_track 0 3]"
+}
+
+# ============================================================================
 # Top
 # ============================================================================
 
@@ -344,6 +537,11 @@ if {$level eq "rqs"} {
         }
         judge sensor/keep_out [expr {[llength $intruders] == 0}] \
             "[llength $intruders] cells within $target(rqs,sensor_halo) um [lrange $intruders 0 3]"
+
+        sensor_abstract $sensor
+        if {$stage eq "route"} {
+            sensor_top_shapes $sensor
+        }
     }
 
     # Pin sides by interface

@@ -134,5 +134,56 @@ foreach net $supplies {
     judge grid/$net $connected [expr {$connected ? "every shape and pin connected" : $message}]
 }
 
+# ============================================================================
+# Register file checks
+# ============================================================================
+
+# The register file's typical-only view takes 10% on its setup and hold
+# checks as well as on its delays. Each check's margin under the SDC is
+# held against the Liberty's own, taken again once the derates are removed.
+set regfile_factor 1.10
+set regfile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set regfile_pins [list [$inst getName]/wen_in [$inst getName]/wdata_in\[0\]]
+        break
+    }
+}
+
+proc check_margins {pins} {
+    set margins {}
+    foreach pin $pins {
+        foreach side {min max} {
+            set path_end [lindex [find_timing_paths -to [get_pins $pin] -path_delay $side] 0]
+            lappend margins [expr {$path_end eq "" ? 0.0 : [$path_end margin]}]
+        }
+    }
+    return $margins
+}
+
+if {[llength $regfile_pins]} {
+    set derated [check_margins $regfile_pins]
+    unset_timing_derate
+    set library [check_margins $regfile_pins]
+    set wrong {}
+    foreach pin $regfile_pins {
+        foreach side {hold setup} {
+            set with    [lindex $derated 0]
+            set without [lindex $library 0]
+            set derated [lrange $derated 1 end]
+            set library [lrange $library 1 end]
+            if {$without <= 0.0 || abs($with / $without - $regfile_factor) > 0.001} {
+                lappend wrong [format "%s %s %.1f ps against %.1f ps" $pin $side [expr {$with * 1e12}] \
+                    [expr {$without * 1e12}]]
+            }
+        }
+    }
+    judge regfile/check_derate [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] == 0 ? "setup and hold of [llength $regfile_pins] pins at $regfile_factor times the library's" \
+            : [lrange $wrong 0 1]}]
+} else {
+    puts "NONE  regfile/check_derate       no register file in this block"
+}
+
 puts "placed check: $failures failed"
 exit [expr {$failures > 0}]

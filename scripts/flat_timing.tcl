@@ -286,6 +286,8 @@ if {[llength $messages]} {
 if {$level eq "rqs"} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeregfile_128x64]
 }
 
 foreach clock [all_clocks] {

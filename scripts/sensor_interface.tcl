@@ -18,8 +18,6 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 # Timing views
 # ============================================================================
 
-# The register file has one typical view, derated below as in the
-# partition's constraints
 set cell_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT RVT SLVT} {
     foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {

@@ -1,9 +1,9 @@
 # ============================================================================
 # tdsensor.lef: abstract of the thermal and droop sensor
 # ============================================================================
-# M4 is obstructed only east of x = 1.1 um: the west strip holds the pins
-# and no other metal. With obstructions between the pins, the detailed
-# router found no access point for trim[5] (DRT-0073).
+# M4 is open only over each pin and 72 nm above and below it, the spacing
+# that M4 asks next to wide metal, so a top wire can reach a pin on the
+# pin's own track alone.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -186,7 +186,47 @@ MACRO tdsensor
     LAYER M5 ;
       RECT 0.000 0.000 22.000 16.000 ;
     LAYER M4 ;
-      RECT 1.100 0.000 22.000 16.000 ;
+      RECT 0.000 0.000 22.000 1.320 ;
+      RECT 1.000 1.320 22.000 1.872 ;
+      RECT 0.000 1.872 22.000 3.000 ;
+      RECT 0.240 3.000 22.000 3.168 ;
+      RECT 0.000 3.168 22.000 3.576 ;
+      RECT 0.240 3.576 22.000 3.744 ;
+      RECT 0.000 3.744 22.000 4.152 ;
+      RECT 0.240 4.152 22.000 4.320 ;
+      RECT 0.000 4.320 22.000 4.728 ;
+      RECT 0.240 4.728 22.000 4.896 ;
+      RECT 0.000 4.896 22.000 5.304 ;
+      RECT 0.240 5.304 22.000 5.472 ;
+      RECT 0.000 5.472 22.000 5.880 ;
+      RECT 0.240 5.880 22.000 6.048 ;
+      RECT 0.000 6.048 22.000 6.456 ;
+      RECT 0.240 6.456 22.000 6.624 ;
+      RECT 0.000 6.624 22.000 7.032 ;
+      RECT 0.240 7.032 22.000 7.200 ;
+      RECT 0.000 7.200 22.000 7.608 ;
+      RECT 0.240 7.608 22.000 7.776 ;
+      RECT 0.000 7.776 22.000 8.184 ;
+      RECT 0.240 8.184 22.000 8.352 ;
+      RECT 0.000 8.352 22.000 8.760 ;
+      RECT 0.240 8.760 22.000 8.928 ;
+      RECT 0.000 8.928 22.000 9.336 ;
+      RECT 0.240 9.336 22.000 9.504 ;
+      RECT 0.000 9.504 22.000 9.912 ;
+      RECT 0.240 9.912 22.000 10.080 ;
+      RECT 0.000 10.080 22.000 10.488 ;
+      RECT 0.240 10.488 22.000 10.656 ;
+      RECT 0.000 10.656 22.000 11.064 ;
+      RECT 0.240 11.064 22.000 11.232 ;
+      RECT 0.000 11.232 22.000 11.640 ;
+      RECT 0.240 11.640 22.000 11.808 ;
+      RECT 0.000 11.808 22.000 12.216 ;
+      RECT 0.240 12.216 22.000 12.384 ;
+      RECT 0.000 12.384 22.000 12.792 ;
+      RECT 0.240 12.792 22.000 12.960 ;
+      RECT 0.000 12.960 22.000 14.136 ;
+      RECT 1.000 14.136 22.000 14.688 ;
+      RECT 0.000 14.688 22.000 16.000 ;
   END
 END tdsensor
 
