@@ -202,12 +202,15 @@ R22   At the top's first clock tree the       high      Each entry's clock gate 
       clocks mended setup but put port                  registers.
       registers 74 ps behind the mean
       arrival.
-R23   The top's first detailed route          high      The sensor abstract obstructs M4  pin access of the placed top
-      stopped in pin access: no access point            only east of its 1.1 um pin       (every pin reached), the top's
-      for u_sensor/trim[5]. Removing the                strip (specification, section     detailed route (not yet run
-      straps around the pin or moving the               8.5).                             with the mended abstract)
-      sensor did not help; the obstructions
-      between the pins did.
+R23   The top's first detailed route stopped  high      The abstract obstructs M1 to M5   floorplan check of the
+      in pin access: no access point for                over the outline, except on M4    abstract and its pin
+      u_sensor/trim[5]. The sensor abstract             over each pin and 72 nm above     windows, and of the top
+      left 60 nm of M4 between each pin and             and below it (specification,      shapes inside the outline on
+      the obstructions round it, less than              section 8.5).                     the routed top
+      the 72 nm that M4 asks next to wide
+      metal, so no access to any pin met the
+      rule, and trim[5] was the first pin
+      checked.
 R24   At the top's global route, setup fell   high      Partly mended. Global routing     the top's global route
       from +2.3 ps to -314.9 ps at SS on                assigns layers by resistance:     (-25.5 ps at SS, hold
       long wires between the spine and the              -61.2 ps before repair in a       -12.6 ps at FF,
@@ -245,6 +248,27 @@ R30   With the channels empty, two passes     high      M8 is a global routing l
       M8 above, 4 of 9 M7 tracks remain.                With lighter reductions and M7
                                                         reduced everywhere, none
                                                         (rqs-groute-14).
+R31   A core reset loaded the temperature     high      The source clear resets only the  assertion held_data_steady
+      crossing's held data with 0 at once,              request toggle and keeps the      in the crossing, bench run
+      while the ring end, cleared two to                held data (interface              resetcross
+      three ring cycles later, could still              specification, section 5.4).
+      be capturing it. TEMP could then load
+      a mixture of the old code and 0 and
+      keep it until the next sample. The
+      bank status copy had the same fault.
+R32   The unit's hand-off SDC was a copy of   high      The hand-off SDC of each mode     hand-off read-back of the
+      the sign-off constraints, which source            and corner is written from the    delivered SDC files
+      the sign-off command's helper and                 final database, with each budget
+      count every port budget from the                  as a plain figure against the
+      registers' mean clock arrival of the              clock port (integration notes,
+      loaded design. Read with the unit's               section 9).
+      Liberty model, the budgets counted
+      from the ideal clock edge, or were
+      lost where the helper is absent.
+R33   The register file's 10% derate scaled   medium    Its setup and hold checks take    placed check of the
+      its delays only. Its setup and hold               10% as well, in the partition's   partition (check margins at
+      checks (50 ps at wen_in) stayed at                constraints and in flat timing.   1.10 times the library's)
+      their typical values at SS and FF.
 ====  ======================================  ========  ================================  ============================
 
 4. Review of the changed pin and power plan

@@ -72,7 +72,7 @@ credit counter per port, spend a credit for every cycle in which it drives
 ``trav_valid`` high and regain one for every cycle in which ``trav_credit``
 is high. It may register ``trav_credit`` once before using it (the interface
 specification, section 4.2). The landing FIFO depth covers that reaction time
-with two entries to spare for crossbar conflicts, so a slower sender still
+with three entries to spare for crossbar conflicts, so a slower sender still
 works but loses rate.
 
 A record sent without a credit is a protocol error. The unit drops it when
@@ -179,6 +179,8 @@ back after the fixed ring latency of the interface specification, section
 just after it are ignored (the interface specification, section 7.2). The
 ring master may chain this unit's ring ports with those of other units, since
 a frame naming a node that the unit does not hold passes through unchanged.
+Every ``rqs`` answers nodes 0 to 8, so two ``rqs`` units cannot share one
+ring. Chain it only with units that answer none of those nodes.
 
 7. Clocks, resets and scan
 ==========================
@@ -215,8 +217,9 @@ Reset           Domain        Effect when asserted alone
                               core again.
 ``ring_rst_n``  ``ring_clk``  Ring registers return to their reset values
                               and frames are dropped. Frames are accepted
-                              from ring edge 4 after release, and queue
-                              traffic goes on.
+                              from ring edge 4 after release. Queue traffic
+                              goes on, but CONTROL returns to 1, which
+                              enables the droop block.
 ==============  ============  ==============================================
 
 The unit has 45 scan chains, each of which inverts. Their lengths are

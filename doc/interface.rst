@@ -270,9 +270,11 @@ Each landing entry is one credit. The sender starts with six credits a port,
 spends one for each record sent, and regains one for every cycle in which
 ``trav_credit[p]`` is high. A credit is returned in the cycle after its record
 leaves the landing FIFO, or after the credits already owed to the port, since
-the unit returns one credit a cycle and counts the rest. The sender may register ``trav_credit`` before using
-it, which gives a round trip of four cycles, so six credits sustain one record
-a cycle on every port. A record sent without a credit is a protocol error.
+the unit returns one credit a cycle and counts the rest. A record sent in
+cycle t that meets no conflict leaves the landing FIFO at edge t+2, and its
+credit is high in cycle t+2. A sender that registers ``trav_credit`` can spend
+it again in cycle t+3, so three credits sustain one record a cycle and three
+absorb crossbar conflicts. A record sent without a credit is a protocol error.
 A record that arrives at a full landing FIFO is dropped, and any other record
 sent without a credit leaves the credit count wrong until the next core reset.
 
@@ -349,6 +351,8 @@ Addr   Name          Bits   Reset      Function
 Each bank node (node 1 + b) holds read-only status counters of its bank. The
 counters count in the core domain, wrap at 16 bits and are cleared by the core
 reset. The ring reads a copy that is refreshed within 8 ``ring_clk`` cycles.
+From the start of a core reset until 8 ``ring_clk`` cycles after it ends, a
+read returns either the count before the reset or the count since it.
 
 =====  ============  =====  ==================================================
 Addr   Name          Bits   Function
@@ -433,19 +437,24 @@ by cycle 68, 16 cycles after the unit's ports open. The unit then returns the si
 in cycles 68 to 73, one a cycle.
 
 Ring registers keep their values through a core reset. Once it ends, the ring
-sends TRIM, INTERVAL and CONTROL to the core again.
+sends TRIM, INTERVAL and CONTROL to the core again. Until then the core uses
+the reset values of all three, and the ring's values take effect within 4
+``ring_clk`` cycles after the core reset ends.
 
 7.2 Ring reset
 --------------
 
 The ring reset returns every ring register to its reset value, drops any frame
-in the ring, and holds ``ring_out_valid`` low. Frames sampled while it is
-active are ignored. Counting ring edges from the first at which
-``ring_rst_n`` is sampled high, frames are accepted from edge 4. The reset
-values are sent to the core, where they take effect within 8 ``ring_clk``
-cycles of the reset's start. A bank register read in the first 8 ring cycles
-after the reset may return 0 until the bank's first copy arrives. Queue traffic
-is not affected.
+in the ring, and holds ``ring_out_valid`` low. Counting ring edges from the
+first at which ``ring_rst_n`` is sampled low (edge 1), ``ring_out_valid`` is
+low from ring cycle 4, and a frame still in the ring then is dropped. Frames
+sampled while the reset is active are ignored. Counting ring edges from the
+first at which ``ring_rst_n`` is sampled high, frames are accepted from
+edge 4. The reset values are sent to the core, where they take effect within
+8 ``ring_clk`` cycles of the reset's start. A bank register read in the first 8
+ring cycles after the reset may return 0 until the bank's first copy arrives.
+Queue traffic goes on, except that CONTROL returns to 1, so the droop block
+acts again while the alert is high.
 
 7.3 Crossings and either reset
 ------------------------------

@@ -222,10 +222,11 @@ section 12.1 describes, so CAP is 1,080 tasks.
 
 Each traversal port writes straight from its pins into its own landing FIFO,
 and each entry is one credit of that port. A freed entry returns its credit
-from a register at the east pins. The round trip is three cycles for a sender
-that uses a credit in the cycle in which it sees it, and four for one that
-registers it first. Six entries therefore sustain one record a cycle on every
-port and keep two entries to absorb crossbar conflicts.
+from a register at the east pins. A record sent in cycle t that meets no
+conflict leaves the landing FIFO at edge t+2, and its credit is high in cycle
+t+2. A sender that registers ``trav_credit`` can spend it again in cycle t+3,
+so three credits sustain one record a cycle and three absorb crossbar
+conflicts.
 
 4.2 Writeback crossbar
 ----------------------
@@ -431,8 +432,8 @@ stretched reset.
 
 The ring reset alone returns every ring register to its default, drops the
 frames in the ring, clears both ends of every crossing and sends the defaults
-to the core. The queues, the refill and push paths and the hit return go on
-without a break.
+to the core. Queue traffic goes on, except that CONTROL returns to 1, so the
+droop block acts again while the alert is high.
 
 7.3 Scan
 --------
@@ -684,10 +685,11 @@ it. The supply pins are on M6.
 
 The sensor sits in the spine between ``u_bank2`` and ``u_bank6``, 10 um east
 of their task return pins, centred in the spine's height, with its signal and
-quiet supply pins on its west side on M4. Its abstract obstructs M4 only east
-of a 1.1 um strip along that side, which holds the pins and no other metal of
-the sensor's; with obstructions between the pins the detailed router found no
-access point for ``trim[5]``. No standard cell stands within 4 um of its
+quiet supply pins on its west side on M4. Its abstract obstructs M1 to M5
+over the whole outline, except on M4 over each pin and 72 nm above and below
+it, the spacing that M4 asks next to wide metal. A top wire can therefore
+reach a pin only along the pin's own track, and no other top shape lies
+inside the outline on M1 to M5. No standard cell stands within 4 um of its
 outline. The two quiet bump sites stand 2 um west of its west edge,
 20 um north and south of its centre, so that it is centred between them, as
 section 11.3 derives.
