@@ -165,6 +165,9 @@ if {[llength $regfile_pins]} {
     set derated [check_margins $regfile_pins]
     unset_timing_derate
     set library [check_margins $regfile_pins]
+    set first [format "%s hold %.1f ps and setup %.1f ps against %.1f ps and %.1f ps" \
+        [lindex $regfile_pins 0] [expr {[lindex $derated 0] * 1e12}] [expr {[lindex $derated 1] * 1e12}] \
+        [expr {[lindex $library 0] * 1e12}] [expr {[lindex $library 1] * 1e12}]]
     set wrong {}
     foreach pin $regfile_pins {
         foreach side {hold setup} {
@@ -179,8 +182,7 @@ if {[llength $regfile_pins]} {
         }
     }
     judge regfile/check_derate [expr {[llength $wrong] == 0}] \
-        [expr {[llength $wrong] == 0 ? "setup and hold of [llength $regfile_pins] pins at $regfile_factor times the library's" \
-            : [lrange $wrong 0 1]}]
+        [expr {[llength $wrong] == 0 ? "$regfile_factor times the library's, $first" : [lrange $wrong 0 1]}]
 } else {
     puts "NONE  regfile/check_derate       no register file in this block"
 }

@@ -127,6 +127,14 @@ module rqs_tb;
         return int'(random_word() % limit);
     endfunction
 
+    // Inside an expression the simulator rounds $realtime to whole
+    // nanoseconds, so it is read into a real first
+    function automatic longint now_ps();
+        real now_ns;
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
+    endfunction
+
     task automatic finish_run();
         if (run_over)
             return;
@@ -200,6 +208,16 @@ module rqs_tb;
     int   cycle;
     event core_sampled;
     bit   checks_live;
+
+    // Edge times, to place a reset against ring_clk
+    longint core_edge_ps;
+    longint core_period_ps;
+    longint ring_edge_ps;
+
+    // Codes presented by the sensor model
+    int unsigned codes_recorded;
+    logic [7:0]  code_given [$];
+    int          code_edge [$];
 
     // Reset control, edges in bench numbering
     logic rst_n_next;
@@ -702,6 +720,14 @@ module rqs_tb;
         if (cycle >= 3)
             checks_live = 1'b1;
         beat_seen[cycle % 256] = refill_beat_valid === 1'b1;
+
+        // Sensor codes
+        while (codes_recorded != tdsensor_stim_pkg::code_count) begin
+            codes_recorded = codes_recorded + 1;
+            code_given.push_back(tdsensor_stim_pkg::temperature);
+            code_edge.push_back(cycle);
+        end
+
         if (!checks_live)
             return;
 
@@ -863,7 +889,9 @@ module rqs_tb;
         cycle = 0;
         forever begin
             @(posedge clk);
-            cycle = cycle + 1;
+            cycle          = cycle + 1;
+            core_period_ps = now_ps() - core_edge_ps;
+            core_edge_ps   = now_ps();
             #(drive_ns);
             core_drive();
             #(sample_ns);
@@ -1013,7 +1041,8 @@ module rqs_tb;
         ring_cycle = 0;
         forever begin
             @(posedge ring_clk);
-            ring_cycle = ring_cycle + 1;
+            ring_cycle   = ring_cycle + 1;
+            ring_edge_ps = now_ps();
             #1.0;
             ring_drive();
             #6.0;
@@ -2033,6 +2062,254 @@ module rqs_tb;
     endtask
 
     // ========================================================================
+    // Core reset against the crossings
+    // ========================================================================
+    localparam longint RING_PERIOD_PS = 10000;
+
+    logic [15:0] count_before [8][4];
+    logic [15:0] temp_before;
+
+    function automatic longint ring_edge_time(int number);
+        return ring_edge_ps + longint'(number - ring_cycle) * RING_PERIOD_PS;
+    endfunction
+
+    function automatic int core_edge_before(longint time_ps);
+        return cycle + int'((time_ps - core_edge_ps - 1) / core_period_ps);
+    endfunction
+
+    // Last core edge before the n-th ring edge after a given core edge
+    function automatic int edge_before_ring(int core_edge, int ring_edges);
+        longint core_time;
+        longint ring_time;
+        core_time = core_edge_ps + longint'(core_edge - cycle) * core_period_ps;
+        ring_time = ring_edge_ps;
+        while (ring_time <= core_time)
+            ring_time = ring_time + RING_PERIOD_PS;
+        return core_edge_before(ring_time + longint'(ring_edges - 1) * RING_PERIOD_PS);
+    endfunction
+
+    function automatic bit temp_allowed(logic [15:0] value);
+        if (value === temp_before)
+            return 1'b1;
+        foreach (code_given[i])
+            if (value === {7'h0, 1'b1, code_given[i]})
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Counters nonzero and steady, TEMP read before the reset
+    task automatic settle_counts();
+        hits_on(70, CLASS_RANDOM);
+        push_tasks(16 + random_below(32), 90);
+        send_requests(3, MASK_RANDOM, 50);
+        wait_cycles(30);
+        quiesce();
+        wait_ring_cycles(10);
+        for (int b = 0; b < 8; b++) begin
+            count_before[b][0] = 16'(pushed_bank[b]);
+            count_before[b][1] = 16'(popped_bank[b]);
+            count_before[b][2] = 16'(hits_in_bank[b]);
+            count_before[b][3] = 16'(hits_out_bank[b]);
+        end
+        code_given.delete();
+        code_edge.delete();
+        ring_read(0, 3, temp_before);
+
+        // Codes are recorded at the core sample point, so the temperature
+        // may change only just after it
+        wait_cycles(1);
+    endtask
+
+    // The top's crossings are cleared at edge 3 of the reset and the banks'
+    // at edge 5, two edges later
+    task automatic reset_across(int clear_edge, int low_cycles, int first_address);
+        logic [15:0] value;
+        int          temp_ids [6];
+        int          counter_ids [24];
+        int          bank;
+        int          address;
+        int          start;
+
+        while (cycle < clear_edge - 4)
+            wait_cycles(1);
+
+        // Reads in consecutive ring cycles across the reset
+        for (int i = 0; i < 24; i++) begin
+            if (i % 4 == 0)
+                ring_queue_frame({1'b0, 4'd0, 4'd3, 16'h0}, temp_ids[i / 4]);
+            ring_queue_frame({1'b0, 4'(1 + i % 8), 4'((first_address + i / 8) % 4), 16'h0}, counter_ids[i]);
+        end
+        core_reset(low_cycles);
+        if (fall_edge + 2 != clear_edge)
+            fail($sformatf("core reset acts at edge %0d, planned for edge %0d", fall_edge + 2, clear_edge));
+        wait_reset_done();
+        for (int i = 0; i < 24; i++)
+            ring_wait(counter_ids[i]);
+
+        // Old value or a given code, count before the reset or since it
+        for (int i = 0; i < 6; i++) begin
+            value = ring_result[temp_ids[i] % 256][15:0];
+            if (!temp_allowed(value))
+                fail($sformatf("TEMP reads %h across a core reset, %h before it, and no such code was given", value, temp_before));
+        end
+        for (int i = 0; i < 24; i++) begin
+            bank    = i % 8;
+            address = (first_address + i / 8) % 4;
+            value   = ring_result[counter_ids[i] % 256][15:0];
+            if (value !== count_before[bank][address] && value !== 16'h0)
+                fail($sformatf("bank %0d register %0d reads %0d across a core reset, %0d before it and 0 since",
+                               bank, address, value, count_before[bank][address]));
+        end
+
+        // A code presented after the reset still crosses
+        start = cycle;
+        while ((code_edge.size() == 0 || code_edge[$] <= rise_edge + 51) && cycle - start < 1000)
+            wait_cycles(1);
+        wait_ring_cycles(5);
+        ring_read(0, 3, value);
+        if (value !== {7'h0, 1'b1, tdsensor_stim_pkg::temperature})
+            fail($sformatf("TEMP %h after a core reset, expected code %h", value, tdsensor_stim_pkg::temperature));
+    endtask
+
+    // The code is presented early or late in a ring cycle, and the top's
+    // crossings are cleared a number of core edges before the n-th ring
+    // edge after the code
+    task automatic temp_reset(bit early, int ring_edges, int edges_before, logic [7:0] code, int low_cycles, int first_address);
+        int requested;
+        int code_edge_number;
+        int lead;
+        int clear_edge;
+        int start;
+        bit presented;
+
+        settle_counts();
+        tdsensor_stim_pkg::temperature = code;
+
+        // Sample request whose code has the wanted phase
+        clear_edge = NEVER;
+        start      = cycle;
+        while (clear_edge == NEVER && cycle - start < 2000) begin
+            requested = tdsensor_stim_pkg::sample_count;
+            wait_cycles(1);
+            if (tdsensor_stim_pkg::sample_count != requested) begin
+                code_edge_number = sample_edge_of(tdsensor_stim_pkg::sample_count - 1) + tdsensor_stim_pkg::code_latency;
+                lead             = edge_before_ring(code_edge_number, 1) - code_edge_number;
+                clear_edge       = edge_before_ring(code_edge_number, ring_edges) - (edges_before - 1);
+                if ((early ? lead > 1 : lead < 5) || clear_edge - 4 < cycle)
+                    clear_edge = NEVER;
+            end
+        end
+        if (clear_edge == NEVER) begin
+            fail("no sample request to place the core reset against");
+            return;
+        end
+        $display("code %h at edge %0d, ring edge before edge %0d, top cleared at edge %0d, %0d edges before ring edge %0d",
+                 code, code_edge_number, code_edge_number + lead + 1, clear_edge, edges_before, ring_edges);
+        reset_across(clear_edge, low_cycles, first_address);
+
+        presented = 1'b0;
+        foreach (code_edge[i])
+            if (code_edge[i] == code_edge_number)
+                presented = 1'b1;
+        if (!presented)
+            fail($sformatf("sensor model presented no code at edge %0d", code_edge_number));
+    endtask
+
+    // Bank 0's PUSHED, read in consecutive ring cycles while tasks arrive,
+    // changes at every refresh of the bank copies
+    task automatic find_refresh(output int last_change, output int period);
+        int          ids [20];
+        logic [15:0] value;
+        logic [15:0] last_value;
+        int          first_sample;
+        int          changes [$];
+
+        hits_on(70, CLASS_RANDOM);
+        push_tasks(100000, 100);
+        send_requests(100000, MASK_FULL, 100);
+        wait_cycles(20);
+        wait_ring_cycles(1);
+        first_sample = ring_cycle + 2;
+        for (int i = 0; i < 20; i++)
+            ring_queue_frame({1'b0, 4'd1, 4'd0, 16'h0}, ids[i]);
+        for (int i = 0; i < 20; i++) begin
+            ring_wait(ids[i]);
+            value = ring_result[ids[i] % 256][15:0];
+            if (i > 0 && value !== last_value)
+                changes.push_back(first_sample + i);
+            last_value = value;
+        end
+        traffic_off();
+        last_change = (changes.size() > 0) ? changes[$] : ring_cycle;
+        period      = (changes.size() > 1) ? changes[$] - changes[$ - 1] : 1;
+        if (changes.size() < 2)
+            fail($sformatf("bank 0 PUSHED changed %0d times in 20 ring cycles while tasks arrived", changes.size()));
+    endtask
+
+    // The banks are cleared a number of core edges before a ring edge
+    // shifted from a refresh
+    task automatic copy_reset(int shift, int edges_before, int low_cycles, int first_address);
+        int last_change;
+        int period;
+        int ring_target;
+        int clear_edge;
+
+        find_refresh(last_change, period);
+        settle_counts();
+        ring_target = last_change + shift;
+        clear_edge  = NEVER;
+        while (clear_edge == NEVER || clear_edge - 4 < cycle + 2) begin
+            ring_target = ring_target + period;
+            clear_edge  = core_edge_before(ring_edge_time(ring_target)) - (edges_before - 1) - 2;
+        end
+        $display("bank copies refreshed every %0d ring edges from edge %0d, banks cleared at edge %0d, %0d edges before ring edge %0d",
+                 period, last_change, clear_edge + 2, edges_before, ring_target);
+        reset_across(clear_edge, low_cycles, first_address);
+    endtask
+
+    task automatic run_reset_crossings();
+        logic [7:0] codes [8];
+        int         round;
+        int         last_change;
+        int         period;
+
+        codes = '{8'hff, 8'ha5, 8'h5a, 8'hc3, 8'h3c, 8'he7, 8'h7e, 8'h96};
+
+        // A long code latency lets the reset land before the code too, and
+        // an odd interval moves each code by 4.4 ns against ring_clk
+        tdsensor_stim_pkg::code_latency = 12;
+        ring_write(0, 1, 67);
+
+        // Temperature code, one and two core edges before ring edges 1 to 4
+        round = 0;
+        for (int early = 0; early < 2; early++) begin
+            for (int ring_edges = 1; ring_edges <= 4; ring_edges++) begin
+                for (int edges_before = 1; edges_before <= 2; edges_before++) begin
+                    temp_reset(early[0], ring_edges, edges_before, codes[round % 8], 1 + 2 * (round % 3), round % 4);
+                    round = round + 1;
+                end
+            end
+        end
+
+        // Bank counter copies, one and two core edges before every ring edge
+        // of a refresh period
+        find_refresh(last_change, period);
+        for (int shift = 0; shift < period; shift++) begin
+            for (int edges_before = 1; edges_before <= 2; edges_before++) begin
+                copy_reset(shift, edges_before, 1 + 2 * (round % 3), round % 4);
+                round = round + 1;
+            end
+        end
+
+        hits_on(70, CLASS_RANDOM);
+        push_tasks(200, 80);
+        send_requests(100000, MASK_RANDOM, 50);
+        wait_cycles(300);
+        quiesce();
+        check_counters();
+    endtask
+
+    // ========================================================================
     // Replay of the generated case
     // ========================================================================
     localparam int CASE_WORDS = 8192;
@@ -2153,6 +2430,7 @@ module rqs_tb;
         if (!$value$plusargs("max_cycles=%d", max_cycles))
             max_cycles = 60000;
         checks_live    = 1'b0;
+        codes_recorded = 0;
         replay_active  = 1'b0;
         replay_release = 1'b0;
         task_serial   = 0;
@@ -2249,7 +2527,10 @@ module rqs_tb;
             "hitstop":    run_hitstop();
             "fullqueue":  run_fullqueue();
             "bypass":     run_bypass();
-            "corereset":  run_corereset();
+            "corereset": begin
+                run_corereset();
+                run_reset_crossings();
+            end
             "shortreset": run_shortreset();
             "ringreset":  run_ringreset();
             "ringregs":   run_ringregs();
