@@ -144,6 +144,7 @@ proc flow_top_layer {level} {
 switch -- $fault {
     "" {}
     cells_removed {}
+    sensor_strip {}
     channel_wide {
         # The east partition of each row moves 4 um further east
         foreach name {u_bank3 u_bank7} {
