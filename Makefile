@@ -197,20 +197,31 @@ include flow/handoff/handoff.mk
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/manifest.txt
 
-# The unit's LEF and Liberty under a one-instance wrapper, against the port
-# budgets at the slow and fast corners. The damaged runs drop the timing arc
-# of one output from the slow Liberty, then one pin from the LEF, and each
-# must fail on what was dropped. A miss at one corner is kept until the
-# other corner and the damaged runs have been seen.
-HANDOFF_DAMAGED := build/checks/handoff/damaged
-HANDOFF_MISSED  := build/checks/handoff/missed
+# The unit's LEF and Liberty under a one-instance wrapper at every corner,
+# and each hand-off SDC read by plain OpenSTA with that Liberty alone. Its
+# budgets must equal those that the project's session resolves afresh on the
+# final top, and the functional ports are timed against them. The damaged
+# runs drop the timing arc of one output from the slow Liberty, then one pin
+# from the LEF, then deliver the committed SDC files as they stand, and each
+# must fail on what was damaged. A miss at one corner is kept until the
+# other corners and the damaged runs have been seen.
+HANDOFF_DAMAGED  := build/checks/handoff/damaged
+HANDOFF_MISSED   := build/checks/handoff/missed
+HANDOFF_RESOLVED := build/checks/handoff/resolved
 
-check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF)/lib/rqs_slow.lib $(HANDOFF)/lib/rqs_fast.lib \
-               $(HANDOFF)/netlist/rqs.v
+check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF_LIBS) $(HANDOFF)/netlist/rqs.v $(HANDOFF_SDC)
+	@test $(RQS_VIEWS) = $(RQS_FINAL_VIEWS) || \
+	    { echo "check-handoff: the budgets need the routed partition's views, not $(RQS_VIEWS)" >&2; exit 1; }
 	mkdir -p $(dir $(HANDOFF_MISSED))
-	rm -f $(HANDOFF_MISSED)
-	CORNER=slow $(OPENROAD_CHECK) scripts/check_handoff.tcl || echo slow >> $(HANDOFF_MISSED)
-	CORNER=fast $(OPENROAD_CHECK) scripts/check_handoff.tcl || echo fast >> $(HANDOFF_MISSED)
+	rm -rf $(HANDOFF_MISSED) $(HANDOFF_RESOLVED)
+	mkdir -p $(HANDOFF_RESOLVED)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_OUT=$(HANDOFF_RESOLVED) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        $(OPENROAD_CHECK) flow/handoff/plain_sdc.tcl > $(HANDOFF_RESOLVED)/$${mode}_$$corner.log 2>&1; \
+	done; done
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD_CHECK) scripts/check_handoff.tcl || echo $$corner >> $(HANDOFF_MISSED); \
+	done
 	rm -rf $(HANDOFF_DAMAGED)
 	mkdir -p $(HANDOFF_DAMAGED)
 	awk '/pin\("refill_beat_valid"\)/ { port = 1 } port && /timing\(\) \{/ { drop = 1 } \
@@ -218,11 +229,18 @@ check-handoff: $(HANDOFF)/lef/rqs.lef $(HANDOFF)/lib/rqs_slow.lib $(HANDOFF)/lib
 	    $(HANDOFF)/lib/rqs_slow.lib > $(HANDOFF_DAMAGED)/rqs_slow.lib
 	! CORNER=slow LIBERTY=$(HANDOFF_DAMAGED)/rqs_slow.lib $(OPENROAD_CHECK) scripts/check_handoff.tcl \
 	    | tee $(HANDOFF_DAMAGED)/liberty.log
-	grep -q 'FAIL  slow/refill/setup .*no arc at 1: refill_beat_valid$$' $(HANDOFF_DAMAGED)/liberty.log
+	grep -q 'FAIL  slow/func/refill/setup .*no arc at 1: refill_beat_valid$$' $(HANDOFF_DAMAGED)/liberty.log
 	sed '/^  PIN trav_credit\[3\]$$/,/^  END trav_credit\[3\]$$/d' $(HANDOFF)/lef/rqs.lef > $(HANDOFF_DAMAGED)/rqs.lef
 	! CORNER=slow LEF=$(HANDOFF_DAMAGED)/rqs.lef $(OPENROAD_CHECK) scripts/check_handoff.tcl \
 	    | tee $(HANDOFF_DAMAGED)/lef.log
 	grep -q 'FAIL  slow/lef/pins .*missing trav_credit\[3\];' $(HANDOFF_DAMAGED)/lef.log
+	mkdir -p $(HANDOFF_DAMAGED)/sdc
+	cp constraints/rqs_func.sdc $(HANDOFF_DAMAGED)/sdc/rqs_func_slow.sdc
+	cp constraints/rqs_shift.sdc $(HANDOFF_DAMAGED)/sdc/rqs_shift_slow.sdc
+	! CORNER=slow SDC_DIR=$(HANDOFF_DAMAGED)/sdc $(OPENROAD_CHECK) scripts/check_handoff.tcl \
+	    | tee $(HANDOFF_DAMAGED)/sdc.log
+	grep -q 'FAIL  slow/func/plain .*source /opt/signoff/sdc.tcl' $(HANDOFF_DAMAGED)/sdc.log
+	grep -q 'FAIL  slow/shift/budgets .*differing [^n]' $(HANDOFF_DAMAGED)/sdc.log
 	! test -e $(HANDOFF_MISSED) || { echo "hand-off check missed at: $$(cat $(HANDOFF_MISSED))"; exit 1; }
 
 # ============================================================================

@@ -351,8 +351,12 @@ netlist            ``netlist/rqs.v``,           copies of the final netlists of
 SPEF               ``spef/rqs_*.spef``,         ``flow/handoff/parasitics.sh``, which
                    ``spef/qbank_*.spef``        copies each level's sign-off
                                                 extraction at every corner
-SDC                ``sdc/rqs_func.sdc``,        copies of the committed constraints
-                   ``sdc/rqs_shift.sdc``
+SDC                ``sdc/rqs_func_*.sdc``,      ``flow/handoff/plain_sdc.tcl``, with
+                   ``sdc/rqs_shift_*.sdc``      ``write_sdc`` of each mode's
+                                                constraints on the final top and its
+                                                extracted parasitics, one corner a
+                                                session, every port budget counted
+                                                from the clock port
 partition budgets  ``sdc/qbank_budgets.sdc``    ``flow/handoff/qbank_budgets.tcl``,
                                                 with ``write_sdc`` of the partition's
                                                 functional constraints
@@ -376,20 +380,32 @@ hand-off instead of pairing the layout with older parasitics.
 
 Each Liberty model holds the unit's insertion delay in its arcs, which count
 from the clock pin. Its library comment gives the mean clock arrival at the
-unit's registers, from which the port budgets count. The models carry
-nominal delays, because ``write_timing_model`` leaves out the on-chip
-derates, so the chip's analysis must apply its own to the unit's arcs. The
-four supply pins appear in each model as inputs without timing arcs.
+unit's registers. The models carry nominal delays, because
+``write_timing_model`` leaves out the on-chip derates, so the chip's analysis
+must apply its own to the unit's arcs. The four supply pins appear in each
+model as inputs without timing arcs.
+
+Sign-off counts each port budget from the mean clock arrival at the unit's
+registers. The hand-off SDC of each mode and corner states every budget as a
+plain delay against the clock port instead: an input delay is raised by that
+corner's mean arrival and an output delay lowered by it. The files contain
+SDC commands alone, with no reference pin, and are read with the Liberty
+model of the same corner. The two derates of the sensor, which name an
+instance inside the unit, are listed in each file's header and left out.
 
 The partition budgets file states each budget against the partition register
 nearest the mean clock arrival at the slow corner, as a reference pin. It can
 be read without the sign-off tools.
 
-``make check-handoff`` loads the LEF and the slow and fast models under a
-wrapper that holds one ``rqs``, and times every refill, push, drain and
-traversal port against its budget. It runs once more on a model with the
-timing arc of one output removed and once on a LEF with one pin removed, and
-each of those runs must fail.
+``make check-handoff`` loads the LEF and the model of each corner under a
+wrapper that holds one ``rqs`` and reads each hand-off SDC into a plain
+OpenSTA session with that model alone. Every port budget of both modes, the
+ring and scan ports included, must equal the budget that the project's own
+session resolves afresh on the final top, and every functional port is timed
+against its budget without derates. It runs once more on a model with the
+timing arc of one output removed, once on a LEF with one pin removed and once
+on copies of the committed constraints delivered as the SDC, and each of
+those runs must fail.
 
 9.2 Register files and sensor in the GDS
 ----------------------------------------
