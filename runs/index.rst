@@ -98,6 +98,11 @@ rqs-route-12       2edd6b9   detailed route  +7.2       0          -12.4     0  
 rqs-groute-27      9ada5d5   global route    -13.3      -35.5      -22.5     0         --       --           rqs_rebuild.rst
 rqs-route-13       9ada5d5   detailed route  +4.7       0          -33.2     0         0        --           rqs_rebuild.rst
 rqs-eco-11         9ada5d5   ECO groute      +0.5       0          -6.2      0         --       --           rqs_rebuild.rst
+rqs-access-1       99dec97   detailed route  --         --         --        --        0        --           rqs_repairs.rst
+qbank-route-7      99dec97   sign-off        +16.9      0          +7.3      0         0        4,289        rqs_repairs.rst
+rqs-place-14       99dec97   placement       +9.5       0          --        --        --       --           rqs_repairs.rst
+rqs-cts-13         99dec97   clock tree      +0.8       0          -13.5     --        --       --           rqs_repairs.rst
+rqs-groute-28      99dec97   global route    +2.1       0          -19.5     0         --       --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -178,6 +183,12 @@ only). The slack of rqs-route-12 is that of its extraction before any ECO
 repair, run outside the flow with the ECO stage's extraction script, and
 its DRC column gives the router's count at the end of the stage. The slack of rqs-route-13 is that of
 the ECO stage's extraction of it, and rqs-eco-11 is the ECO stage on it up
-to its global route, whose estimate its slack gives. The
-runs of the testbench, the
-mutants and the protocol models have records of their own.
+to its global route, whose estimate its slack gives. rqs-access-1 is a trial of the sensor abstract alone, routed in a block of
+40 x 32 um with a script kept outside the repository, and its DRC column
+gives the router's count with the mended abstract. qbank-route-7 to
+rqs-groute-28 rebuild both levels from the repaired sources. From
+qbank-route-7 on, the register file's setup and hold checks are derated as
+its delays are. Every slack of the partition, and of the top through a
+partition, rests on the register file's typical view and is an estimate.
+The runs of the testbench, the mutants and the protocol models have records
+of their own.

@@ -1,0 +1,162 @@
+.. ============================================================================
+.. rqs_repairs.rst: crossing, derate, sensor abstract and hand-off repairs
+.. ============================================================================
+
+===========================================================
+Repairs to a crossing, the derate, the abstract and the SDC
+===========================================================
+
+Four faults in a design that had already been laid out were mended together,
+and both levels were rebuilt from the changed sources on an empty build
+folder (runs qbank-route-7, rqs-place-14, rqs-cts-13, rqs-groute-28 and
+rqs-route-14, commits 99dec97 to 7f8327f). The earlier layouts, up to
+rqs-eco-11, came from sources without these repairs, and none of their
+databases was kept.
+
+1. Held data cleared under a capture
+====================================
+
+A core reset alone loaded the held data of ``cdc_handshake`` with its reset
+value at the first ``clk`` edge of the reset, while the ring end, cleared only
+two to three ring cycles later, could still be capturing it on the toggle
+that it had already synchronised. The held path is bounded by a maximum delay
+without a hold check, so a capture within that delay of the clear could take
+some old and some cleared bits. For the temperature crossing a mixed word
+with bit 8 set loads TEMP, which the core reset does not clear. The bank
+status copy and the configuration crossing (cleared on the ring side first
+by a ring reset) had the same fault.
+
+The source clear now resets the request toggle alone and keeps the held
+data, so a capture under way takes the word that was sent. The crossing
+holds an assertion, ``held_data_steady``, that the held data does not change
+while a request is open. A simulation without delays cannot show mixed
+bits, so the bench tests the rule itself. Run ``corereset`` now also asserts
+``rst_n`` alone with the ring running, placing the top's clear one and two
+core cycles before each of the four ring edges after a temperature code and
+the banks' clear before each ring edge of the counter copies' refresh. On
+the crossing with the earlier clear the run stops on the assertion::
+
+    %Error: cdc_handshake.sv:87: Assertion failed in rqs_tb.dut.u_bank0.u_status.u_crossing.held_data_steady: 'assert' failed.
+
+Built alone on another seed, the same rounds stop on
+``u_ring_top.u_temp_crossing``. With the mended crossing all twelve runs
+pass (``corereset`` takes 35,094 cycles), the mutant run catches 27 of 30
+and 19 of 20 in control logic with the same four survivors as before, and
+the four-state simulation passes.
+
+2. Register file checks without a derate
+========================================
+
+The register file ``fakeregfile_128x64`` has one typical view, and the
+partition's constraints derated it by 10% with ``set_timing_derate
+-cell_delay`` alone. That scales its clock-to-output and leaves its setup and
+hold checks at their typical values. On a one-macro netlist the hold check at
+``wen_in`` stayed at 50.0 ps with ``-cell_delay`` and moved to 55.0 ps only
+with ``-cell_check``, whose early factor applies to hold. The partition's
+constraints of both modes and the flat timing now also give the macro's
+checks 10% (early and late factors 1.10).
+
+The placed check of the partition holds the macro's check margins against
+the library's own, taken again with the derates removed::
+
+    PASS  regfile/check_derate  1.10 times the library's, u_hit_queue.g_ram\[0\].u_ram.u_macro/wen_in hold 55.0 ps and setup 55.0 ps against 50.0 ps and 50.0 ps
+
+and, on the constraints without ``-cell_check``, fails::
+
+    FAIL  regfile/check_derate  {... wen_in hold 50.0 ps against 50.0 ps} {... wen_in setup 50.0 ps against 50.0 ps}
+
+The partition's worst hold path at FF now ends at a register file input,
+with the derated check in it (sign-off of qbank-route-7)::
+
+    u_task_fifo.g_ram[0].u_ram.u_macro/raddr_in[5] (fakeregfile_128x64)   arrival 0.2077 ns
+                              0.0550    0.2004   library hold time
+                                        0.0073   slack (MET)
+
+Every slack of the partition, and every slack of the top through a
+partition, rests on the register file's typical view derated by 10%, so
+those figures are estimates.
+
+3. Sensor abstract open over its west strip
+===========================================
+
+The sensor abstract obstructed M4 only east of x = 1.1 um, because with
+obstructions between the pins the top's first detailed route had found no
+access point for ``trim[5]`` (DRT-0073). The west strip, 1.1 x 16 um, then
+held no obstruction, so a top wire could lie anywhere in it while the
+sensor's own M4 must join every pin to its interior.
+
+A trial of 40 x 32 um with the sensor and one buffer on each of its 18
+signal pins (run rqs-access-1, a script kept outside the repository, routed
+with the flow's layers M2 to M7) found the cause. The earlier obstructions stopped 60 nm above
+and below each pin, and M4 asks 72 nm next to metal wider than 25 nm, so no
+access to any pin met the rule, and ``trim[5]`` was only the first pin that
+the router checked:
+
+=========================================  =================================
+Sensor abstract                            Detailed route of the trial
+=========================================  =================================
+windows 60 nm above and below each pin     DRT-0073, no access point for
+                                           ``u_sensor/trim[5]``
+west strip open (abstract before repair)   0 violations
+windows 72 nm, ending at the pin's end     0 violations
+=========================================  =================================
+
+The abstract now obstructs M1 to M5 over the whole outline, except on M4
+over each pin and 72 nm above and below it. The floorplan check holds it to
+that at every stage of the top, and on rqs-place-14::
+
+    PASS  sensor/abstract     0 open pieces of M1 to M5 outside the pin windows
+    PASS  sensor/pin_windows  20 M4 pins, 0 with an obstructed window
+
+with the west strip opened as in the earlier abstract::
+
+    FAIL  sensor/abstract     1 open pieces of M1 to M5 outside the pin windows {M4 (0.000 0.000)-(1.100 16.000)}
+
+On the routed top the check adds that no top shape on M1 to M5, a via by
+its lower layer, lies inside the outline off a pin's own track.
+
+4. Hand-off SDC that needed the sign-off helper
+===============================================
+
+The hand-off SDC files were copies of the committed constraints, which
+source the sign-off command's helper and count each port budget from the
+mean clock arrival at the registers of the loaded design. Read with the
+unit's Liberty model, the helper finds no register and the budgets count from
+the ideal clock edge, and where the helper is absent every port delay is
+lost. The read-back retyped four budgets and never read the files.
+
+The hand-off now writes one SDC for each mode and corner from the final top,
+with ``write_sdc`` after the budgets are resolved, and states each budget as
+a plain delay against the clock port (inputs raised and outputs lowered by
+that corner's mean arrival). The read-back loads the delivered files in a
+plain OpenSTA session with the model alone and compares every port budget
+of both modes with a fresh resolution on the final top. On the partition's
+final database and on the top's clock-tree database every corner passed,
+and copies of the committed constraints failed on their ``source`` line and
+on the differing budgets (15.0 ps read for 84.9 ps on one partition input).
+The read-back has not yet run on the top's final database.
+
+5. Rebuild
+==========
+
+Both levels were rebuilt from commit 99dec97, whose flow inputs are those of
+the later commits of this record. The figures against the last runs of the
+same stages before the repairs are listed below.
+
+=========================  ===============================  ===============================
+Stage                      Before the repairs               This rebuild
+=========================  ===============================  ===============================
+Partition sign-off         qbank-route-6: PASS, +14.7 ps    qbank-route-7: PASS, +16.9 ps
+                           SS, +7.2 ps FF, 42.8 mW          SS, +7.3 ps FF, 42.8 mW
+Top placement              rqs-place-13: +11.3 ps           rqs-place-14: +9.5 ps
+Top clock tree, repaired   rqs-cts-12: +1.4 ps SS,          rqs-cts-13: +0.8 ps SS,
+                           +4.3 ps FF                       -13.5 ps FF (input ports)
+Top global route           rqs-groute-27: -13.3 ps SS,      rqs-groute-28: +2.1 ps SS,
+                           -22.5 ps FF, no overflow         -19.5 ps FF, no overflow
+=========================  ===============================  ===============================
+
+The partition's sign-off run (eight jobs) gave::
+
+    SIGNOFF PASS qbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's slack is an estimate, as section 2 gives.
