@@ -70,6 +70,7 @@ check-floorplan-rqs: rqs-place
 # outline off a pin's track
 check-floorplan-rqs-route: rqs-final
 	LEVEL=rqs STAGE=route ODB=build/rqs/6_final.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	LEVEL=rqs STAGE=route ODB=build/rqs/6_final.odb FAULT=sensor_shape $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 check-placed-qbank: qbank-place
 	mkdir -p build/checks

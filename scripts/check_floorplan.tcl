@@ -145,6 +145,15 @@ switch -- $fault {
     "" {}
     cells_removed {}
     sensor_strip {}
+    sensor_shape {
+        # An M4 bar across the middle of the sensor, on no pin's track
+        set box [[$block findInst u_sensor] getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        set net [odb::dbNet_create $block fault_shape]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M4] [$box xMin] [expr {$middle - 12}] \
+            [$box xMax] [expr {$middle + 12}] STRIPE
+    }
     channel_wide {
         # The east partition of each row moves 4 um further east
         foreach name {u_bank3 u_bank7} {
@@ -393,6 +402,18 @@ proc sensor_abstract {sensor} {
         "[llength $windows] M4 pins, [llength $blocked] with an obstructed window [lrange $blocked 0 3]"
 }
 
+# A routed or special shape as {net layer box}, a via by its lower layer
+proc shape_entry {net shape block_via} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape $block_via] }
+        set layer [[$via getBottomLayer] getName]
+    } else {
+        set layer [[$shape getTechLayer] getName]
+    }
+    return [list [$net getName] $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+}
+
 # Every top shape on M1 to M5 inside the outline, vias by their lower layer,
 # lies in a pin's window and within the pin's own track
 proc sensor_top_shapes {sensor} {
@@ -415,33 +436,17 @@ proc sensor_top_shapes {sensor} {
     set pshape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $itr begin $wire
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $pshape]} {
-                set shape [$pshape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$shape getTechLayer] getName]
+        if {$wire ne "NULL"} {
+            $itr begin $wire
+            while {[$itr getNextPath $path]} {
+                while {[$itr getNextShape $pshape]} {
+                    lappend shapes [shape_entry $net [$pshape cget -shape] getVia]
                 }
-                lappend shapes [list [$net getName] $layer \
-                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
             }
         }
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$sbox getTechLayer] getName]
-                }
-                lappend shapes [list [$net getName] $layer \
-                    [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+                lappend shapes [shape_entry $net $sbox getBlockVia]
             }
         }
     }
