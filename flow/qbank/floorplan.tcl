@@ -24,11 +24,25 @@ scan_swap_flops
 # Outline
 # ============================================================================
 
-# The core follows from the synthesized cell and macro area at 52%. Its
-# height comes from the width to height ratio of the chip plan (98.5 by
-# 89 um) in steps of 2.16 um, common to the 0.27 um rows and the 0.048 um
-# M4 tracks of the macro pins, since the macros stand on the north edge.
-# The width, in whole sites, then sets the area.
+# The outline was fixed at RTL freeze from the synthesized cell and macro
+# area at 52%, so that a later change of the RTL leaves the partition and
+# the top as they are. Its height is a whole number of 2.16 um steps, common
+# to the 0.27 um rows and the 0.048 um M4 tracks of the macro pins, since
+# the macros stand on the north edge. Its width is a whole number of sites
+# plus one macro width, so that the east macro ends flush with the outline.
+set die_width    92.654
+set die_height   81.120
+set macro_height 33.6
+set site_width   0.054
+set macro_width  8.36
+
+# The rows start two rows above the south edge. The pins use that strip,
+# and the M5 straps, which stop short of the pins, still reach the lowest
+# rails. Rows stop at the last whole site and row, and the macros take the
+# slivers above and east of them.
+set row_start   0.54
+set macro_y     [expr {$die_height - $macro_height}]
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,30 +54,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set target_utilisation 0.52
-set site_width         0.054
-set row_height         0.27
-set macro_step         2.16
-set macro_width        8.36
-set macro_height       33.6
-
-# The rows start two rows above the south edge. The pins use that strip,
-# and the M5 straps, which stop short of the pins, still reach the lowest
-# rails.
-set row_start 0.54
-
-set core_target [expr {($cell_area + $macro_area) / $target_utilisation}]
-set macro_y     [expr {round((sqrt($core_target * 89.0 / 98.5) - $macro_height) / $macro_step) * $macro_step}]
-set die_height  [expr {$macro_y + $macro_height}]
-set rows_height [expr {floor(($die_height - $row_start) / $row_height + 1e-6) * $row_height}]
-
-# The east macro ends flush with the outline, so the width is a whole number
-# of sites plus one macro width. Rows stop at the last whole site and row,
-# and the macros take the slivers above and east of them.
-set macro_sites [expr {int(floor($macro_width / $site_width))}]
-set core_sites  [expr {int(ceil($core_target / $rows_height / $site_width))}]
-set die_width   [expr {($core_sites - $macro_sites) * $site_width + $macro_width}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
