@@ -103,6 +103,7 @@ qbank-route-7      99dec97   sign-off        +16.9      0          +7.3      0  
 rqs-place-14       99dec97   placement       +9.5       0          --        --        --       --           rqs_repairs.rst
 rqs-cts-13         99dec97   clock tree      +0.8       0          -13.5     --        --       --           rqs_repairs.rst
 rqs-groute-28      99dec97   global route    +2.1       0          -19.5     0         --       --           rqs_repairs.rst
+rqs-route-14       99dec97   detailed route  --         --         --        --        --       --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -186,7 +187,9 @@ the ECO stage's extraction of it, and rqs-eco-11 is the ECO stage on it up
 to its global route, whose estimate its slack gives. rqs-access-1 is a trial of the sensor abstract alone, routed in a block of
 40 x 32 um with a script kept outside the repository, and its DRC column
 gives the router's count with the mended abstract. qbank-route-7 to
-rqs-groute-28 rebuild both levels from the repaired sources. From
+rqs-route-14 rebuild both levels from the repaired sources, with a partition
+outline derived again from the smaller netlist, and rqs-route-14 was stopped
+in its first pass once that was found (record, section 6). From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -8,8 +8,8 @@ Repairs to a crossing, the derate, the abstract and the SDC
 
 Four faults in a design that had already been laid out were mended together,
 and both levels were rebuilt from the changed sources on an empty build
-folder (runs qbank-route-7, rqs-place-14, rqs-cts-13, rqs-groute-28 and
-rqs-route-14, commits 99dec97 to 7f8327f). The earlier layouts, up to
+folder (runs qbank-route-7 to rqs-groute-28 from commit 99dec97, then
+qbank-route-8 on from commit 97ee8f7, section 6). The earlier layouts, up to
 rqs-eco-11, came from sources without these repairs, and none of their
 databases was kept.
 
@@ -65,8 +65,9 @@ and, on the constraints without ``-cell_check``, fails::
 
     FAIL  regfile/check_derate  {... wen_in hold 50.0 ps against 50.0 ps} {... wen_in setup 50.0 ps against 50.0 ps}
 
-The partition's worst hold path at FF now ends at a register file input,
-with the derated check in it (sign-off of qbank-route-7)::
+The partition's worst hold slack at FF, +7.3 ps on an input port path, is
+met to the same figure by a path into a register file input, which carries
+the derated check (sign-off of qbank-route-7)::
 
     u_task_fifo.g_ram[0].u_ram.u_macro/raddr_in[5] (fakeregfile_128x64)   arrival 0.2077 ns
                               0.0550    0.2004   library hold time
@@ -160,3 +161,24 @@ The partition's sign-off run (eight jobs) gave::
     SIGNOFF PASS qbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The partition's slack is an estimate, as section 2 gives.
+
+6. Outline moved by the smaller netlist
+=======================================
+
+The partition's floorplan derived its outline from the synthesized area at
+52% on every build. The crossing's held data lost its reset, so the
+partition synthesized to 13,174 cells instead of 13,244, and the derived
+outline of qbank-route-7 came out two sites narrower, 92.546 x 81.120 um
+against the 92.654 x 81.120 um fixed at RTL freeze. The top follows the
+partition, so rqs-place-14 had a die of 416.184 x 298.240 um against
+416.616 x 298.240 um::
+
+    qbank outline: 92.546 x 81.120 um, core 92.502 x 80.460 um, cells 2183.0 um2, macros 1685.4 um2, utilisation 52.0%
+
+The area limits were met either way, but the outline is part of what the
+chip team plans with. The partition's floorplan now holds the outline fixed
+at freeze, and the rebuild was stopped in the top's detailed route
+(rqs-route-14, pin access passed with the new sensor abstract) and started
+again from the partition's floorplan::
+
+    qbank outline: 92.654 x 81.120 um, core 92.610 x 80.460 um, cells 2183.0 um2, macros 1685.4 um2, utilisation 51.9%

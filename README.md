@@ -26,111 +26,63 @@ partitions' pin rows. The routed partition (run qbank-route-4, commit
 
 ## Status
 
-The design is **not signed off**. The partition `qbank` is routed, streamed
-to GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-5,
-commit 7c4a182: setup +14.7 ps at SS, hold +7.2 ps at FF, IR 0.68%; run
-qbank-route-6 repeats it on a replaced machine at commit c85d48b). Its
-abstract now gives each M6 supply strap as one piece per V5 via, so that
-the top's IR analysis draws the partition's current where the layout puts
-it (specification, section 11.1).
+The design is **not signed off**. Four faults were mended in the design
+after it had been laid out, and both levels are being rebuilt from the
+mended sources (commits 99dec97 to eb76845, record runs/rqs_repairs.rst):
 
-The top `rqs` has a clean detailed route, rqs-route-10 (commit 688d4b7),
-ended after pass 19 with no router violation, which rqs-route-11 repeats
-(commit c85d48b). Its final database, GDS and
-sign-off run come from commit 9443b33, which saves the ECO stage's
-database before extraction: extraction had rewritten the wires of the
-earlier final database, and the routing, DRC and LVS faults of the first
-sign-off run came from that (runs/rqs_rebuild.rst, section 10). The
-sign-off run of commit 9443b33 (run rqs-final-10) ends SIGNOFF FAIL, only
-because the pending row of routing had not yet been removed when it
-started; that row is removed in the commit that records the run, and
-every miss that remains is on signoff/pending:
+- a core reset cleared the held data of a clock-domain crossing while the
+  other domain could still be capturing it; the clear now leaves the held
+  data, an assertion in the crossing holds it still while a request is
+  open, and bench run corereset resets the core across the temperature and
+  counter copies (the assertion fires on the earlier crossing);
+- the register file's 10% derate scaled its delays only; its setup and
+  hold checks now take it too, in the partition's constraints and in flat
+  timing, and the placed check holds the check margins to 1.10 times the
+  library's;
+- the sensor abstract left M4 open over a 1.1 um strip; it now obstructs
+  M1 to M5 over the outline except each pin's own M4 track, after a trial
+  showed that the earlier 60 nm windows broke the 72 nm M4 spacing next to
+  wide metal (the cause of the pin access failure on ``trim[5]``);
+- the hand-off SDC files were copies that needed the sign-off command's
+  helper; they are now written per mode and corner from the final top with
+  every budget stated against the clock port, and the read-back loads them
+  in a plain OpenSTA session.
 
-- passed: routing (no open, no router rule broken on the read-back),
-  DRC (no judged rule broken on 252 windows), LVS (no open, no short, no
-  join of VDD, VSS and VSS_SNS, no wire missing from the GDS), IR (VDD
-  1.48%, VSS 1.32%, sensor pair 0.95% and 0.69%), power, crossings, the
-  bench, mutants and the rest, 25 checks in all;
-- open: output setup -30.0 ps at SS on drain_hit (9 endpoints); hold
-  -25.7 ps at SS and -30.8 ps at FF on a scan path in the push registers
-  (59 endpoints at FF); 774 slew misses at SS on the north output port
-  buffers' inputs; port skew 80.2 ps against 55.6 ps; clock slew 76.9 ps
-  against 60 ps at TT on two ring clock leaves; the record, which waits
-  for a passing run.
+The partition `qbank`, rebuilt from those sources, is routed, streamed to
+GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-7,
+commit 99dec97: setup +16.9 ps at SS, hold +7.3 ps at FF, port skew
+51.9 ps against 55.6 ps, IR 0.67% and 0.66%, 42.8 mW). Its slack rests on the register
+file's typical view derated by 10%, so it is an estimate.
 
-Flat timing of both levels fails on the same paths (-36.3 ps setup at SS,
--30.8 ps hold at FF, and -8.7 ps ring_clk hold at FF), while every path
-through a partition keeps its slack. The scan flush passes on all 45
-chains of the final top, and the sensor's quiet supply holds (0.954% at
-the VDD_SNS pin). The sensor interface check, which queries the paths at
-the sensor's pins on the sign-off database, passes at SS and FF (worst
-hold +15.6 ps at FF on the trim inputs, commit bdd64f2 on rqs-final-10).
-The hand-off read-back of the unit's Liberty misses the drain output setup
-budget by 8.4 ps at SS, the same miss as above, and passes at FF (worst
-hold +25.3 ps on push_task).
+ROUTE_STATUS
 
-The misses come from the clock tree and the wires of the routed top. Their
-repair on the routed database is the flow's ECO stage (make rqs-eco): it
-moves the far clock leaves, sizes up the slow clock leaves, takes out the
-delay buffers that clock the push registers and the registers without a
-clock gate late, repairs slew, setup and hold on extracted parasitics,
-global routes the whole top again at the global route stage's capacities
-and routes it from those guides. Its first detailed route to end is
-rqs-eco-8 (commit a7c8b50), which routed with no violation after pass 27,
-in 2 hours 54 minutes. On its extracted parasitics setup is -21.7 ps at SS
-(against -29.4 ps on the clean route) and hold -10.9 ps at FF (against
--30.8 ps) and +11.6 ps at SS (runs/rqs_rebuild.rst, section 16).
+The last sign-off run of the top, rqs-final-10 (commit 9443b33), judged
+a layout built before these repairs, from sources that no longer stand.
+It passed routing, DRC, LVS, IR (VDD 1.48%, VSS 1.32%, sensor pair 0.95%
+and 0.69%) and power, and missed output setup by 30.0 ps at SS on
+drain_hit, hold by 30.8 ps at FF on a push scan path, slew on 774 pins,
+port skew (80.2 ps against 55.6 ps) and clock slew at TT (76.9 ps against
+60 ps). Flat timing of that layout missed by 36.3 ps setup and 30.8 ps
+hold, and its hand-off read-back missed the drain output budget by 8.4 ps
+at SS. Every miss stands on signoff/pending, with the run that gave it.
 
-Its hold misses ended at the registers without a clock gate, which the tree
-clocked 28.8 ps after the mean at FF. The ECO stage now brings them to the
-mean (commit 68147fe). On the rebuilt clean route (rqs-route-11, which
-repeats rqs-route-10) that stage, rqs-eco-10, ends its global route without
-overflow with an estimate of -12.3 ps setup at SS and -1.0 ps hold at FF,
-against -53.4 ps and -3.6 ps for rqs-eco-7 (section 20). Its detailed route
-has not yet been run.
-
-The drain output setup misses and most slew misses came from the drain
-wires: 621 of the 1,032 drain nets into the north port buffers ran around
-the north partitions through the channels and the north margin on M2 to
-M5, up to 254 um for a 102 um distance, because the global router's
-guides already took that way (runs/rqs_rebuild.rst, section 19). The
-cause is the global router's own rule for macros: it closes more than
-half of the tracks of the layer just above a macro's highest obstruction,
-so over the partitions it left 3 of 9 M7 tracks per routing cell (section
-21). The global route now runs on a copy of the partition master without
-its M6 obstruction, with M6 closed over the partitions by a region
-adjustment, and the detailed router sees the true master. This took the
-drain detours from 727 to 52 of 1,032 nets (rqs-groute-25). A first route
-from those guides, rqs-route-12 (commit 2edd6b9), kept three push wires
-that stepped on M6 into ``u_bank2`` across a routing cell that the region
-adjustment had left open (section 22). With the region reaching past the
-partitions' side edges (commit 9ada5d5), rqs-route-13 routed with no
-violation after pass 16. Extracted before any repair it has setup +4.7 ps
-at SS (rqs-route-11: -29.4 ps), hold -33.2 ps at FF on the push scan path
-whose capture leaf hangs far from its branch (-30.8 ps), and 385 slew
-misses (774), none at a drain port (section 23). The ECO stage on it,
-rqs-eco-11, ends its global route without overflow with setup +0.5 ps at
-SS and hold -6.2 ps at FF on the estimate (section 24). Its detailed
-route (about three hours, make rqs-eco), the final stage and sign-off
-have not yet run, so the sign-off figures above are still those of
-rqs-final-10.
-
-RTL freeze was declared at commit 1252f2f. The only RTL change since is the
-assertion arm described above, which no netlist contains. The outline
-fixed at freeze is 416.616 x 298.240 um (1.397 : 1), derived in the
-specification, section 8.2, from the partition's 92.654 x 81.120 um at 52%
-utilisation, 10 um channels, 8 um margins and the 120 um spine. The
-measured utilisation is 52.0% for the partition as sized and 57% after
-routing (qbank-route-4), and 57.1% of the top's core after routing
-(rqs-route-3).
+RTL freeze was declared at commit 1252f2f. Since then the RTL has changed
+twice: the assertion arm of commit b1d3cbd, which no netlist contains, and
+the crossing's clear of commit 99dec97 above, which both levels were
+rebuilt from. The outline fixed at freeze is 416.616 x 298.240 um
+(1.397 : 1), derived in the specification, section 8.2, from the
+partition's 92.654 x 81.120 um at 52% utilisation, 10 um channels, 8 um
+margins and the 120 um spine. The partition's floorplan holds that outline
+as fixed, so the smaller netlist of the rebuild fills 51.9% of its core
+(qbank-route-8), and 58% after routing.
 
 The table gives the specification's targets against the measured figures,
 each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +14.7 ps signed off; rqs -30.0 ps at sign-off (output setup), -36.3 ps flat | qbank-route-5, rqs-final-10 |
-| Hold at FF | met | qbank +7.2 ps; rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat | qbank-route-5, rqs-final-10 |
+| Core clock, setup at SS | 1.111 ns met | qbank +16.9 ps signed off (estimate); rqs -30.0 ps at sign-off (output setup), -36.3 ps flat, before the repairs | qbank-route-7, rqs-final-10 |
+| Hold at FF | met | qbank +7.3 ps (estimate); rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat, before the repairs | qbank-route-7, rqs-final-10 |
 | Top port skew | at most 55.6 ps | 80.2 ps at SS | rqs-final-10 |
 | Top slew | 320 ps, clock 60 ps at TT | 774 pins over at SS; clock 76.9 ps at TT | rqs-final-10 |
 | Top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | rqs-route-10, rqs-final-10 |
@@ -139,13 +91,13 @@ each with the run that gave it.
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
-| qbank size | about 20,000 cells | 13,244 synthesised | qbank-route-4 |
+| qbank size | about 20,000 cells | 13,174 synthesised | qbank-route-7 |
 | rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
-| Partition utilisation | 52% | 52.0% sized, 57% routed | qbank-route-4 |
+| Partition utilisation | 52% | 52.0% sized, 58% routed | qbank-route-7 |
 | Top utilisation | none set | 57.0% after routing | rqs-final-10 |
-| SLVT share | at most 35% of cells | qbank 27.8% synthesised, rqs 21.7% placed | slvt_share (commit 1252f2f), rqs-place-4 |
-| Partition IR drop | 1.0% of the 3% per rail | 0.68% (VSS), 0.65% (VDD) | qbank-route-5 |
+| SLVT share | at most 35% of cells | qbank 28.0% synthesised, rqs 21.7% placed | slvt_share (commit 99dec97), rqs-place-4 |
+| Partition IR drop | 1.0% of the 3% per rail | 0.67% (VDD), 0.66% (VSS) | qbank-route-7 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.48% (VDD), 1.32% (VSS); sensor 0.95% (VDD_SNS), 0.69% (VSS_SNS) | rqs-final-10 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
 | Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 19 | rqs-groute-19, rqs-route-10 |
