@@ -54,7 +54,11 @@ commit 99dec97: setup +16.9 ps at SS, hold +7.3 ps at FF, port skew
 51.9 ps against 55.6 ps, IR 0.67% and 0.66%, 42.8 mW). Its slack rests on the register
 file's typical view derated by 10%, so it is an estimate.
 
-ROUTE_STATUS
+The top `rqs` is being rebuilt from the same sources on the partition of
+commit 97ee8f7. The first rebuild, on a partition whose outline had moved
+with the smaller netlist, reached a global route with no overflow and
+setup +2.1 ps at SS (rqs-groute-28), and its detailed route passed pin
+access with the new sensor abstract before it was stopped.
 
 The last sign-off run of the top, rqs-final-10 (commit 9443b33), judged
 a layout built before these repairs, from sources that no longer stand.
