@@ -28,9 +28,13 @@ report_corner_slack "global route"
 
 # Slew is repaired to 20% inside the limit: long nets that the global
 # routes put just inside it came out of detailed routing up to 13% over.
+# Setup is repaired to 20 ps inside its limit: the drain gate enables lost
+# 5.8 ps to legalisation and the incremental global route after repair, and
+# 7.7 ps from the global routes to the detailed ones, and missed by 2.0 ps
+# at sign-off from +11.3 ps on the global routes.
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file build/qbank/6_congestion_repair.rpt

@@ -36,6 +36,10 @@ export RQS_VIEWS
 
 RQS_QBANK_VIEWS := $(addprefix $(RQS_VIEWS)/,$(RQS_VIEW_FILES))
 
+# Every stage that times the top reads these views, so each such stage is
+# redone when one of them changes
+RQS_TIMING_VIEWS := $(RQS_SENSOR) $(RQS_QBANK_VIEWS)
+
 RQS_THREADS  := 4
 RQS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(RQS_THREADS)
 
@@ -126,7 +130,8 @@ $(RQS_BUILD)/3_pdn.odb: $(RQS_BUILD)/pdn.stamp
 	$(RQS_OPENROAD) flow/rqs/pdn.tcl > $(RQS_LOGS)/3_pdn.log 2>&1
 
 $(RQS_BUILD)/place.stamp: $(RQS_BUILD)/3_pdn.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/place.tcl flow/rqs/scan_loops.tcl constraints/rqs_func.sdc
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/place.tcl flow/rqs/scan_loops.tcl constraints/rqs_func.sdc \
+	    $(RQS_TIMING_VIEWS)
 
 RQS_PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 RQS_IMAGE_LEFS   := $(RQS_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -144,21 +149,21 @@ $(RQS_BUILD)/4_place.odb: $(RQS_BUILD)/place.stamp
 
 $(RQS_BUILD)/cts.stamp: $(RQS_BUILD)/4_place.odb FORCE
 	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/cts.tcl constraints/rqs_func.sdc \
-	    $(RQS_SENSOR) $(RQS_QBANK_VIEWS)
+	    $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/5_cts.odb: $(RQS_BUILD)/cts.stamp
 	$(RQS_OPENROAD) flow/rqs/cts.tcl > $(RQS_LOGS)/5_cts.log 2>&1
 
 $(RQS_BUILD)/groute.stamp: $(RQS_BUILD)/5_cts.odb FORCE
 	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/groute.tcl \
-	    flow/rqs/groute_layers.tcl constraints/rqs_func.sdc
+	    flow/rqs/groute_layers.tcl constraints/rqs_func.sdc $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/6_groute.odb: $(RQS_BUILD)/groute.stamp
 	$(RQS_OPENROAD) flow/rqs/groute.tcl > $(RQS_LOGS)/6_groute.log 2>&1
 
 $(RQS_BUILD)/route.stamp: $(RQS_BUILD)/6_groute.odb FORCE
 	scripts/stamp $@ $< $(RQS_BUILD)/reports/6_groute_slack.txt $(RQS_COMMON) flow/rqs/stage.tcl \
-	    flow/rqs/route.tcl
+	    flow/rqs/route.tcl $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
 	$(RQS_OPENROAD) flow/rqs/route.tcl > $(RQS_LOGS)/6_route.log 2>&1
@@ -166,7 +171,8 @@ $(RQS_BUILD)/6_route.odb: $(RQS_BUILD)/route.stamp
 # The ECO stage's rules are in eco.mk
 
 $(RQS_BUILD)/final.stamp: $(RQS_BUILD)/6_eco.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/final.tcl constraints/rqs_func.sdc
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/final.tcl constraints/rqs_func.sdc \
+	    $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/6_final.odb: $(RQS_BUILD)/final.stamp
 	$(RQS_OPENROAD) flow/rqs/final.tcl > $(RQS_LOGS)/6_final.log 2>&1
