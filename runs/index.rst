@@ -104,6 +104,8 @@ rqs-place-14       99dec97   placement       +9.5       0          --        -- 
 rqs-cts-13         99dec97   clock tree      +0.8       0          -13.5     --        --       --           rqs_repairs.rst
 rqs-groute-28      99dec97   global route    +2.1       0          -19.5     0         --       --           rqs_repairs.rst
 rqs-route-14       99dec97   detailed route  --         --         --        --        --       --           rqs_repairs.rst
+qbank-route-8      97ee8f7   sign-off        -2.0       -2.0       +7.7      0         0        --           rqs_repairs.rst
+qbank-route-9      bff2ac3   sign-off        +8.4       0          +7.2      0         0        4,297        rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and

@@ -8,8 +8,9 @@ Repairs to a crossing, the derate, the abstract and the SDC
 
 Four faults in a design that had already been laid out were mended together,
 and both levels were rebuilt from the changed sources on an empty build
-folder (runs qbank-route-7 to rqs-groute-28 from commit 99dec97, then
-qbank-route-8 on from commit 97ee8f7, section 6). The earlier layouts, up to
+folder (runs qbank-route-7 to rqs-route-14 from commit 99dec97, then
+qbank-route-8 from commit 97ee8f7 and qbank-route-9 on from commit bff2ac3,
+sections 6 and 7). The earlier layouts, up to
 rqs-eco-11, came from sources without these repairs, and none of their
 databases was kept.
 
@@ -182,3 +183,46 @@ at freeze, and the rebuild was stopped in the top's detailed route
 again from the partition's floorplan::
 
     qbank outline: 92.654 x 81.120 um, core 92.610 x 80.460 um, cells 2183.0 um2, macros 1685.4 um2, utilisation 51.9%
+
+7. Partition setup on the fixed outline
+=======================================
+
+On the outline fixed at freeze the partition (qbank-route-8) missed setup
+at sign-off by 2.0 ps on the path from ``drain_ready`` to the drain gate
+enable of entry 2, the path of review finding R21::
+
+    slack setup/func/SS -0.001977 ns (at least 0), drain_ready to u_hit_queue.u_drain.g_entry[2].u_gate.u_icg/ENA; 1 of 8295 endpoints miss
+
+The flow's own figures show where the slack went. The global routes gave
++11.3 ps, the repair found no setup violation, legalisation and the
+incremental global route after hold repair left +5.5 ps, and the detailed
+route -2.2 ps. The repair on the global routes now aims 20 ps inside the
+limit. It reached +14.6 ps on that path, the incremental route left
++10.2 ps and the detailed route +5.5 ps:
+
+============================  ==================  ==================
+Figure at SS                  qbank-route-8       qbank-route-9
+============================  ==================  ==================
+global routes, before repair  +11.3 ps            +11.3 ps
+after repair                  +5.5 ps             +10.2 ps
+after detailed route          -2.2 ps             +5.5 ps
+sign-off setup                -2.0 ps             +8.4 ps
+sign-off hold at FF           +7.7 ps             +7.2 ps
+sign-off port skew            --                  55.1 ps (55.6 ps)
+sign-off verdict              FAIL (slack)        PASS
+============================  ==================  ==================
+
+The top's first stages on the partition of qbank-route-8 (rqs-place-15,
+rqs-cts-14) were stopped. The rerun on the partition of qbank-route-9
+showed that the top's placement stage did not list the partition's views
+among its inputs, so it kept the placement made with the earlier views.
+Every stage of the top that times the design now lists them, and the top
+was placed again (rqs-place-16).
+
+The partition's sign-off run of commit bff2ac3 gave::
+
+    SIGNOFF PASS qbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +8.4 ps at SS, hold +7.2 ps at FF, port skew 55.1 ps against
+55.6 ps, IR 0.65% (VDD) and 0.68% (VSS) and 42.8 mW. These slacks rest on
+the register file's typical view and are estimates.

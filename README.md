@@ -48,14 +48,17 @@ mended sources (commits 99dec97 to eb76845, record runs/rqs_repairs.rst):
   every budget stated against the clock port, and the read-back loads them
   in a plain OpenSTA session.
 
-The partition `qbank`, rebuilt from those sources, is routed, streamed to
-GDS and gets SIGNOFF PASS from the sign-off command (run qbank-route-7,
-commit 99dec97: setup +16.9 ps at SS, hold +7.3 ps at FF, port skew
-51.9 ps against 55.6 ps, IR 0.67% and 0.66%, 42.8 mW). Its slack rests on the register
-file's typical view derated by 10%, so it is an estimate.
+The partition `qbank`, rebuilt from those sources on the outline fixed at
+freeze, is routed, streamed to GDS and gets SIGNOFF PASS from the sign-off
+command (run qbank-route-9, commit bff2ac3: setup +8.4 ps at SS, hold
++7.2 ps at FF, port skew 55.1 ps against 55.6 ps, IR 0.65% and 0.68%,
+42.8 mW). Its slack rests on the register file's typical view derated by
+10%, so it is an estimate. Its setup repair on the global routes now aims
+20 ps inside the limit, after qbank-route-8 missed by 2.0 ps on the drain
+gate enables (runs/rqs_repairs.rst, section 7).
 
 The top `rqs` is being rebuilt from the same sources on the partition of
-commit 97ee8f7. The first rebuild, on a partition whose outline had moved
+qbank-route-9. The first rebuild, on a partition whose outline had moved
 with the smaller netlist, reached a global route with no overflow and
 setup +2.1 ps at SS (rqs-groute-28), and its detailed route passed pin
 access with the new sensor abstract before it was stopped.
@@ -78,15 +81,15 @@ rebuilt from. The outline fixed at freeze is 416.616 x 298.240 um
 partition's 92.654 x 81.120 um at 52% utilisation, 10 um channels, 8 um
 margins and the 120 um spine. The partition's floorplan holds that outline
 as fixed, so the smaller netlist of the rebuild fills 51.9% of its core
-(qbank-route-8), and 58% after routing.
+(qbank-route-9), and 58% after routing.
 
 The table gives the specification's targets against the measured figures,
 each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +16.9 ps signed off (estimate); rqs -30.0 ps at sign-off (output setup), -36.3 ps flat, before the repairs | qbank-route-7, rqs-final-10 |
-| Hold at FF | met | qbank +7.3 ps (estimate); rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat, before the repairs | qbank-route-7, rqs-final-10 |
+| Core clock, setup at SS | 1.111 ns met | qbank +8.4 ps signed off (estimate); rqs -30.0 ps at sign-off (output setup), -36.3 ps flat, before the repairs | qbank-route-9, rqs-final-10 |
+| Hold at FF | met | qbank +7.2 ps (estimate); rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat, before the repairs | qbank-route-9, rqs-final-10 |
 | Top port skew | at most 55.6 ps | 80.2 ps at SS | rqs-final-10 |
 | Top slew | 320 ps, clock 60 ps at TT | 774 pins over at SS; clock 76.9 ps at TT | rqs-final-10 |
 | Top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | rqs-route-10, rqs-final-10 |
@@ -95,13 +98,13 @@ each with the run that gave it.
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
-| qbank size | about 20,000 cells | 13,174 synthesised | qbank-route-7 |
+| qbank size | about 20,000 cells | 13,174 synthesised | qbank-route-9 |
 | rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
-| Partition utilisation | 52% | 52.0% sized, 58% routed | qbank-route-7 |
+| Partition utilisation | 52% | 51.9% sized, 58% routed | qbank-route-9 |
 | Top utilisation | none set | 57.0% after routing | rqs-final-10 |
 | SLVT share | at most 35% of cells | qbank 28.0% synthesised, rqs 21.7% placed | slvt_share (commit 99dec97), rqs-place-4 |
-| Partition IR drop | 1.0% of the 3% per rail | 0.67% (VDD), 0.66% (VSS) | qbank-route-7 |
+| Partition IR drop | 1.0% of the 3% per rail | 0.65% (VDD), 0.68% (VSS) | qbank-route-9 |
 | Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.48% (VDD), 1.32% (VSS); sensor 0.95% (VDD_SNS), 0.69% (VSS_SNS) | rqs-final-10 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
 | Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 19 | rqs-groute-19, rqs-route-10 |
