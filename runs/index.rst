@@ -106,6 +106,11 @@ rqs-groute-28      99dec97   global route    +2.1       0          -19.5     0  
 rqs-route-14       99dec97   detailed route  --         --         --        --        --       --           rqs_repairs.rst
 qbank-route-8      97ee8f7   sign-off        -2.0       -2.0       +7.7      0         0        --           rqs_repairs.rst
 qbank-route-9      bff2ac3   sign-off        +8.4       0          +7.2      0         0        4,297        rqs_repairs.rst
+rqs-place-15       97ee8f7   placement       +10.8      0          --        --        --       --           rqs_repairs.rst
+rqs-cts-14         97ee8f7   clock tree      -14.0      -14.0      -10.4     --        --       --           rqs_repairs.rst
+rqs-place-16       bff2ac3   placement       +12.1      0          --        --        --       --           rqs_repairs.rst
+rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     --        --       --           rqs_repairs.rst
+rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -191,7 +196,9 @@ to its global route, whose estimate its slack gives. rqs-access-1 is a trial of 
 gives the router's count with the mended abstract. qbank-route-7 to
 rqs-route-14 rebuild both levels from the repaired sources, with a partition
 outline derived again from the smaller netlist, and rqs-route-14 was stopped
-in its first pass once that was found (record, section 6). From
+in its first pass once that was found (record, section 6). rqs-place-15
+and rqs-cts-14 ran on the partition of qbank-route-8 and were stopped when
+it missed sign-off. rqs-place-16 to rqs-groute-29 run on qbank-route-9. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -226,3 +226,32 @@ The partition's sign-off run of commit bff2ac3 gave::
 with setup +8.4 ps at SS, hold +7.2 ps at FF, port skew 55.1 ps against
 55.6 ps, IR 0.65% (VDD) and 0.68% (VSS) and 42.8 mW. These slacks rest on
 the register file's typical view and are estimates.
+
+8. Top rebuild on the partition of qbank-route-9
+================================================
+
+The top was placed again on the partition of qbank-route-9 (rqs-place-16,
++12.1 ps), its clock tree built and repaired (rqs-cts-16) and globally
+routed (rqs-groute-29, commit bff2ac3):
+
+=========================  ===============================  ===============================
+Stage                      rqs-groute-28 (derived outline)  rqs-groute-29 (fixed outline)
+=========================  ===============================  ===============================
+placement                  +9.5 ps                          +12.1 ps
+clock tree, repaired       +0.8 ps SS, -13.5 ps FF          -10.4 ps SS, -11.9 ps FF
+repair on placement        +1.0 ps SS, +10.0 ps FF          -33.0 ps SS, +4.3 ps FF
+global route               +2.1 ps SS, -19.5 ps FF,         +22.5 ps SS, -14.9 ps FF,
+                           no overflow                      no overflow
+=========================  ===============================  ===============================
+
+The miss of -33.0 ps on the placement estimate is a single path of the bank
+scan chains, timed in functional mode, from ``scan_in[21]`` at x = 58.6 um
+on the south edge to ``u_bank3/scan_in[1]`` at x = 406.8 um on the north
+row's pin edge, about 557 um of Manhattan distance through four wire
+buffers (362 ps). The specification budgets the core scan chains for a
+flight of 317 um, but the pin plan puts every bank's scan ports between
+x = 20 um and the clock pins on the south edge, so the chains of the east
+banks fly much further. The global routes, which put the long wires on the
+upper layers, bring the path to +22.5 ps, and the route stage started
+from them (rqs-route-15). The flight that the pin plan gives the east banks
+is listed as a weakness until the pin plan follows the budget.
