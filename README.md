@@ -75,6 +75,25 @@ port skew (80.2 ps against 55.6 ps) and clock slew at TT (76.9 ps against
 hold, and its hand-off read-back missed the drain output budget by 8.4 ps
 at SS. Every miss stands on signoff/pending, with the run that gave it.
 
+Weaknesses known at this commit, none of them judged by a sign-off run of
+the current top:
+
+- the pin plan puts every bank's scan ports on the west half of the south
+  edge, so the chains of the east banks fly about 557 um against the 317 um
+  that the specification budgets; on the placement estimate the chain into
+  `u_bank3` missed by 33.0 ps, and on the global routes it meets by
+  22.5 ps (runs/rqs_repairs.rst, section 8);
+- the crossing's rule is held by its assertion in simulation; a mixed
+  capture cannot be seen at the ports of a zero-delay simulation, and the
+  bench fails on the assertion because the simulator stops the run;
+- the hand-off read-back times the ports against the Liberty models without
+  derates, since the models carry nominal delays, and the hand-off SDC
+  leave out the sensor's derates, which name an instance inside the unit;
+- the partition's port skew is 55.1 ps against its 55.6 ps limit;
+- the top's global route stage still gives the old M7 reason for the zero
+  capacity of M8, which the copy of the partition master has made
+  redundant.
+
 RTL freeze was declared at commit 1252f2f. Since then the RTL has changed
 twice: the assertion arm of commit b1d3cbd, which no netlist contains, and
 the crossing's clear of commit 99dec97 above, which both levels were
