@@ -406,7 +406,10 @@ bank status counters       clk to ring  held data with request and acknowledge
 =========================  ===========  =======================================
 
 Both ends of every data crossing are cleared by either reset, so neither end
-waits for a toggle that the other has forgotten. After either reset the ring
+waits for a toggle that the other has forgotten. The clear resets the toggles
+and the receiver's copy but leaves the sender's held data as it is, because
+the other end is cleared a few of its own cycles later and may still be
+capturing it. After either reset the ring
 registers are sent to the core again, and the counters are resent
 continuously.
 
