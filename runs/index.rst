@@ -111,6 +111,7 @@ rqs-cts-14         97ee8f7   clock tree      -14.0      -14.0      -10.4     -- 
 rqs-place-16       bff2ac3   placement       +12.1      0          --        --        --       --           rqs_repairs.rst
 rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     --        --       --           rqs_repairs.rst
 rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
+rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0         0        --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -198,7 +199,8 @@ rqs-route-14 rebuild both levels from the repaired sources, with a partition
 outline derived again from the smaller netlist, and rqs-route-14 was stopped
 in its first pass once that was found (record, section 6). rqs-place-15
 and rqs-cts-14 ran on the partition of qbank-route-8 and were stopped when
-it missed sign-off. rqs-place-16 to rqs-groute-29 run on qbank-route-9. From
+it missed sign-off. rqs-place-16 to rqs-route-15 run on qbank-route-9, and the slack of
+rqs-route-15 is that of the ECO stage's extraction of it. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -255,3 +255,29 @@ banks fly much further. The global routes, which put the long wires on the
 upper layers, bring the path to +22.5 ps, and the route stage started
 from them (rqs-route-15). The flight that the pin plan gives the east banks
 is listed as a weakness until the pin plan follows the budget.
+
+9. Detailed route of the rebuilt top
+====================================
+
+The detailed route rqs-route-15 found access to every pin, the sensor's
+included, and ended with no violation after pass 13, in 1 hour 54 minutes
+on fourteen threads. The violation count by pass was 30,987, 7,614, 6,577,
+889, 439, 231, 126, 72, 66, 72, 29, 25, 25 and 0. The ECO stage's
+extraction of it gave::
+
+    slow corner after detailed route, extracted: setup WNS 36.2 ps TNS 0.0 ps, hold WNS -12.6 ps TNS -88.9 ps
+    fast corner after detailed route, extracted: setup WNS 198.3 ps TNS 0.0 ps, hold WNS -21.9 ps TNS -274.4 ps
+    electrical after detailed route, extracted: 335 slew, 0 capacitance
+
+=====================  ==========================  ==========================
+Figure, extracted      rqs-route-13 (before the    rqs-route-15 (this
+                       repairs, commit 9ada5d5)    rebuild, commit bff2ac3)
+=====================  ==========================  ==========================
+router passes          16                          13
+setup at SS            +4.7 ps                     +36.2 ps
+hold at SS             -27.3 ps                    -12.6 ps
+hold at FF             -33.2 ps                    -21.9 ps
+slew misses            385                         335
+=====================  ==========================  ==========================
+
+These are the flow's figures before the ECO stage, not sign-off's.
