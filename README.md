@@ -58,12 +58,13 @@ command (run qbank-route-9, commit bff2ac3: setup +8.4 ps at SS, hold
 gate enables (runs/rqs_repairs.rst, section 7).
 
 The top `rqs` is being rebuilt from the same sources on the partition of
-qbank-route-9. Its global route has no overflow, setup +22.5 ps at SS and
-hold -14.9 ps at FF on the estimate (rqs-groute-29, commit bff2ac3), pin
-access found every sensor pin with the new abstract, and its detailed
-route rqs-route-15 had not ended when this status was written. The ECO
-stage, the final stage, the hand-off and the sign-off of the top have not
-run on the current sources.
+qbank-route-9. Its global route has no overflow (rqs-groute-29, commit
+bff2ac3), pin access found every sensor pin with the new abstract, and the
+detailed route rqs-route-15 ended with no violation after pass 13. Its
+extraction, before any ECO repair, gives setup +36.2 ps at SS, hold
+-12.6 ps at SS and -21.9 ps at FF, and 335 slew misses (runs/rqs_repairs.rst,
+section 9). The ECO stage, the final stage, the hand-off and the sign-off
+of the top have not run to their end on the current sources.
 
 The last sign-off run of the top, rqs-final-10 (commit 9443b33), judged
 a layout built before these repairs, from sources that no longer stand.
