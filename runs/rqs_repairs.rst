@@ -281,3 +281,17 @@ slew misses            385                         335
 =====================  ==========================  ==========================
 
 These are the flow's figures before the ECO stage, not sign-off's.
+
+The floorplan check of the routed top, run on the route stage's database,
+found every top shape on M1 to M5 inside the sensor's outline on its pin's
+own track::
+
+    PASS  sensor/top_shapes  0 top shapes on M1 to M5 inside the outline off a pin's track
+    rqs route floorplan check: 15 passed, 0 failed
+
+The ECO stage on it (rqs-eco-12) moved the far clock leaves and repaired
+slew, setup and hold on the extracted parasitics, with 718 cells new,
+resized or moved::
+
+    slow corner after repair, before routing: setup WNS 5.1 ps TNS 0.0 ps, hold WNS 22.9 ps TNS 0.0 ps
+    fast corner after repair, before routing: setup WNS 173.7 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps

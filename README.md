@@ -63,8 +63,12 @@ bff2ac3), pin access found every sensor pin with the new abstract, and the
 detailed route rqs-route-15 ended with no violation after pass 13. Its
 extraction, before any ECO repair, gives setup +36.2 ps at SS, hold
 -12.6 ps at SS and -21.9 ps at FF, and 335 slew misses (runs/rqs_repairs.rst,
-section 9). The ECO stage, the final stage, the hand-off and the sign-off
-of the top have not run to their end on the current sources.
+section 9). On that route the floorplan check finds no top shape inside
+the sensor's outline off a pin's own track. The ECO stage's repair on its
+parasitics reaches setup +5.1 ps at SS and hold +8.0 ps at FF before its
+route (rqs-eco-12). The ECO stage's route, the final stage, the hand-off
+and the sign-off of the top have not run to their end on the current
+sources.
 
 The last sign-off run of the top, rqs-final-10 (commit 9443b33), judged
 a layout built before these repairs, from sources that no longer stand.
