@@ -116,9 +116,9 @@ each with the run that gave it.
 |---|---|---|---|
 | Core clock, setup at SS | 1.111 ns met | qbank +8.4 ps signed off (estimate); rqs -30.0 ps at sign-off (output setup), -36.3 ps flat, before the repairs | qbank-route-9, rqs-final-10 |
 | Hold at FF | met | qbank +7.2 ps (estimate); rqs -30.8 ps at sign-off (-25.7 ps at SS), -30.8 ps flat, before the repairs | qbank-route-9, rqs-final-10 |
-| Top port skew | at most 55.6 ps | 80.2 ps at SS | rqs-final-10 |
-| Top slew | 320 ps, clock 60 ps at TT | 774 pins over at SS; clock 76.9 ps at TT | rqs-final-10 |
-| Top routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | rqs-route-10, rqs-final-10 |
+| Top port skew | at most 55.6 ps | 80.2 ps at SS, before the repairs | rqs-final-10 |
+| Top slew | 320 ps, clock 60 ps at TT | 774 pins over at SS, clock 76.9 ps at TT, before the repairs; 335 over on the rebuilt route before the ECO stage | rqs-final-10, rqs-route-15 |
+| Top routing, DRC, LVS | clean | 0 router violations after pass 13 on the rebuilt top; DRC and LVS pass before the repairs | rqs-route-15, rqs-final-10 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
@@ -128,13 +128,13 @@ each with the run that gave it.
 | rqs own logic | about 18,000 cells | 30,124 synthesised, 61,506 with scan, the clock tree, repair and taps | synthesis, rqs-cts-4 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
 | Partition utilisation | 52% | 51.9% sized, 58% routed | qbank-route-9 |
-| Top utilisation | none set | 57.0% after routing | rqs-final-10 |
+| Top utilisation | none set | 57.0% after routing | rqs-route-15 |
 | SLVT share | at most 35% of cells | qbank 28.0% synthesised, rqs 21.7% placed | slvt_share (commit 99dec97), rqs-place-4 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.65% (VDD), 0.68% (VSS) | qbank-route-9 |
-| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.48% (VDD), 1.32% (VSS); sensor 0.95% (VDD_SNS), 0.69% (VSS_SNS) | rqs-final-10 |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.48% (VDD), 1.32% (VSS); sensor 0.95% (VDD_SNS), 0.69% (VSS_SNS), before the repairs | rqs-final-10 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 19 | rqs-groute-19, rqs-route-10 |
-| Unit power, sustained workload | estimate | 364.5 mW at TT (343.3 mW in the partitions) | rqs-final-10 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 13 | rqs-groute-29, rqs-route-15 |
+| Unit power, sustained workload | estimate | 364.5 mW at TT (343.3 mW in the partitions), before the repairs | rqs-final-10 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
