@@ -102,8 +102,9 @@ proc regroup_far_leaves {late_mark far_span group_span} {
         if {!$placed} { lappend groups [list $feed [list $leaf]] }
     }
 
-    set master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    set changed {}
+    set master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set changed  {}
+    set old_nets {}
     set index 0
     foreach group $groups {
         lassign $group feed members
@@ -127,12 +128,26 @@ proc regroup_far_leaves {late_mark far_span group_span} {
             set old_net [$iterm getNet]
             $iterm disconnect
             $iterm connect $output
-            if {$old_net ni $changed} { lappend changed $old_net }
+            if {$old_net ni $old_nets} { lappend old_nets $old_net }
         }
         lappend changed $feed $output
         puts [format "clkbuf_regroup_%d on %s feeds %s" $index [$feed getName] \
             [join [lmap leaf $members {$leaf getName}] " "]]
         incr index
+    }
+
+    # A branch buffer whose leaves all moved drives nothing, and the detailed
+    # router finds no guide to the pin of a net with a driver alone
+    foreach net $old_nets {
+        set driver [$net getFirstOutput]
+        if {[load_count $net] || [llength [$net getBTerms]] || $driver eq "NULL"
+            || ![eco_is_buffer [$driver getInst]]} {
+            lappend changed $net
+            continue
+        }
+        puts "branch buffer [[$driver getInst] getName] left without a load, taken out"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
     }
     puts "far leaves moved: [llength $moves] under [llength $groups] new branch buffers"
     return $changed
