@@ -112,6 +112,7 @@ rqs-place-16       bff2ac3   placement       +12.1      0          --        -- 
 rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     --        --       --           rqs_repairs.rst
 rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
 rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0         0        --           rqs_repairs.rst
+rqs-eco-12         bff2ac3   ECO groute      -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -200,7 +201,10 @@ outline derived again from the smaller netlist, and rqs-route-14 was stopped
 in its first pass once that was found (record, section 6). rqs-place-15
 and rqs-cts-14 ran on the partition of qbank-route-8 and were stopped when
 it missed sign-off. rqs-place-16 to rqs-route-15 run on qbank-route-9, and the slack of
-rqs-route-15 is that of the ECO stage's extraction of it. From
+rqs-route-15 is that of the ECO stage's extraction of it. rqs-eco-12 is
+the ECO stage on rqs-route-15 up to its global route, whose estimate its
+slack gives; its detailed route stopped at its start on a clock buffer left
+without a load (record, section 9). From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -295,3 +295,21 @@ resized or moved::
 
     slow corner after repair, before routing: setup WNS 5.1 ps TNS 0.0 ps, hold WNS 22.9 ps TNS 0.0 ps
     fast corner after repair, before routing: setup WNS 173.7 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+
+Its global route, on the copy of the partition master as in the global
+route stage, ended without overflow::
+
+    slow corner after ECO global route: setup WNS -8.1 ps TNS -21.7 ps, hold WNS 4.2 ps TNS 0.0 ps
+    fast corner after ECO global route: setup WNS 170.9 ps TNS 0.0 ps, hold WNS 0.1 ps TNS 0.0 ps
+
+Its detailed route stopped at its start::
+
+    [ERROR DRT-0222] Pin wire13146/Y is not visited by any guide
+
+The clock correction had moved the far leaf ``clkbuf_leaf_92_clk_root4363_regs``
+off the wire buffer ``wire13146``, its only load, so the buffer drove a net
+with no load, which the global router gives no guide to the driver's pin.
+The clock ECO now takes out a branch buffer left without a load, with its
+net (commit 626af70). The ECO stage was started again from the clean route
+(rqs-eco-13), and neither its route nor the final stage had ended when this
+record was written.

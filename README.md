@@ -66,9 +66,14 @@ extraction, before any ECO repair, gives setup +36.2 ps at SS, hold
 section 9). On that route the floorplan check finds no top shape inside
 the sensor's outline off a pin's own track. The ECO stage's repair on its
 parasitics reaches setup +5.1 ps at SS and hold +8.0 ps at FF before its
-route (rqs-eco-12). The ECO stage's route, the final stage, the hand-off
-and the sign-off of the top have not run to their end on the current
-sources.
+route, and -8.1 ps at SS and +0.1 ps at FF on its global route without
+overflow (rqs-eco-12). Its detailed route stopped at its start on a clock
+branch buffer that the clock correction had left without a load, which the
+ECO stage now takes out (commit 626af70). The ECO stage was started again
+on that commit (rqs-eco-13). Its route, the final stage, the hand-off and
+the sign-off of the top have not run to their end on the current sources,
+and the top's figures in the table below that come from rqs-final-10 are of
+the layout before the repairs.
 
 The last sign-off run of the top, rqs-final-10 (commit 9443b33), judged
 a layout built before these repairs, from sources that no longer stand.
