@@ -164,7 +164,7 @@ levels, and ends with a line giving the passed and failed steps.
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
 | `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, scan flush of the final top |
-| `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF and Liberty against the port budgets, which must also fail on a damaged view |
+| `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF, Liberty and plain SDC of each mode and corner against the port budgets resolved on the final top, which must also fail on a damaged view and on copies of the committed constraints |
 | `make model` | the Murphi models (outside CI) |
 
 Each own check also runs on a damaged input, where it must fail, and make
