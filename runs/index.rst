@@ -113,6 +113,7 @@ rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     -- 
 rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
 rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0         0        --           rqs_repairs.rst
 rqs-eco-12         bff2ac3   ECO groute      -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
+rqs-eco-13         626af70   ECO groute      -6.9       -13.7      -0.6      0         --       --           rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -204,7 +205,9 @@ it missed sign-off. rqs-place-16 to rqs-route-15 run on qbank-route-9, and the s
 rqs-route-15 is that of the ECO stage's extraction of it. rqs-eco-12 is
 the ECO stage on rqs-route-15 up to its global route, whose estimate its
 slack gives; its detailed route stopped at its start on a clock buffer left
-without a load (record, section 9). From
+without a load (record, section 9). rqs-eco-13 is the ECO stage of commit
+626af70 on the same route up to its global route, whose estimate its slack
+gives. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -311,5 +311,12 @@ off the wire buffer ``wire13146``, its only load, so the buffer drove a net
 with no load, which the global router gives no guide to the driver's pin.
 The clock ECO now takes out a branch buffer left without a load, with its
 net (commit 626af70). The ECO stage was started again from the clean route
-(rqs-eco-13), and neither its route nor the final stage had ended when this
-record was written.
+(rqs-eco-13). It took the buffer out, moved 8 far leaves under 4 new branch
+buffers, and its global route ended without overflow::
+
+    branch buffer wire13146 left without a load, taken out
+    slow corner after ECO global route: setup WNS -6.9 ps TNS -13.7 ps, hold WNS 8.1 ps TNS 0.0 ps
+    fast corner after ECO global route: setup WNS 171.0 ps TNS 0.0 ps, hold WNS -0.6 ps TNS -0.6 ps
+
+Its detailed route passed pin access and started its first pass. Neither
+that route nor the final stage had ended when this record was written.

@@ -69,8 +69,10 @@ parasitics reaches setup +5.1 ps at SS and hold +8.0 ps at FF before its
 route, and -8.1 ps at SS and +0.1 ps at FF on its global route without
 overflow (rqs-eco-12). Its detailed route stopped at its start on a clock
 branch buffer that the clock correction had left without a load, which the
-ECO stage now takes out (commit 626af70). The ECO stage was started again
-on that commit (rqs-eco-13). Its route, the final stage, the hand-off and
+ECO stage now takes out (commit 626af70). The ECO stage started again
+on that commit (rqs-eco-13) took the buffer out and ends its global route
+without overflow at -6.9 ps setup at SS and -0.6 ps hold at FF on the
+estimate. Its route, the final stage, the hand-off and
 the sign-off of the top have not run to their end on the current sources,
 and the top's figures in the table below that come from rqs-final-10 are of
 the layout before the repairs.
