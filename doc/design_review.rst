@@ -90,7 +90,7 @@ R10   At a bump pitch of 40 um the second     medium    Quiet bump sites chosen 
       is 4.5 ohm of the 5.8 ohm per rail                wide, bumps modelled by their
       that 1% at 1.2 mA allows.                         pad footprint.
 R11   Head-only picking with four uniformly   medium    Stated as the writeback rule,     bench run workload, 3.25
-      random classes moves 8 x (1 -                     with two spare landing entries    records a cycle with random
+      random classes moves 8 x (1 -                     with three spare landing entries  records a cycle with random
       (7/8)^4), about 3.3 records a cycle,              to absorb conflicts.              classes and 4.00 with
       and not 4.                                                                          distinct ones
 R12   One part of the plan put the partition  low       Mid-way along the spine edge.     the floorplan check's pin
@@ -250,7 +250,7 @@ R30   With the channels empty, two passes     high      M8 is a global routing l
                                                         (rqs-groute-14).
 R31   A core reset loaded the temperature     high      The source clear resets only the  assertion held_data_steady
       crossing's held data with 0 at once,              request toggle and keeps the      in the crossing, bench run
-      while the ring end, cleared two to                held data (interface              resetcross
+      while the ring end, cleared two to                held data (interface              corereset
       three ring cycles later, could still              specification, section 5.4).
       be capturing it. TEMP could then load
       a mixture of the old code and 0 and
