@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl: rqs fill, supply hookup, final database and reports
+# final.tcl: rqs threshold swaps, fill, final database and reports
 # ============================================================================
 
 set timing_corners {slow fast}
@@ -13,6 +13,136 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+
+# ============================================================================
+# Threshold voltage swaps
+# ============================================================================
+
+# The last hold and slew misses of the ECO route are mended by swapping a
+# cell to another threshold voltage of the same footprint and pins, so the
+# route stands. A swap that does not help is undone.
+foreach corner {slow fast} {
+    read_spef -corner $corner build/rqs/6_eco_routed.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_corner_slack "ECO route, extracted"
+
+proc swap_threshold {inst_name steps} {
+    set master [get_property [get_cells $inst_name] ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    if {![dict exists $steps $flavour]} {
+        return ""
+    }
+    set target ${base}_ASAP7_75t_[dict get $steps $flavour]
+    if {[llength [get_lib_cells -quiet */$target]] == 0} {
+        return ""
+    }
+    replace_cell $inst_name $target
+    return $master
+}
+
+set slower      {SL L L R}
+set faster      {R L L SL}
+set hold_target 5.0
+set setup_floor 50.0
+set swaps       0
+
+# Hold: a cell on a path under the target, most setup slack first, is made
+# slower while its own setup slack stays above the floor
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $hold_target] {
+        set drivers {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                lappend drivers [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]]
+            }
+        }
+        lappend ends [list [get_full_name [get_property $path_end endpoint]] $drivers]
+    }
+    puts "hold pass $pass: [llength $ends] endpoints under $hold_target ps"
+    set progress 0
+    foreach end $ends {
+        lassign $end endpoint drivers
+        set ranked {}
+        foreach driver $drivers {
+            lassign $driver inst pin
+            lappend ranked [list $inst $pin [get_property [get_pins $pin] slack_max]]
+        }
+        foreach candidate [lsort -real -decreasing -index 2 $ranked] {
+            lassign $candidate inst pin setup
+            set hold [get_property [get_pins $endpoint] slack_min]
+            if {$hold >= $hold_target || $setup < $setup_floor} break
+            set old [swap_threshold $inst $slower]
+            if {$old eq ""} continue
+            set new_setup [get_property [get_pins $pin] slack_max]
+            set new_hold  [get_property [get_pins $endpoint] slack_min]
+            if {$new_setup < $setup_floor || $new_hold <= $hold} {
+                replace_cell $inst $old
+                continue
+            }
+            incr swaps
+            incr progress
+            puts [format "hold %s: %s %s to %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $endpoint \
+                $inst $old [get_property [get_cells $inst] ref_name] $hold $new_hold $setup $new_setup]
+        }
+    }
+    if {!$progress} break
+}
+
+# Slew: the driver of a pin over the limit is made faster while the hold
+# slack at its output stays above the target
+report_check_types -max_slew -violators > build/rqs/reports/6_final_slew_before.rpt
+set slew_pins {}
+set report [open build/rqs/reports/6_final_slew_before.rpt]
+foreach line [split [read $report] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        lappend slew_pins $pin_name
+    }
+}
+close $report
+puts "slew misses before the swaps: [llength $slew_pins]"
+set tried {}
+foreach pin_name $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $driver] != 1 || [get_full_name $driver] in $tried} continue
+    lappend tried [get_full_name $driver]
+    set inst [get_full_name [get_cells -of_objects $driver]]
+    for {set step 0} {$step < 2} {incr step} {
+        set misses [sta::max_slew_violation_count]
+        set old [swap_threshold $inst $faster]
+        if {$old eq ""} break
+        if {[get_property $driver slack_min] < $hold_target || [sta::max_slew_violation_count] >= $misses} {
+            replace_cell $inst $old
+            break
+        }
+        incr swaps
+        puts "slew $pin_name: $inst $old to [get_property [get_cells $inst] ref_name],\
+            misses $misses to [sta::max_slew_violation_count]"
+    }
+}
+puts "threshold voltage swaps: $swaps"
+
+# The worst slack kept through the swaps can be stale, so the design is
+# timed again from its parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner build/rqs/6_eco_routed.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_corner_slack "threshold voltage swaps"
+puts "electrical after threshold voltage swaps: [sta::max_slew_violation_count] slew"
 
 # ============================================================================
 # Fill and supplies
