@@ -113,7 +113,8 @@ rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     -- 
 rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
 rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0         0        --           rqs_repairs.rst
 rqs-eco-12         bff2ac3   ECO groute      -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
-rqs-eco-13         626af70   ECO groute      -6.9       -13.7      -0.6      0         --       --           rqs_repairs.rst
+rqs-eco-13         626af70   ECO route       +0.1       0          -10.7     0         0        --           rqs_repairs.rst
+rqs-final-11       74c0a7b   sign-off        +0.5       0          +5.2      0         0        69,788       rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -206,8 +207,10 @@ rqs-route-15 is that of the ECO stage's extraction of it. rqs-eco-12 is
 the ECO stage on rqs-route-15 up to its global route, whose estimate its
 slack gives; its detailed route stopped at its start on a clock buffer left
 without a load (record, section 9). rqs-eco-13 is the ECO stage of commit
-626af70 on the same route up to its global route, whose estimate its slack
-gives. From
+626af70 on the same route, whose global route estimated -6.9 ps at SS and
+-0.6 ps at FF, and its slack is that of its detailed route's extraction.
+rqs-final-11 is the final stage of commit 74c0a7b on it, with threshold
+voltage swaps, and its sign-off. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

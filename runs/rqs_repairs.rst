@@ -318,5 +318,117 @@ buffers, and its global route ended without overflow::
     slow corner after ECO global route: setup WNS -6.9 ps TNS -13.7 ps, hold WNS 8.1 ps TNS 0.0 ps
     fast corner after ECO global route: setup WNS 171.0 ps TNS 0.0 ps, hold WNS -0.6 ps TNS -0.6 ps
 
-Its detailed route passed pin access and started its first pass. Neither
-that route nor the final stage had ended when this record was written.
+Its detailed route and the final stage are in section 10.
+
+10. ECO route, threshold voltage swaps and sign-off of the top
+==============================================================
+
+The ECO stage's detailed route of rqs-eco-13 ended with no violation after
+pass 9, in 1 hour 43 minutes on fourteen threads. The violation count by
+pass was 31,042, 7,656, 7,201, 997, 227, 102, 41, 41 and 0. Its extraction
+gave::
+
+    slow corner after the ECO route, extracted: setup WNS 0.1 ps TNS 0.0 ps, hold WNS 20.5 ps TNS 0.0 ps
+    fast corner after the ECO route, extracted: setup WNS 172.6 ps TNS 0.0 ps, hold WNS -10.7 ps TNS -16.2 ps
+    electrical after the ECO route, extracted: 70 slew, 0 capacitance
+
+The two hold misses are shift paths into SI pins of the push registers,
+from an allocator register through two or three wire buffers. Any buffer
+or resize would have needed another route of about two hours. The final
+stage therefore now swaps cells to another threshold voltage, whose
+footprint and pin shapes are the same in the library's views, so that the
+route stands as it is (commit 74c0a7b). On a path that misses hold by less
+than 5 ps, the cell with the most setup slack is made slower while its own
+setup slack stays above 50 ps, and the driver of a pin over the slew limit
+is made faster while the hold slack at its output stays above 5 ps. A swap
+that does not help is undone. The stage made 15 swaps for hold on 11
+endpoints and 28 for slew::
+
+    hold u_push/push_write[4]$_SDFF_PP0_/SI: wire9438 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, hold -10.7 to -7.0 ps, setup 957.8 to 942.8 ps
+    hold u_push/push_write[4]$_SDFF_PP0_/SI: wire9437 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, hold -7.0 to -4.1 ps, setup 957.8 to 932.5 ps
+    hold u_push/push_write[4]$_SDFF_PP0_/SI: u_refill_alloc/head_rank[0][50]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -4.1 to 6.0 ps, setup 496.6 to 461.8 ps
+    slow corner after threshold voltage swaps: setup WNS 0.0 ps TNS 0.0 ps, hold WNS 20.5 ps TNS 0.0 ps
+    fast corner after threshold voltage swaps: setup WNS 172.6 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+    electrical after threshold voltage swaps: 34 slew
+
+Within the session, the worst setup slack read -559.9 ps after the swaps,
+while every reported path met. Timed again from the same parasitics, in the
+same session and in a new one, it was +0.0 ps, so the stage reads its
+parasitics and constraints again before it reports. The share of
+super-low threshold cells rose from 9,918 to 9,926 of 52,352.
+
+The sign-off run of the result (rqs-final-11, commit 74c0a7b, eight jobs)
+gave::
+
+    OPEN  electrical   7 of 13 items passed, 2245 s
+            fail slew/func/SS: 34 pins over; worst max_length7554/A 0.4149 ns (at most 0.32), output3005/A 0.4083 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed, 2246 s
+            fail pending/*: nothing fails under the pending row rqs:slack: remove the row
+    OPEN  clocks       14 of 16 items passed, 4266 s
+            fail slew/func/TT: 60.166 ps (at most 60), u_ring_top/ring_out_frame[20]$_SDFF_PP0_/CLK; 1 of 10107 pins over
+    SIGNOFF FAIL rqs (not signed off): 26 passed; failed: slack; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup and hold pass in both modes at all three corners, so the slack
+check failed only on its pending row, which has been removed. The figures
+against the last sign-off of the top, before the repairs, are these.
+
+=====================  ==========================  ==========================
+Sign-off figure        rqs-final-10 (before the    rqs-final-11 (this
+                       repairs, commit 9443b33)    rebuild, commit 74c0a7b)
+=====================  ==========================  ==========================
+setup at SS            -30.0 ps                    +0.5 ps
+hold at SS             -25.7 ps                    +18.9 ps
+hold at FF             -30.8 ps                    +5.2 ps
+port skew at SS        80.2 ps                     55.4 ps (limit 55.6 ps)
+slew misses, SS        774                         34
+slew misses, TT / FF   254 / 197                   6 / 2
+clock slew at TT       76.9 ps                     60.166 ps (limit 60 ps)
+IR drop                1.48%                       1.46%
+DRC, LVS               pass                        pass (0 violations)
+power, TT              364.5 mW                    364.5 mW
+=====================  ==========================  ==========================
+
+The slack figures at the partitions rest on the register file's typical
+view and are estimates.
+
+The 34 slew misses at SS are of three kinds. Thirteen are the inputs of
+the output buffers of drain_hit[128] to drain_hit[176] and drain_valid[1],
+driven straight from ``u_bank1``'s output pins by the partition's own
+output cells. Nineteen are in ``u_refill_out``, at skid and output
+registers of slot 6, their multiplexer inputs and small drivers, and one is
+the output buffer of refill_task_data[1736]. For example ``net3005`` runs
+about 121 um from ``u_refill_out/_10037_`` (INVx1) to that buffer at the west
+edge, and reaches 408 ps. The last is the wire buffer ``max_length7554``
+in the push logic. A faster threshold voltage was tried on each driver of
+the top's own and kept only where it cleared a pin. The rest need a larger
+cell or a buffer, which changes the route. The clock slew miss is
+0.17 ps on one ring clock leaf at TT. Neither was mended in this run.
+
+The project's own checks were run on rqs-final-11. The floorplan check of
+the routed top, the scan flush of all 45 chains, the sensor's quiet supply
+(0.954% and 0.693% against 1%), the sensor interface at SS and FF and the
+hand-off read-back of LEF, Liberty and the plain SDC files at all three
+corners pass, and each fails on its damaged input. Flat timing fails at
+SS::
+
+    SS FAIL  setup -37.2 ps (TNS -134.5)  hold +16.6 ps (TNS +0.0)  clk -37.2/+16.6  ring_clk +4441.1/+28.5  into -37.2/+87.1  out +318.1/+51.0  inside +300.6/+31.3 (alone +31.3, worst endpoint loss -0.2)  214 s 2.7 GB
+    TT PASS  setup +124.5 ps (TNS +0.0)  hold +12.4 ps (TNS +0.0)  clk +124.5/+12.4  ring_clk +4548.0/+14.2  into +202.4/+57.2  out +502.9/+37.0  inside +535.3/+16.4 (alone +16.4, worst endpoint loss -0.2)  209 s 2.7 GB
+    FF PASS  setup +172.3 ps (TNS +0.0)  hold +5.1 ps (TNS +0.0)  clk +172.3/+5.1  ring_clk +4618.9/+7.1  into +347.9/+36.3  out +615.2/+21.6  inside +659.1/+7.2 (alone +7.2, worst endpoint loss -0.6)  194 s 2.7 GB
+
+All six misses run from ``u_refill_out/stall`` into ``u_bank3``, to the
+enables of the six prefetch clock gates, from -12.1 ps to -37.2 ps. The
+top drives the pin through four wire buffers, the last of which carries
+69.5 fF. Inside the partition the first buffer, ``_11689_``, lies about
+46 um from the pin at the south edge, and the edge there is 399.4 ps after
+133.8 ps of wire::
+
+    69.5   27.4   61.8  867.5 v wire9384/Y (BUFx16f_ASAP7_75t_R)
+          399.4  133.8 1001.3 v u_bank3/_11689_/A (BUFx2_ASAP7_75t_SL)
+     9.4   57.7   84.3 1085.6 v u_bank3/_11689_/Y (BUFx2_ASAP7_75t_SL)
+
+The partition's Liberty view gives ``stall`` a scalar setup of 274.8 ps,
+found with an ideal edge at the pin, so the sign-off of the top, which
+times the partitions by that view, cannot see the slow edge inside and
+passes the same paths. The edge of 399.4 ps is also over the 320 ps slew
+limit at a pin that neither level's sign-off checks, since it lies on a
+net that the two levels share. It was not mended in this run.
