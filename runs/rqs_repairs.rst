@@ -333,7 +333,8 @@ gave::
     electrical after the ECO route, extracted: 70 slew, 0 capacitance
 
 The two hold misses are shift paths into SI pins of the push registers,
-from an allocator register through two or three wire buffers. Any buffer
+from an allocator register and a refill output register through two and
+three wire buffers. Any buffer
 or resize would have needed another route of about two hours. The final
 stage therefore now swaps cells to another threshold voltage, whose
 footprint and pin shapes are the same in the library's views, so that the
@@ -430,5 +431,6 @@ The partition's Liberty view gives ``stall`` a scalar setup of 274.8 ps,
 found with an ideal edge at the pin, so the sign-off of the top, which
 times the partitions by that view, cannot see the slow edge inside and
 passes the same paths. The edge of 399.4 ps is also over the 320 ps slew
-limit at a pin that neither level's sign-off checks, since it lies on a
-net that the two levels share. It was not mended in this run.
+limit, at a pin that the partition's sign-off times with its own driving
+cell at the port and the top's sign-off does not see. It was not mended in
+this run.

@@ -77,8 +77,8 @@ Of the project's own checks on rqs-final-11, these pass: the floorplan
 check of the routed top (no top shape inside the sensor's outline off a pin's track),
 scan flush of all 45 chains, the sensor's quiet supply (0.954% and 0.693%
 against 1%), the hand-off read-back of LEF, Liberty and plain SDC at all
-three corners, and the sensor interface at SS and FF. Each also fails on
-its damaged input. Flat timing fails at SS, by 37.2 ps on six paths from
+three corners, the sensor interface at SS and FF, and `make checks` on
+both levels' databases. Each also fails on its damaged input. Flat timing fails at SS, by 37.2 ps on six paths from
 the refill output's stall register into `u_bank3`'s prefetch clock gates.
 The partition's Liberty view gives that input a setup found with an ideal
 edge, while the top's long stall net reaches the partition's first buffer
@@ -104,7 +104,8 @@ Weaknesses known at this commit:
 - the top times the partitions by Liberty views whose input setups are
   scalars found with ideal edges, so a slow edge at a partition pin is
   seen only by flat timing, and the slew inside a partition of a net
-  that both levels share is checked by neither level's sign-off;
+  that both levels share is checked only with the partition's own driving
+  cell at its port;
 - the port skews of the partition and the top are 55.1 ps and 55.4 ps
   against the 55.6 ps limit;
 - the final stage's threshold voltage swaps rely on the library giving each
