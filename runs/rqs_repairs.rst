@@ -370,8 +370,14 @@ gave::
     SIGNOFF FAIL rqs (not signed off): 26 passed; failed: slack; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 Setup and hold pass in both modes at all three corners, so the slack
-check failed only on its pending row, which has been removed. The figures
-against the last sign-off of the top, before the repairs, are these.
+check failed only on its pending row, which has been removed. With the row
+gone, the slack check run alone on the same results (its own output
+folder) gave::
+
+    PASS  slack        30 of 30 items passed, 1077 s
+
+The figures against the last sign-off of the top, before the repairs, are
+these.
 
 =====================  ==========================  ==========================
 Sign-off figure        rqs-final-10 (before the    rqs-final-11 (this
