@@ -10,6 +10,7 @@ export TMPDIR := /tmp
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
         check-floorplan-rqs-route \
         check-placed-qbank check-placed-rqs check-sensor-ir check-sensor-interface check-flat-timing \
+        check-partition-edges \
         check-scan-rqs signoff-qbank signoff-rqs FORCE
 .DEFAULT_GOAL := all
 
@@ -147,6 +148,21 @@ check-flat-timing:
 	! scripts/flat_timing --corners FF --bank-spef-dir $(FLAT_DAMAGED) \
 	    --work build/checks/flat_timing/damaged_run
 
+# Edges at every partition input in all eight placements, from the sign-off
+# runs' parasitics, against the budget's driving cell with its own input at
+# the slew limit. The damaged run raises the resistance of the net into
+# u_bank3/stall a thousandfold at SS.
+EDGES_DAMAGED := build/checks/partition_edges/damaged
+
+check-partition-edges:
+	scripts/partition_edges
+	rm -rf $(EDGES_DAMAGED)
+	mkdir -p $(EDGES_DAMAGED)
+	scripts/spef_scale $(SIGNOFF_OUT)/rqs/parasitics/SS.spef u_bank3/stall 1000 $(EDGES_DAMAGED)/SS.spef
+	! scripts/partition_edges --corners SS --top-spef-dir $(EDGES_DAMAGED) --work $(EDGES_DAMAGED)/work \
+	    | tee $(EDGES_DAMAGED)/report.txt
+	grep -q ' pin  *u_bank3/stall$$' $(EDGES_DAMAGED)/report.txt
+
 # Scan flush of the final top with the partitions' chains spliced in at
 # their scan ports. The damaged runs cut one top chain and one partition chain.
 SCAN_RQS_CHAINS := --chains build/rqs/scan_chains.txt \
@@ -181,7 +197,8 @@ signoff: views
 	status=0; \
 	$(MAKE) signoff-qbank || status=1; \
 	$(MAKE) signoff-rqs || status=1; \
-	$(MAKE) checks check-sensor-ir check-sensor-interface check-flat-timing check-scan-rqs \
+	$(MAKE) checks check-sensor-ir check-sensor-interface check-flat-timing check-partition-edges \
+	    check-scan-rqs \
 	    || status=1; \
 	exit $$status
 

@@ -16,6 +16,7 @@ set corner [setting CORNER SS]
 set out    [setting OUT build/checks/flat_timing/$corner/$level]
 file mkdir $out
 
+source [file join [file dirname [info script]] sta_common.tcl]
 sta::set_thread_count [setting THREADS 4]
 suppress_msg 1212
 
@@ -122,15 +123,7 @@ if {[catch {
 
 # The partitions are read from their netlists, so qbank has no Liberty view
 # here. The register file has one typical view, derated below.
-set cell_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour {LVT RVT SLVT} {
-    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend libraries $cell_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_${release}.lib.gz
-    }
-    lappend libraries $cell_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-}
-lappend libraries $cell_dir/fakeregfile_128x64.lib
+set libraries [cell_libraries $corner]
 if {$level eq "rqs"} {
     lappend libraries views/tdsensor_[string tolower $corner].lib
 }
@@ -235,26 +228,10 @@ if {$level eq "rqs"} {
     read_parasitics qbank $bank_spef
 }
 
-# Every driver of a net with a load must have its whole net annotated. The
-# clock tree's dummy loads drive no net.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [split [sta::redirect_string_end] \n]
-
-set missing [dict create]
-set section ""
-set listed 0
-foreach line $annotation {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
-        set section [expr {$partial eq "" ? "unannotated" : "partially annotated"}]
-        incr listed $count
-        continue
-    }
-    if {$section eq "" || ![regexp {^ (\S.*)$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} continue
-    set copy [expr {[regexp {^u_bank([0-7])/} $name -> bank] ? "u_bank$bank" : $level}]
-    dict lappend missing [list $copy $section] $name
+# Every driver of a net with a load must have its whole net annotated
+if {[catch {unannotated_drivers $level} missing]} {
+    fail $missing
+    set missing [dict create]
 }
 set unannotated 0
 dict for {key names} $missing {
@@ -263,9 +240,6 @@ dict for {key names} $missing {
     fail "$copy: [llength $names] $section drivers, first: [join [lrange $names 0 2] {, }]"
 }
 figure drivers_not_annotated $unannotated
-if {$listed == 0 && [llength $annotation] < 2} {
-    fail "no parasitic annotation report"
-}
 
 # ============================================================================
 # Constraints
