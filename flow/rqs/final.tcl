@@ -18,15 +18,15 @@ set block [ord::get_db_block]
 # Threshold voltage swaps
 # ============================================================================
 
-# The last hold and slew misses of the ECO route are mended by swapping a
-# cell to another threshold voltage of the same footprint and pins, so the
-# route stands. A swap that does not help is undone.
+# The last setup, hold and slew misses of the routed top are mended by
+# swapping a cell to another threshold voltage of the same footprint and
+# pins, so the route stands. A swap that does not help is undone.
 foreach corner {slow fast} {
     read_spef -corner $corner build/rqs/6_eco_routed.spef
 }
 read_flow_constraints
 set_propagated_clock [all_clocks]
-report_corner_slack "ECO route, extracted"
+report_corner_slack "detailed route, extracted"
 
 proc swap_threshold {inst_name steps} {
     set master [get_property [get_cells $inst_name] ref_name]
@@ -44,18 +44,19 @@ proc swap_threshold {inst_name steps} {
     return $master
 }
 
-set slower      {SL L L R}
-set faster      {R L L SL}
-set hold_target 5.0
-set setup_floor 50.0
-set swaps       0
+set slower       {SL L L R}
+set faster       {R L L SL}
+set hold_target  5.0
+set setup_target 3.0
+set setup_floor  50.0
+set swaps        0
 
-# Hold: a cell on a path under the target, most setup slack first, is made
-# slower while its own setup slack stays above the floor
-for {set pass 1} {$pass <= 10} {incr pass} {
+# Endpoints under a slack mark, each with the cells and output pins of its
+# worst path
+proc paths_under {side scene count mark} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-                          -endpoint_path_count 1 -slack_max $hold_target] {
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count $count \
+                          -endpoint_path_count 1 -slack_max $mark] {
         set drivers {}
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
@@ -65,6 +66,51 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         }
         lappend ends [list [get_full_name [get_property $path_end endpoint]] $drivers]
     }
+    return $ends
+}
+
+# Setup: a cell on a path under the target, from the start of the path, is
+# made faster while the hold slack at its output stays above the hold target.
+# A setup endpoint can be an output port.
+proc endpoint_setup {name} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports $name]
+    }
+    get_property $object slack_max
+}
+
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends [paths_under max slow 100 $setup_target]
+    puts "setup pass $pass: [llength $ends] endpoints under $setup_target ps"
+    set progress 0
+    foreach end $ends {
+        lassign $end endpoint drivers
+        foreach driver $drivers {
+            lassign $driver inst pin
+            set setup [endpoint_setup $endpoint]
+            if {$setup >= $setup_target} break
+            set old [swap_threshold $inst $faster]
+            if {$old eq ""} continue
+            set new_setup [endpoint_setup $endpoint]
+            set new_hold  [get_property [get_pins $pin] slack_min]
+            if {$new_setup <= $setup || $new_hold < $hold_target} {
+                replace_cell $inst $old
+                continue
+            }
+            incr swaps
+            incr progress
+            puts [format "setup %s: %s %s to %s, setup %.1f to %.1f ps" $endpoint \
+                $inst $old [get_property [get_cells $inst] ref_name] $setup $new_setup]
+        }
+    }
+    if {!$progress} break
+}
+
+# Hold: a cell on a path under the target, most setup slack first, is made
+# slower while its own setup slack stays above the floor
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends [paths_under min fast 200 $hold_target]
     puts "hold pass $pass: [llength $ends] endpoints under $hold_target ps"
     set progress 0
     foreach end $ends {
