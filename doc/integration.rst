@@ -456,13 +456,21 @@ ring scan chain
 
 Every input's minimum delay is 15 ps, a top register's fastest
 clock-to-output with no flight, and every output's is 0. In shift mode every
-port takes 3,300 ps in and out.
+port takes 3,300 ps in and out. Every input is timed behind a
+``BUFx2_ASAP7_75t_R`` driving cell, and the top drives each partition input
+with a buffer beside the pin so that the edge there is no slower than that
+cell gives (specification, section 9.2). The project's edge check compares
+the edge at every input pin and at the partition's cells behind it with
+that bound and with the 320 ps slew limit, in all eight placements and at
+every corner.
 
 The partition's sign-off met every budget, with a worst setup slack of
-+14.7 ps at the slow corner and a worst hold slack of +7.2 ps at the fast
-corner over all paths (qbank-route-5). The worst slack of each group has not
++8.4 ps at the slow corner and a worst hold slack of +7.2 ps at the fast
+corner over all paths (qbank-route-9). The worst slack of each group has not
 been broken down. Flat timing across the eight placements, which checks the
-top's side of every budget, last ran on the clean route (rqs-final-10): it
-fails on the top's own paths (setup -36.3 ps at SS, hold -30.8 ps at FF,
-ring_clk hold -8.7 ps at FF), while every path through a partition keeps
-its slack (+7.2 ps hold at FF inside the partitions).
+top's side of every budget, last ran on rqs-final-12. Every path into,
+out of and inside a partition meets (+39.1 ps setup into the partitions at
+SS, +5.0 ps hold at FF), and five paths from the unit's input ports miss
+setup at SS, by up to 33.2 ps. The edge check on the same run finds every
+edge at a partition input within 33.5 ps at SS, and 171 of them slower than
+the driving cell's bound by up to 8.8 ps.

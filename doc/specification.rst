@@ -779,6 +779,19 @@ of every crossing are timed from the same mean arrival. The budgets as
 constrained, and how far they have been checked, are given in the
 integration notes, section 10.
 
+The partition times every input as if a ``BUFx2_ASAP7_75t_R`` drove its pin,
+which its constraints give as the driving cell of every input. The top holds
+that edge in all eight placements with a buffer of its own beside each
+partition input, which drives the pin alone: a ``BUFx4f_ASAP7_75t_SL`` for
+data and a ``BUFx8_ASAP7_75t_L`` clock buffer for ``clk`` and ``ring_clk``.
+The top's net into each such buffer is held to the 320 ps slew limit like
+any other top net. Before the buffers are placed, the flow repairs to
+250 ps each net that exceeds that on the extraction of the routed top. The
+edge at every partition input pin, and
+at the partition's cells on the net behind it, must be no slower than the
+driving cell gives there with its own input at the 320 ps limit, and never
+over that limit. The ``bank_index`` strap is tied at the top and has no edge.
+
 10. Clock tree
 ==============
 
@@ -795,7 +808,11 @@ Each partition's insertion delay from its clock pin to its registers is
 measured on its routed database, and section 12.1 gives the figures. The
 top taps each partition pin earlier by
 that amount, so that partition and top registers on port paths meet within
-the sign-off window around the mean arrival. ``ring_clk`` follows the same
+the sign-off window around the mean arrival. A clock buffer beside each
+partition clock pin follows the tap (section 9.2). It was added after the
+tree was built, so the partitions' clock pins are reached 36 to 38 ps later
+at SS than the tap allowed for, and their ``ring_clk`` pins 48 to 64 ps
+later. ``ring_clk`` follows the same
 route with a tree of its own at low priority. In shift mode both clocks run
 at 100 MHz and the clock gates are held open by ``scan_en``.
 
@@ -1148,11 +1165,9 @@ once, with its port budgets, and ``rqs`` with the eight partitions as
 hardened blocks. Both
 modes (``func`` and ``shift``) are timed at the slow and fast corners with
 extracted parasitics. Project scripts cover flat timing across both levels
-from the final netlists and parasitics, the utilisation, channel widths and
-pin sides, the SLVT share, the sensor's quiet IR drop, a scan shift
-simulation through every chain and a short four-state simulation in which no
-control output is unknown after reset. Until the whole run passes, every miss
-stands on the pending list with its figure. The partition has been through
-the sign-off command, and at its first run every check passed except the
-record of its figures. The top's sign-off, flat timing across both levels
-and the sensor's quiet IR check have not yet been run.
+from the final netlists and parasitics, the edges at every partition input
+(section 9.2), the utilisation, channel widths and pin sides, the SLVT
+share, the sensor's quiet IR drop, a scan shift simulation through every
+chain and a short four-state simulation in which no control output is
+unknown after reset. Until the whole run passes, every miss stands on the
+pending list with its figure. The README gives the state of each level.

@@ -115,6 +115,8 @@ rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0  
 rqs-eco-12         bff2ac3   ECO groute      -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
 rqs-eco-13         626af70   ECO route       +0.1       0          -10.7     0         0        --           rqs_repairs.rst
 rqs-final-11       74c0a7b   sign-off        +0.5       0          +5.2      0         0        69,788       rqs_repairs.rst
+rqs-bound-1        95141fa   boundary route  -18.4      -18.4      -10.9     0         1        --           rqs_repairs.rst
+rqs-final-12       95141fa   sign-off        +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -210,7 +212,12 @@ without a load (record, section 9). rqs-eco-13 is the ECO stage of commit
 626af70 on the same route, whose global route estimated -6.9 ps at SS and
 -0.6 ps at FF, and its slack is that of its detailed route's extraction.
 rqs-final-11 is the final stage of commit 74c0a7b on it, with threshold
-voltage swaps, and its sign-off. From
+voltage swaps, and its sign-off. rqs-bound-1 is the boundary stage of
+commit 95141fa on rqs-eco-13, which buffers every partition input and
+routes the top again; its slack is that of its detailed route's extraction
+and its DRC column gives the router's count at the end of the stage.
+rqs-final-12 is the final stage on it, with threshold voltage swaps for
+setup as well, and its sign-off. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -440,3 +440,166 @@ passes the same paths. The edge of 399.4 ps is also over the 320 ps slew
 limit, at a pin that the partition's sign-off times with its own driving
 cell at the port and the top's sign-off does not see. It was not mended in
 this run.
+
+11. Partition input edges
+=========================
+
+Flat timing of rqs-final-11 showed that the top reached some partition
+inputs with edges far slower than the partition's budget assumed. The
+partition times every input behind a ``BUFx2_ASAP7_75t_R`` driving cell,
+and neither level compared the edge that the top delivers with that cell.
+A check of the edges at every partition input in all eight placements was
+added first (commit e2402c4). It takes the edge that the driving cell gives
+at each pin and at the partition's cells behind it, with its own input at
+the 320 ps slew limit, as the bound, and compares it with the edge at the
+pin (the top with the partition's view) and at those cells (flat). On
+rqs-final-11 it fails at every corner, at SS with 10,932 misses::
+
+    corner    inputs  tied   pins  cells  misses  verdict
+    SS          5496    24   5472   5480   10932  FAIL
+        over    edge  budget  where                             pin
+       382.5   406.6    24.1  cell on push_task_a[59]           u_bank4/hold4087/A
+       382.4   406.5    24.1  pin                               u_bank4/push_task_a[59]
+
+Among them is ``u_bank3/stall`` at 392.0 ps against 62.7 ps. The budget
+for a typical input is about 24 ps at SS, since the partition's own input
+buffer stands at most pins, while the top delivered over 100 ps at 3,978
+of the 5,472 driven pins and over 320 ps at 41, which no slew check saw.
+
+The mend is a boundary stage between the ECO route and the final stage
+(rqs-bound-1, commit 95141fa). On the ECO route's extraction it repairs
+every top net that reaches a partition input with an edge over 250 ps,
+then puts a buffer beside each partition input to drive the pin alone, a
+``BUFx4f_ASAP7_75t_SL`` for data and a ``BUFx8_ASAP7_75t_L`` for the
+clocks. The repair places its buffers by its own estimate of each net,
+which gave a median of 0.61 of the extracted edge at those pins, so it ran
+with the signal wire resistance and capacitance raised 1.6 times. It added
+610 buffers on 409 of the 456 nets. The 5,472 boundary buffers stand on
+average 6.2 um from their pins, at most 15.2 um. An incremental global
+route of the 6,616 nets with changed pins had not ended after 27 minutes,
+so every wire is taken out and the top is routed again from new guides, as
+in the ECO stage. The global route ended without overflow and estimated
+setup -4.8 ps at SS and hold +0.1 ps at FF. It also estimated 211 buffer
+inputs over 250 ps, worst 482.5 ps before ``u_bank0/push_task_b[112]``,
+which was not acted on.
+
+The detailed route took 2 hours 8 minutes on fourteen threads. The
+violation count by pass was 30,623, 8,245, 7,444, 909, 336, 72, 22, 21, 21,
+4 and then 1 from pass 11 to pass 40. The last marker is an M6 spacing
+between ``net304`` and ``u_bank1``'s obstruction at x 203.39 um, y 226.3 um,
+where the net from the north port buffer ``input304`` runs down the channel
+along the partition's east edge. Its extraction gave::
+
+    slow corner after partition input buffers, extracted: setup WNS -18.4 ps TNS -18.4 ps, hold WNS 14.2 ps TNS 0.0 ps
+    fast corner after partition input buffers, extracted: setup WNS 180.8 ps TNS 0.0 ps, hold WNS -10.9 ps TNS -25.7 ps
+    electrical after partition input buffers, extracted: 117 slew, 0 capacitance
+
+The setup miss is the scan input ``scan_in[41]`` into ``u_bank7``, where the
+repair had put three ``BUFx2`` in series (97.6 ps and 129.1 ps for two of
+them). The final stage now also swaps threshold voltages for setup, on
+paths under 3 ps, while the hold slack at the swapped cell's output stays
+above 5 ps. A trial that routed ``net304`` again on its own, with every
+other wire kept, stopped in the router's first pass on DRT-1231 (no access
+point at an SE pin of a landing FIFO register that had not been touched),
+so the marker stays. The final stage (rqs-final-12) gave::
+
+    slow corner after threshold voltage swaps: setup WNS 3.6 ps TNS 0.0 ps, hold WNS 14.2 ps TNS 0.0 ps
+    fast corner after threshold voltage swaps: setup WNS 180.8 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+    electrical after threshold voltage swaps: 65 slew
+
+Of the 65 slew misses, 22 are at boundary buffer inputs, 28 in
+``u_refill_out``, 9 at output buffers, 5 at ``max_length`` wire buffers and
+1 at another wire buffer. The worst boundary input is
+``u_bank0/push_task_b[112]``'s at 482.4 ps, the net whose edge at the pin
+was 245.8 ps on the ECO route and so was not repaired. The global route's
+estimate had given 482.5 ps there, so the nets into the boundary buffers
+must be repaired on the global route's estimate, before the detailed
+route.
+
+The edge check on rqs-final-12 and the sign-off parasitics gave::
+
+    corner    inputs  tied   pins  cells  misses  verdict
+    SS          5496    24   5472   5480     171  FAIL
+    TT          5496    24   5472   5480     313  FAIL
+    FF          5496    24   5472   5480    1894  FAIL
+        over    edge  budget  where                             pin
+         8.8    33.5    24.7  pin                               u_bank0/push_task_b[112]
+         8.7    33.5    24.8  cell on push_task_b[112]          u_bank0/input408/A
+
+Every edge at a partition input is now within 33.5 ps at SS, and
+``u_bank3/stall`` is within its bound. The remaining misses are the
+buffer's stub and its slow input against a bound with no wire at all,
+worst 8.8 ps at SS and 11.2 ps at FF, on the ``push_*`` inputs above all.
+A stronger buffer or a shorter stub is needed there. The partitions'
+clock pins are now reached 36 to 38 ps later at SS for ``clk`` and 48 to
+64 ps later for ``ring_clk``, with edges of about 21 ps instead of 61 to
+127 ps.
+
+The sign-off run of the result (rqs-final-12, commit 95141fa, twelve jobs,
+94 minutes) gave::
+
+    OPEN  electrical   7 of 13 items passed, 1623 s
+            fail slew/func/SS: 65 pins over; worst boundary_buf_40520637/A 0.4824 ns (at most 0.32), max_length7554/A 0.4806 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 1624 s
+    PASS  drc          3 of 3 items passed, 3465 s
+    OPEN  clocks       15 of 16 items passed, 3506 s
+            fail port_skew/func/SS/clk: 0.064007 ns (at most 0.05555), u_push/occupancy[1]$_SDFF_PP0_/CLK at 0.5298, mean 0.4658; 9 of 6036 port registers over
+    PASS  lvs          7 of 7 items passed, 4005 s
+    PASS  ir           4 of 4 items passed, 4988 s
+    FAIL  routing      5 of 6 items passed, 5656 s
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_bank1 and net304 at 203.425 229.932 um
+    SIGNOFF FAIL rqs (not signed off): 26 passed; failed: routing; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing on the sign-off parasitics gave::
+
+    SS FAIL  setup -33.2 ps (TNS -48.5)  hold +28.7 ps (TNS +0.0)  clk -33.2/+28.7  ring_clk +4424.2/+31.7  into +39.1/+85.1  out +275.6/+71.6  inside +303.8/+31.3 (alone +31.3, worst endpoint loss -0.1)  230 s 2.7 GB
+    TT PASS  setup +111.2 ps (TNS +0.0)  hold +13.1 ps (TNS +0.0)  clk +111.2/+13.1  ring_clk +4534.5/+18.3  into +296.4/+54.4  out +460.3/+57.4  inside +538.0/+16.4 (alone +16.4, worst endpoint loss -0.1)  223 s 2.7 GB
+    FF PASS  setup +169.6 ps (TNS +0.0)  hold +5.0 ps (TNS +0.0)  clk +169.6/+5.0  ring_clk +4601.5/+8.3  into +442.7/+35.1  out +574.1/+37.8  inside +661.5/+7.3 (alone +7.2, worst endpoint loss -0.1)  227 s 2.7 GB
+
+The five misses all start at input ports. ``scan_in[41]`` into ``u_bank7``
+misses by 33.2 ps through the three ``BUFx2`` above. ``refill_req_mask[24]``
+and ``[31]`` and ``trav_hit[52]`` and ``[53]`` miss by 2.6 to 6.0 ps into top
+registers, which the top's own sign-off meets. The likely cause is that
+the port budgets count from the mean clock arrival, which the flat session
+takes over the partitions' registers as well, and the buffers at the
+partitions' clock pins now clock those 36 to 38 ps later at SS. That has
+not been traced. Every path into a partition meets, the stall paths included.
+
+The figures against rqs-final-11 are these.
+
+=====================  ==========================  ==========================
+Figure                 rqs-final-11 (commit        rqs-final-12 (commit
+                       74c0a7b)                    95141fa)
+=====================  ==========================  ==========================
+setup at SS            +0.5 ps                     +4.6 ps
+hold at FF             +5.2 ps                     +5.0 ps
+flat setup at SS       -37.2 ps, into u_bank3      -33.2 ps, from input ports
+flat hold at FF        +5.1 ps                     +5.0 ps
+edge check at SS       10,932 misses, worst        171 misses, worst
+                       406.6 ps (24.1 ps bound)    33.5 ps (24.7 ps bound)
+port skew at SS        55.4 ps                     64.0 ps (limit 55.6 ps)
+slew misses, SS        34 counted, 41 partition    65
+                       pins over 320 ps uncounted
+slew misses, TT / FF   6 / 2                       24 / 20
+clock slew at TT       60.166 ps (limit 60 ps)     met
+routing                clean                       1 spacing violation
+DRC, LVS, IR           pass, 1.46%                 pass, 1.42%
+placed cells           52,352                      58,434
+power, TT              364.5 mW                    367.1 mW
+=====================  ==========================  ==========================
+
+The layout keeps the partition inputs' edges far under the slew limit and
+mends the flat misses into ``u_bank3``, but it loses the clean route and
+the port skew, and its counted slew misses rise. The boundary stage routed
+every net again, the clock nets too, which moved the push registers'
+leaves, and its repair chose the nets into the new buffers from an
+extraction that the reroute no longer matched. Its next run must repair
+those nets on the global route's estimate and keep the clock nets' routes.
+
+The project's own checks on rqs-final-12: the floorplan check of the
+routed top, the scan flush of all 45 chains, the sensor's quiet supply
+(0.954% and 0.693%) and the sensor interface at SS and FF pass, and each
+fails on its damaged input. The edge check fails as above, and its damaged
+run, which raises the resistance of the net into ``u_bank3/stall`` a
+thousandfold, fails there (2,185.1 ps against 62.7 ps). The hand-off views
+were not built again from this run, so their read-back was not run on it.

@@ -15,7 +15,7 @@ hardened partition `qbank`, each with six two-port 128 x 64 register files.
 
 ![Routed rqs top level](runs/rqs_routed.png)
 
-The picture shows the routed top (run rqs-final-11, commit 74c0a7b): the
+The picture shows the routed top (run rqs-final-12, commit 95141fa): the
 partitions in two rows, the south row mirrored, and the spine between them
 with the refill logic at the west end (blue), the push registers north of
 the spine's centre (green), the sensor (red) with the ring controller and
@@ -26,9 +26,11 @@ commit 1252f2f).
 
 ## Status
 
-The design is **not signed off**. The partition passes sign-off, and the
-top misses it on slew alone, at 34 signal pins and one clock leaf. Both levels were rebuilt from sources with
-four repairs (commits 99dec97 to 626af70, record runs/rqs_repairs.rst):
+The design is **not signed off**. The partition passes sign-off. The top
+misses it on one routing spacing violation, port skew and slew, and flat
+timing misses on five paths from the unit's input ports. Both levels were
+rebuilt from sources with four repairs (commits 99dec97 to 626af70, record
+runs/rqs_repairs.rst):
 
 - a core reset cleared the held data of a clock-domain crossing while the
   other domain could still be capturing it; the clear now leaves the held
@@ -54,39 +56,55 @@ port skew 55.1 ps against 55.6 ps, IR 0.65% and 0.68%, 42.8 mW). Its input
 files are unchanged since that run.
 
 The top `rqs` on that partition was routed clean (rqs-route-15), repaired
-and routed again clean by the ECO stage (rqs-eco-13), and its final stage
-mends the last hold and slew misses by threshold voltage swaps, which keep
-the route (commit 74c0a7b). Its sign-off run rqs-final-11 gives
-SIGNOFF FAIL with these results:
+and routed again clean by the ECO stage (rqs-eco-13). The boundary stage
+then puts a buffer beside every partition input, so that the edge there is
+close to what the partition's driving cell gives, and routes the top again
+(rqs-bound-1), and the final stage mends the last setup, hold and slew
+misses by threshold voltage swaps, which keep the route (commit 95141fa,
+record, section 11). Its sign-off run rqs-final-12 gives SIGNOFF FAIL with
+these results:
 
-- setup and hold pass in both modes at SS, TT and FF: setup +0.5 ps at SS,
-  hold +18.9 ps at SS and +5.2 ps at FF;
-- port skew passes at 55.4 ps against 55.6 ps;
-- routing, DRC (0 violations), LVS, IR (1.46%), the grid, power
-  (364.5 mW at TT), equivalence, the bench, coverage, mutants, crossings
-  and the SDC checks pass;
-- slew misses on 34 pins at SS, 6 at TT and 2 at FF, worst 414.9 ps against
-  320 ps, at drain output buffers fed from `u_bank1`, in the refill
-  output's slot 6 and on one push wire buffer; they need a larger cell or
-  a buffer, which changes the route (record, section 10);
-- clock slew misses by 0.17 ps at TT on one ring clock leaf (60.166 ps
-  against 60 ps);
+- setup and hold pass in both modes at SS, TT and FF: setup +4.6 ps at SS,
+  hold +5.0 ps at FF;
+- DRC, LVS, IR (1.42%), the grid, power (367.1 mW at TT), equivalence,
+  the bench, coverage, mutants, crossings, the SDC checks and the clock
+  slew pass;
+- routing fails on one M4 spacing violation between `net304` and
+  `u_bank1`'s obstruction, where that net runs down the channel along the
+  partition's east edge;
+- port skew is 64.0 ps against 55.6 ps, at 9 push registers whose clock
+  leaves came out later when the boundary stage routed every net again;
+- slew misses on 65 pins at SS, 24 at TT and 20 at FF, worst 482.4 ps
+  against 320 ps; 22 are at the inputs of the new partition input buffers,
+  on top nets that came out slower after the reroute, and the rest are in
+  the refill output, at output buffers and at wire buffers;
 - the record row waits for a passing run.
 
-Of the project's own checks on rqs-final-11, these pass: the floorplan
-check of the routed top (no top shape inside the sensor's outline off a pin's track),
-scan flush of all 45 chains, the sensor's quiet supply (0.954% and 0.693%
-against 1%), the hand-off read-back of LEF, Liberty and plain SDC at all
-three corners, the sensor interface at SS and FF, and `make checks` on
-both levels' databases. Each also fails on its damaged input. Flat timing fails at SS, by 37.2 ps on six paths from
-the refill output's stall register into `u_bank3`'s prefetch clock gates.
-The partition's Liberty view gives that input a setup found with an ideal
-edge, while the top's long stall net reaches the partition's first buffer
-with a 399 ps edge, so the sign-off of the top passes the same paths
-(record, section 10). The slack of every path through a partition rests
-on the register file's typical view derated by 10%, so it is an estimate,
-as is the power figure. Every miss stands on signoff/pending with its
-figure.
+Of the project's own checks on rqs-final-12, these pass: the floorplan
+check of the routed top, scan flush of all 45 chains, the sensor's quiet supply (0.954% and 0.693%
+against 1%) and the sensor interface at SS and FF. Each also fails on its
+damaged input, as does the edge check. The hand-off views were not built
+again from rqs-final-12, so their read-back was last run on rqs-final-11,
+where it passed at all three corners. Flat timing fails at SS by 33.2 ps, on five paths from input
+ports, and passes at TT and FF. Every path into, out of and inside a
+partition meets, the stall paths into `u_bank3` included (+39.1 ps into
+the partitions at SS). The worst miss is `scan_in[41]` into `u_bank7`,
+through three `BUFx2` that the boundary stage's repair put in series. The
+other four, into top registers, meet in the top's sign-off; the likely
+cause is that the flat session takes the mean clock arrival, from which
+the port budgets count, over the partitions' registers too, which the new
+buffers at the partitions' clock pins clock 36 to 38 ps later. That has
+not been traced. The edge check finds every edge at a partition input within
+33.5 ps at SS, but 171 at SS, 313 at TT and
+1,894 at FF slower than the driving cell's bound, by up to 8.8 ps at SS
+and 11.2 ps at FF, which the input buffer's stub of up to 15.2 um
+explains. The slack of every path through a partition rests on the
+register file's typical view derated by 10%, so it is an estimate, as is
+the power figure. Every miss stands on signoff/pending with its figure.
+
+The boundary stage's next run must repair the nets into the input buffers
+on the global route's estimate, which had flagged the worst of them, and
+keep the clock nets' routes.
 
 Weaknesses known at this commit:
 
@@ -102,12 +120,20 @@ Weaknesses known at this commit:
   derates, since the models carry nominal delays, and the hand-off SDC
   leave out the sensor's derates, which name an instance inside the unit;
 - the top times the partitions by Liberty views whose input setups are
-  scalars found with ideal edges, so a slow edge at a partition pin is
-  seen only by flat timing, and the slew inside a partition of a net
-  that both levels share is checked only with the partition's own driving
-  cell at its port;
-- the port skews of the partition and the top are 55.1 ps and 55.4 ps
-  against the 55.6 ps limit;
+  scalars found with ideal edges, so the delay that a slow edge at a
+  partition pin costs is seen only by flat timing, while the edge itself is
+  now held by the edge check;
+- the partitions' outputs are timed in their own sign-off against a 4 fF
+  load, and no check compares that with the load that the top puts on
+  them; 13 of rqs-final-11's slew misses sat on such nets from `u_bank1`;
+- the stage's repair of the nets into the partition input buffers placed
+  `BUFx2` cells by its own estimate with the wire resistance and
+  capacitance raised 1.6 times, and three of them in series make the worst
+  flat timing path;
+- the boundary stage's scripts repeat parts of the ECO stage's (locking and
+  legalisation, the global route from new guides, the detailed route),
+  which are left unchanged so that the ECO route's database stands;
+- the partition's port skew is 55.1 ps against the 55.6 ps limit;
 - the final stage's threshold voltage swaps rely on the library giving each
   cell the same footprint and pin shapes at every threshold voltage, which
   holds in the LEF views that the flow reads, where they differ only in the
@@ -131,27 +157,28 @@ each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns met | qbank +8.4 ps signed off (estimate); rqs +0.5 ps at sign-off (estimate), flat -37.2 ps on stall into u_bank3 | qbank-route-9, rqs-final-11 |
-| Hold at FF | met | qbank +7.2 ps (estimate); rqs +5.2 ps at sign-off (+18.9 ps at SS, estimate), flat +5.1 ps | qbank-route-9, rqs-final-11 |
-| Top port skew | at most 55.6 ps | 55.4 ps at SS | rqs-final-11 |
-| Top slew | 320 ps, clock 60 ps at TT | 34 pins over at SS, 6 at TT, 2 at FF, worst 414.9 ps; clock 60.166 ps at TT on one leaf | rqs-final-11 |
-| Top routing, DRC, LVS | clean | 0 router violations after pass 9 of the ECO route; DRC 0 violations, LVS pass | rqs-eco-13, rqs-final-11 |
+| Core clock, setup at SS | 1.111 ns met | qbank +8.4 ps signed off (estimate); rqs +4.6 ps at sign-off (estimate), flat -33.2 ps on five paths from input ports, +39.1 ps into the partitions | qbank-route-9, rqs-final-12 |
+| Hold at FF | met | qbank +7.2 ps (estimate); rqs +5.0 ps at sign-off (estimate), flat +5.0 ps | qbank-route-9, rqs-final-12 |
+| Top port skew | at most 55.6 ps | 64.0 ps at SS | rqs-final-12 |
+| Top slew | 320 ps, clock 60 ps at TT | 65 pins over at SS, 24 at TT, 20 at FF, worst 482.4 ps; clock slew met | rqs-final-12 |
+| Partition input edges | no slower than the driving cell gives, at most 320 ps | at most 33.5 ps at SS; 171 inputs and cells over the bound at SS, by up to 8.8 ps | rqs-final-12 |
+| Top routing, DRC, LVS | clean | one M4 spacing violation (router kept one marker after pass 40); DRC 0 violations, LVS pass | rqs-bound-1, rqs-final-12 |
 | Refill rate while work is queued | 8 tasks a cycle | 8.00 | bench workload |
 | Sustained refill with 2 pushes a cycle | at least 1.98 | 2.00 | bench workload |
 | Refill latency, uncontended | at most 6 cycles | 5 | bench refill |
 | Droop alert to blocked reservation | at most 2 cycles | 2 | bench droop |
 | Prefetch depth | 4 to 7 | 7 | synthesis |
 | qbank size | about 20,000 cells | 13,174 synthesised | qbank-route-9 |
-| rqs own logic | about 18,000 cells | 30,284 synthesised, 52,352 placed with scan, the clock tree, repair and taps | rqs-final-11 |
+| rqs own logic | about 18,000 cells | 30,284 synthesised, 58,434 placed with scan, the clock tree, repair, partition input buffers and taps | rqs-final-12 |
 | Die | about 1.4 : 1, long side east-west | 416.616 x 298.240 um, 1.397 : 1 | rqs-place-6 |
 | Partition utilisation | 52% | 51.9% sized, 58% routed | qbank-route-9 |
-| Top utilisation | none set | 57.0% after routing | rqs-final-11 |
-| SLVT share | at most 35% of cells | qbank 28.0% synthesised, rqs 19.0% routed | slvt_share (commit 99dec97), rqs-final-11 |
+| Top utilisation | none set | 57.6% after routing | rqs-final-12 |
+| SLVT share | at most 35% of cells | qbank 28.0% synthesised, rqs 26.3% routed | slvt_share (commit 99dec97), rqs-final-12 |
 | Partition IR drop | 1.0% of the 3% per rail | 0.65% (VDD), 0.68% (VSS) | qbank-route-9 |
-| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.46% (VDD), 1.27% (VSS); sensor 0.954% (VDD_SNS), 0.693% (VSS_SNS) | rqs-final-11 |
+| Top IR drop, sensor supply | 2.0%, and 1% at the sensor pins | 1.42% worst rail; sensor 0.954% (VDD_SNS), 0.693% (VSS_SNS) | rqs-final-12 |
 | Top channels | at most 12 um | 10 um | rqs-place-4 |
-| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 13, ECO route after pass 9 | rqs-groute-29, rqs-route-15, rqs-eco-13 |
-| Unit power, sustained workload | estimate | 364.5 mW at TT (343.5 mW in the partitions) | rqs-final-11 |
+| Spine routing | no overflow | 0 at global route at the specification's capacities; detailed route clean after pass 13, ECO route after pass 9; boundary stage's global route 0, its detailed route one marker | rqs-groute-29, rqs-route-15, rqs-eco-13, rqs-bound-1 |
+| Unit power, sustained workload | estimate | 367.1 mW at TT (342.7 mW in the partitions) | rqs-final-12 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench |
 | Coverage | 90% of lines and branches | 100%, 100% | bench |
 
@@ -171,11 +198,11 @@ levels, and ends with a line giving the passed and failed steps.
 | Command | Result |
 |---|---|
 | `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, top databases, GDS and layout picture in build/rqs |
-| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, and `rqs-final` swaps threshold voltages for its last hold and slew misses before fill |
+| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, then puts a buffer beside every partition input and routes once more, and `rqs-final` swaps threshold voltages for its last setup, hold and slew misses before fill |
 | `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
-| `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, scan flush of the final top |
+| `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-partition-edges`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, the edge at every partition input in all eight placements against the partition's driving cell and the slew limit, scan flush of the final top |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF, Liberty and plain SDC of each mode and corner against the port budgets resolved on the final top, which must also fail on a damaged view and on copies of the committed constraints |
 | `make model` | the Murphi models (outside CI) |
 
