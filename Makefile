@@ -28,7 +28,11 @@ include flow/rqs/eco.mk
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 4
 SIGNOFF_OUT    := build/signoff-runs
 
-views: qbank-final qbank-views rqs-final
+# The top is made in a second make, which finds the routed partition's views
+# and so never builds on the placed partition's abstract.
+views:
+	$(MAKE) qbank-final qbank-views
+	$(MAKE) rqs-final
 
 # ============================================================================
 # Function
@@ -169,7 +173,7 @@ SCAN_RQS_CHAINS := --chains build/rqs/scan_chains.txt \
                    --chains build/qbank/scan_chains.txt@5,10,15,20,25,30,35,40
 SCAN_RQS_NETS   := build/rqs/6_final.v build/qbank/6_final.v views/tdsensor.v
 
-check-scan-rqs: qbank-final rqs-final
+check-scan-rqs: views
 	scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs \
 	    $(SCAN_RQS_CHAINS) $(SCAN_RQS_NETS)
 	! scripts/scan_flush --simulator verilator --work build/checks/scan_flush_rqs_cut --cut 2 \
@@ -190,10 +194,10 @@ signoff-qbank: qbank-final qbank-views
 signoff-rqs: views
 	signoff run signoff/rqs.toml --out $(SIGNOFF_OUT)/rqs -j 8
 
-# Each level runs to its verdict, and the checks that read its results run
-# after both, so one failing level still leaves every figure written. Make
-# fails at the end if any of them failed.
-signoff: views
+# Each level is built and runs to its verdict in turn, and the checks that read
+# their results run after both, so a failing top still leaves the partition's
+# figures written. Make fails at the end if any of them failed.
+signoff:
 	status=0; \
 	$(MAKE) signoff-qbank || status=1; \
 	$(MAKE) signoff-rqs || status=1; \

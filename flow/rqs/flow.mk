@@ -19,15 +19,21 @@ RQS_COMMON  := flow/rqs/setup.tcl flow/common/scan.tcl flow/common/stages.tcl
 # ============================================================================
 
 # The routed partition's views once its flow has written all four, and until
-# then an abstract of the placed partition under the same file names. The
-# choice is made when make starts, so one build never mixes the two.
+# then an abstract of the placed partition under the same file names. With
+# neither a view nor a partition database, as in a clean checkout, the
+# partition's own flow writes the routed views first. The choice is made when
+# make starts, so one build never mixes the two.
 RQS_FINAL_VIEWS    := build/qbank/views
 RQS_ABSTRACT_VIEWS := $(RQS_BUILD)/qbank
 RQS_VIEW_FILES     := qbank.lef qbank_slow.lib qbank_typical.lib qbank_fast.lib
+RQS_QBANK_DB       := $(firstword $(wildcard build/qbank/4_place.odb build/qbank/2_floorplan.odb))
 
 ifeq ($(words $(wildcard $(addprefix $(RQS_FINAL_VIEWS)/,$(RQS_VIEW_FILES)))),4)
 RQS_VIEWS     := $(RQS_FINAL_VIEWS)
 RQS_VIEW_DEPS :=
+else ifeq ($(RQS_QBANK_DB),)
+RQS_VIEWS     := $(RQS_FINAL_VIEWS)
+RQS_VIEW_DEPS  = $(QBANK_VIEWS)
 else
 RQS_VIEWS     := $(RQS_ABSTRACT_VIEWS)
 RQS_VIEW_DEPS  = $(RQS_ABSTRACT_VIEWS)/views.stamp
@@ -63,8 +69,6 @@ rqs-final:      $(RQS_BUILD)/6_final.gds
 
 # Written from the placed partition, or from its floorplan before that, whose
 # pins and outline are already fixed. The stamp changes only with its inputs.
-RQS_QBANK_DB := $(firstword $(wildcard build/qbank/4_place.odb build/qbank/2_floorplan.odb))
-
 ifneq ($(RQS_QBANK_DB),)
 $(RQS_ABSTRACT_VIEWS)/inputs.stamp: FORCE
 	scripts/stamp $@ $(RQS_QBANK_DB) constraints/qbank_func.sdc flow/rqs/qbank_views.tcl
@@ -90,8 +94,8 @@ endif
 # outright. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
 RQS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The views are hashed, never made from here, so the partition's own flow
-# is not started by the top.
+# Views that exist when make starts are hashed, never made from here, so the
+# partition's own flow is not restarted by the top.
 $(RQS_BUILD)/synth.stamp: $(RQS_VIEW_DEPS) FORCE
 	@echo "rqs: partition views from $(RQS_VIEWS)"
 	scripts/stamp $@ $(RQS_RTL) $(RQS_SENSOR) $(RQS_QBANK_VIEWS) constraints/rqs_func.sdc \

@@ -197,9 +197,9 @@ levels, and ends with a line giving the passed and failed steps.
 
 | Command | Result |
 |---|---|
-| `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, top databases, GDS and layout picture in build/rqs |
+| `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, then the top on those views, with its databases, GDS and layout picture in build/rqs |
 | `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, then puts a buffer beside every partition input and routes once more, and `rqs-final` swaps threshold voltages for its last setup, hold and slew misses before fill |
-| `make signoff` | everything above, then `signoff run` on both levels (build/signoff-runs/qbank and rqs) and every own check; fails at the end if any part failed |
+| `make signoff` | the partition to GDS and `signoff run` on it (build/signoff-runs/qbank), then the top likewise (build/signoff-runs/rqs), then every own check; fails at the end if any part failed, and a failing top still leaves the partition's sign-off written |
 | `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
 | `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-partition-edges`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, the edge at every partition input in all eight placements against the partition's driving cell and the slew limit, scan flush of the final top |
