@@ -6,7 +6,7 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
 export TMPDIR := /tmp
 
-.PHONY: all ci views signoff bench mutants early checks \
+.PHONY: all ci views signoff bench mutants faults early checks \
         check-four-state check-slvt check-scan check-floorplan-qbank check-floorplan-rqs \
         check-floorplan-rqs-route \
         check-placed-qbank check-placed-rqs check-sensor-ir check-sensor-interface check-flat-timing \
@@ -44,6 +44,9 @@ bench:
 
 mutants:
 	signoff run signoff/rqs.toml --only mutants --out $(SIGNOFF_OUT)/rqs-mutants -j 8
+
+faults:
+	signoff run signoff/rqs.toml --only faults --out $(SIGNOFF_OUT)/rqs-faults -j 8
 
 # ============================================================================
 # Early sign-off of constraints and taps
@@ -273,6 +276,7 @@ ci:
 	scripts/ci_steps \
 	    "bench=$(MAKE) bench" \
 	    "mutants=$(MAKE) mutants" \
+	    "faults=$(MAKE) faults" \
 	    "four_state=$(MAKE) check-four-state" \
 	    "qbank_place=$(MAKE) qbank-place" \
 	    "slvt=$(MAKE) check-slvt" \

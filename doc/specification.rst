@@ -1056,8 +1056,8 @@ Run             Content
 ``bypass``      48 trials of a queue of 48 to 71 tasks drained by full beats
                 while one to four pushes arrive at a swept offset
 ``corereset``   ``rst_n`` alone in mid-traffic, one sender counting credits
-                from the latest cycle allowed, and transfers in the first
-                cycles the ports allow
+                from the latest cycle allowed, transfers in the first cycles
+                the ports allow, and a reset while two class stops are high
 ``shortreset``  ``rst_n`` pulses of two cycles and of a single sampled edge,
                 ring settings seen at the sensor again, frames in flight
 ``ringreset``   ``ring_rst_n`` alone during queue traffic, frames on the
@@ -1168,6 +1168,8 @@ extracted parasitics. Project scripts cover flat timing across both levels
 from the final netlists and parasitics, the edges at every partition input
 (section 9.2), the utilisation, channel widths and pin sides, the SLVT
 share, the sensor's quiet IR drop, a scan shift simulation through every
-chain and a short four-state simulation in which no control output is
-unknown after reset. Until the whole run passes, every miss stands on the
+chain and a short four-state simulation. In that simulation every output
+that the core reset clears is known from the cycle in which it must be low
+(the interface specification, section 7.1), and no control output is unknown
+after the reset. Until the whole run passes, every miss stands on the
 pending list with its figure. The README gives the state of each level.

@@ -96,3 +96,33 @@ no early issue behind a landing read        the task is issued one cycle later a
 
 All runs together reach 100% of lines (548 of 548) and of branches (205 of
 205), with no exclusion.
+
+4. Planted faults
+=================
+
+The top's sign-off plants the fault below in a copy of the project and
+requires each listed test to fail on it (``make faults``). With the core
+reset of ``trav_stop`` removed from the hit crossbar, the stop keeps its
+value through a core reset. The bench runs on Verilator, which starts every
+register at 0, so the fault shows only when the core is reset while a class
+stop is high, or in the four-state simulation, which starts every register
+unknown.
+
+The table lists the tests that fail on it.
+
+=======================  ==========================================================
+Test                     Failure
+=======================  ==========================================================
+bench run corereset      ``outputs active in reset cycle 3: ... stop 84``, in the
+                         reset taken while classes 7 and 2 are held
+four-state simulation    ``reset cycle 3: trav_stop is ...xxxxxxxx``, unknown in
+                         69 samples from reset cycle 3 to cycle 51 after the rise
+=======================  ==========================================================
+
+Without the fault, all twelve bench runs pass (``corereset`` takes 38,901
+cycles, and the two held classes' stops rise again 274 cycles after the
+reset), and the four-state simulation passes with 69 samples in the reset
+and 401 after it. The general class-stop check of every run is not applied
+from the fall of ``rst_n`` to cycle 60 after its rise, so cycles 52 to 59
+after a reset are checked only for the held classes of this case. The
+four-state simulation resets the core once, at start-up.

@@ -87,3 +87,19 @@ reason = "acknowledge toggles of the configuration and temperature crossings"
 scheme = "qualified"
 from   = ["u_ring_top.u_config_crossing.held_data", "u_ring_top.u_temp_crossing.held_data"]
 reason = "held configuration and temperature words, taken on the synchronised request toggle"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# The stop must fall in a core reset even when it was high as the reset came
+[[fault]]
+name  = "stop_kept_in_reset"
+patch = "tests/cases/stop_kept_in_reset.patch"
+fails = "bench:run/test=corereset,seed=8"
+
+[[fault]]
+name    = "stop_unknown_in_reset"
+patch   = "tests/cases/stop_kept_in_reset.patch"
+command = "scripts/four_state"
+says    = "reset cycle 3: trav_stop is"

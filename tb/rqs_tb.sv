@@ -220,10 +220,11 @@ module rqs_tb;
     int          code_edge [$];
 
     // Reset control, edges in bench numbering
-    logic rst_n_next;
-    int   fall_edge;
-    int   rise_edge;
-    int   late_port;
+    logic       rst_n_next;
+    int         fall_edge;
+    int         rise_edge;
+    int         late_port;
+    logic [7:0] stop_at_fall;
 
     // Traffic knobs
     int   push_percent [2];
@@ -732,6 +733,8 @@ module rqs_tb;
             return;
 
         // Port timing of the core reset
+        if (cycle == fall_edge - 1)
+            stop_at_fall = trav_stop;
         reset_window = (cycle >= fall_edge + 2) && (rise_edge == NEVER || cycle <= rise_edge + 50);
         if (reset_window) begin
             if (refill_req_ready !== 1'b0 || push_ready !== 2'b00 || refill_beat_valid !== 1'b0 ||
@@ -1698,6 +1701,8 @@ module rqs_tb;
 
     task automatic run_corereset();
         logic [15:0] value;
+        int          held [2];
+        int          start;
 
         ring_write(0, 0, 6'h11);
         ring_write(0, 1, 300);
@@ -1737,6 +1742,50 @@ module rqs_tb;
             check_counters();
         end
         late_port = -1;
+
+        // Reset in mid-traffic with two classes stopped
+        held[0] = random_below(8);
+        held[1] = (held[0] + 1 + random_below(7)) % 8;
+        hits_on(90, CLASS_RANDOM);
+        push_tasks(100000, 80);
+        send_requests(100000, MASK_RANDOM, 70);
+        ready_percent = 70;
+        for (int c = 0; c < 8; c++)
+            drain_percent[c] = (c == held[0] || c == held[1]) ? 0 : 60;
+        start = cycle;
+        while ((trav_stop[held[0]] !== 1'b1 || trav_stop[held[1]] !== 1'b1) && cycle - start < 1000)
+            wait_cycles(1);
+        wait_cycles(5 + random_below(20));
+        core_reset(4);
+        $display("core reset with trav_stop %h as rst_n fell, classes %0d and %0d held", stop_at_fall, held[0], held[1]);
+        foreach (held[i])
+            if (stop_at_fall[held[i]] !== 1'b1)
+                fail($sformatf("trav_stop[%0d] low as rst_n fell, class %0d held for %0d cycles", held[i], held[i], fall_edge - 1 - start));
+
+        // Both queues restart empty and stay held until their stops rise again
+        while (cycle < rise_edge + 51)
+            wait_cycles(1);
+        start = cycle;
+        forever begin
+            foreach (held[i])
+                if (trav_stop[held[i]] !== 1'b0 && sent_class[held[i]] < STOP_LEVEL)
+                    fail($sformatf("trav_stop[%0d] %b in cycle %0d after the reset, with %0d records of class %0d sent since",
+                                   held[i], trav_stop[held[i]], cycle - rise_edge + 1, sent_class[held[i]], held[i]));
+            if ((trav_stop[held[0]] === 1'b1 && trav_stop[held[1]] === 1'b1) || cycle - start >= 1500)
+                break;
+            wait_cycles(1);
+        end
+        if (cycle - start >= 1500)
+            fail($sformatf("stops of held classes %0d and %0d did not rise again after the reset", held[0], held[1]));
+        else
+            $display("trav_stop of classes %0d and %0d high again in cycle %0d after the reset", held[0], held[1], cycle - rise_edge + 1);
+
+        // Held classes released
+        drain_percent[held[0]] = 60;
+        drain_percent[held[1]] = 60;
+        wait_cycles(300);
+        quiesce();
+        check_counters();
 
         // Ring registers kept their values
         ring_read(0, 0, value);
@@ -2445,6 +2494,7 @@ module rqs_tb;
         request_fire   = 1'b0;
         exact_count_enable = 1'b1;
         stop_seen      = 8'h00;
+        stop_at_fall   = 8'h00;
         late_port      = -1;
         rogue_port     = -1;
         rogue_class    = 0;

@@ -48,6 +48,8 @@ module four_state_tb;
     // Clocks and resets
     // ========================================================================
 
+    localparam int TOP_CLEAR   = 3;
+    localparam int BANK_CLEAR  = 5;
     localparam int OPEN_CYCLE  = 52;
     localparam int LAST_CYCLE  = OPEN_CYCLE + 400;
     localparam int PUSHES      = 6;
@@ -89,8 +91,10 @@ module four_state_tb;
     // Cycle count and transfers
     // ========================================================================
 
-    // Cycle n follows edge n, and edge 1 is the first to sample rst_n high
+    // Cycle n follows edge n, and edge 1 is the first to sample rst_n high.
+    // Reset cycles count the same way from the first edge to sample it low.
     int cycle;
+    int reset_cycle;
     int pushes;
     int requests;
     int beats;
@@ -101,20 +105,23 @@ module four_state_tb;
     int hits_left [4];
 
     initial begin
-        cycle     = 0;
-        pushes    = 0;
-        requests  = 0;
-        beats     = 0;
-        tasks     = 0;
-        drains    = 0;
-        frames    = 0;
-        credits   = '{0, 0, 0, 0};
-        hits_left = '{3, 2, 0, 0};
+        cycle       = 0;
+        reset_cycle = 0;
+        pushes      = 0;
+        requests    = 0;
+        beats       = 0;
+        tasks       = 0;
+        drains      = 0;
+        frames      = 0;
+        credits     = '{0, 0, 0, 0};
+        hits_left   = '{3, 2, 0, 0};
     end
 
     always @(posedge clk) begin
         if (rst_n === 1'b1)
             cycle = cycle + 1;
+        else if (rst_n === 1'b0)
+            reset_cycle = reset_cycle + 1;
         for (int p = 0; p < 2; p++)
             if (push_valid[p] && push_ready[p] === 1'b1)
                 pushes = pushes + 1;
@@ -197,17 +204,35 @@ module four_state_tb;
     // ========================================================================
 
     int errors;
+    int reset_samples;
 
-    initial
-        errors = 0;
+    initial begin
+        errors        = 0;
+        reset_samples = 0;
+    end
 
     task automatic check(input string name, input logic [63:0] value);
         if (^value === 1'bx) begin
             errors = errors + 1;
-            if (errors <= 20)
+            if (errors <= 20 && cycle == 0)
+                $display("reset cycle %0d: %s is %b", reset_cycle, name, value);
+            else if (errors <= 20)
                 $display("cycle %0d: %s is %b", cycle, name, value);
         end
     endtask
+
+    // Outputs of the core reset table, each from the cycle the reset clears it
+    always @(negedge clk)
+        if (reset_cycle >= TOP_CLEAR && cycle < OPEN_CYCLE) begin
+            reset_samples = reset_samples + 1;
+            check("refill_req_ready",  refill_req_ready);
+            check("push_ready",        push_ready);
+            check("refill_beat_valid", refill_beat_valid);
+            check("trav_credit",       trav_credit);
+            check("trav_stop",         trav_stop);
+            if (reset_cycle >= BANK_CLEAR)
+                check("drain_valid",   drain_valid);
+        end
 
     always @(negedge clk)
         if (cycle >= OPEN_CYCLE) begin
@@ -226,10 +251,11 @@ module four_state_tb;
     initial begin
         wait (cycle == LAST_CYCLE);
         @(negedge clk);
-        $display("cycles %0d to %0d checked, %0d X or Z samples", OPEN_CYCLE, LAST_CYCLE, errors);
+        $display("%0d cycles checked in the core reset and cycles %0d to %0d after it, %0d X or Z samples",
+                 reset_samples, OPEN_CYCLE, LAST_CYCLE, errors);
         $display("pushes %0d, requests %0d, beats %0d, tasks %0d, drains %0d, frames %0d",
                  pushes, requests, beats, tasks, drains, frames);
-        if (errors == 0 && pushes == PUSHES && requests == 2 && beats >= 2 && tasks == PUSHES
+        if (errors == 0 && reset_samples > 0 && pushes == PUSHES && requests == 2 && beats >= 2 && tasks == PUSHES
                 && drains == HITS && frames == FRAMES)
             $display("four_state: PASS");
         else

@@ -191,7 +191,7 @@ through `.ci/run`, is
 
     make ci
 
-It runs the testbench and the mutants through `signoff`, the partition flow
+It runs the testbench, the mutants and the planted faults through `signoff`, the partition flow
 through placement, the project's own checks and early sign-off of both
 levels, and ends with a line giving the passed and failed steps.
 
@@ -200,7 +200,7 @@ levels, and ends with a line giving the passed and failed steps.
 | `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, then the top on those views, with its databases, GDS and layout picture in build/rqs |
 | `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, then puts a buffer beside every partition input and routes once more, and `rqs-final` swaps threshold voltages for its last setup, hold and slew misses before fill |
 | `make signoff` | the partition to GDS and `signoff run` on it (build/signoff-runs/qbank), then the top likewise (build/signoff-runs/rqs), then every own check; fails at the end if any part failed, and a failing top still leaves the partition's sign-off written |
-| `make bench`, `make mutants` | the testbench with coverage, and the mutant checks, through `signoff` |
+| `make bench`, `make mutants`, `make faults` | the testbench with coverage, the mutant checks, and the faults planted in a copy of the project (tests/cases), each of which a named test must catch, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
 | `make check-sensor-ir`, `make check-sensor-interface`, `make check-flat-timing`, `make check-partition-edges`, `make check-scan-rqs` | own checks on the sign-off results: the sensor's quiet-supply drop, the sensor's interface slack at SS and FF on the top's sign-off database, flat timing of both levels, the edge at every partition input in all eight placements against the partition's driving cell and the slew limit, scan flush of the final top |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff (GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, sensor views, partition budgets), and the read-back of the unit's LEF, Liberty and plain SDC of each mode and corner against the port budgets resolved on the final top, which must also fail on a damaged view and on copies of the committed constraints |
