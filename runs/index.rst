@@ -117,6 +117,8 @@ rqs-eco-13         626af70   ECO route       +0.1       0          -10.7     0  
 rqs-final-11       74c0a7b   sign-off        +0.5       0          +5.2      0         0        69,788       rqs_repairs.rst
 rqs-bound-1        95141fa   boundary route  -18.4      -18.4      -10.9     0         1        --           rqs_repairs.rst
 rqs-final-12       95141fa   sign-off        +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
+qbank-clean-1      8860b2a   sign-off        +8.4       0          +7.2      0         0        4,297        clean_build.rst
+rqs-clean-1        8860b2a   global route    +22.5      0          -14.9     0         --       --           clean_build.rst
 =================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -217,7 +219,9 @@ commit 95141fa on rqs-eco-13, which buffers every partition input and
 routes the top again; its slack is that of its detailed route's extraction
 and its DRC column gives the router's count at the end of the stage.
 rqs-final-12 is the final stage on it, with threshold voltage swaps for
-setup as well, and its sign-off. From
+setup as well, and its sign-off. qbank-clean-1 and rqs-clean-1 are
+``make signoff`` from a clean checkout, and rqs-clean-1's row gives the
+last stage that it had finished when its figures were recorded. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

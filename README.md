@@ -55,6 +55,13 @@ qbank-route-9, commit bff2ac3: setup +8.4 ps at SS, hold +7.2 ps at FF,
 port skew 55.1 ps against 55.6 ps, IR 0.65% and 0.68%, 42.8 mW). Its input
 files are unchanged since that run.
 
+`make signoff` from a clean checkout of commit 8860b2a builds the partition
+and gives SIGNOFF PASS with the same figures (qbank-clean-1, record
+runs/clean_build.rst). The top is then built on the routed partition's
+views, and each of its stages repeats the earlier run of the same inputs.
+That build had reached the top's global route (rqs-clean-1) when this was
+written, so the top's sign-off has not yet run from a clean checkout.
+
 The top `rqs` on that partition was routed clean (rqs-route-15), repaired
 and routed again clean by the ECO stage (rqs-eco-13). The boundary stage
 then puts a buffer beside every partition input, so that the edge there is
@@ -134,6 +141,10 @@ Weaknesses known at this commit:
   legalisation, the global route from new guides, the detailed route),
   which are left unchanged so that the ECO route's database stands;
 - the partition's port skew is 55.1 ps against the 55.6 ps limit;
+- the bench's class-stop check is not applied from the fall of `rst_n` to
+  cycle 60 after its rise, so cycles 52 to 59 after a reset are checked
+  only for the two classes that bench run corereset holds, and the
+  four-state simulation resets the core once, at start-up;
 - the final stage's threshold voltage swaps rely on the library giving each
   cell the same footprint and pin shapes at every threshold voltage, which
   holds in the LEF views that the flow reads, where they differ only in the
