@@ -72,4 +72,31 @@ Clock tree      rqs-cts-16, -10.4 ps,       -10.4 ps, -11.9 ps
                 -11.9 ps at FF
 Global route    rqs-groute-29, +22.5 ps,    +22.5 ps, -14.9 ps, 0
                 -14.9 ps at FF, 0 overflow
+Detailed route  rqs-route-15, +36.2 ps,     +36.2 ps, -21.9 ps, 0
+                -21.9 ps at FF extracted,
+                0 violations after pass 13
+ECO global      rqs-eco-13, -6.9 ps,        -6.9 ps, -0.6 ps, 0
+route           -0.6 ps at FF, 0 overflow
+ECO detailed    rqs-eco-13, +0.1 ps,        +0.1 ps, -10.7 ps, 0
+route           -10.7 ps at FF extracted,
+                0 violations after pass 9
+Partition       rqs-bound-1, -4.8 ps,       -4.8 ps, +0.1 ps, 0
+input buffers,  +0.1 ps at FF, 0 overflow
+global route
 ==============  ==========================  ==========================
+
+The partition input buffers repeated rqs-bound-1 too: 456 nets repaired,
+5,472 inputs buffered and 24 tied, the buffers 6.2 um from their pins on
+average and at most 15.2 um, and 211 buffer inputs over 250 ps on the
+global routes, worst 482.5 ps before ``u_bank0/push_task_b[112]``. The top's
+detailed route took 1 hour 57 minutes and the ECO route 1 hour 23 minutes,
+and every step of ``make`` between the stages, the ECO route's renamed
+database and parasitics included, ran as written.
+
+4. Not reached
+==============
+
+The boundary stage's detailed route (2 hours 8 minutes in rqs-bound-1) was
+still running when these figures were recorded, so the final stage, the
+top's GDS, its sign-off and the own checks that follow have not yet run
+from a clean checkout. Their figures stand as rqs-final-12 gave them.

@@ -12,114 +12,114 @@ short record beside this table. Slack is at the slow corner (SS, 0.63 V,
 specification's uncertainties. A dash marks a figure that the run did not
 reach.
 
-=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
-Run                Commit    Stage reached   WNS (ps)   TNS (ps)   Hold      Overflow  DRC      Area (um2)   Record
-=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
-qbank-place-1      cb07bec   placement       +7.6       0          --        --        --       3,676        qbank_place.rst
-qbank-route-1      70f2b11   sign-off        +5.4       0          +5.5      0         0        4,250        qbank_route.rst
-rqs-place-1        449806e   global place    -172.0     -1,520     --        --        --       --           rqs_place.rst
-rqs-place-2        9fa5bb6   global route    +8.9       0          --        0         --       --           rqs_place.rst
-rqs-place-3        86883dd   placement       -86.9      -158.5     --        --        --       69,344       rqs_place.rst
-rqs-cts-1          86883dd   clock tree      -800.1     -66,926    -236.7    --        --       --           rqs_place.rst
-qbank-route-2      f8d5891   sign-off        -0.9       -0.9       +4.9      0         0        4,241        qbank_route.rst
-qbank-route-3      b860b85   sign-off        met        0          met       0         0        --           qbank_route.rst
-qbank-route-4      1252f2f   sign-off        +14.7      0          +7.2      0         0        4,241        qbank_route.rst
-rqs-place-4        04dffcc   placement       +8.4       0          --        --        --       69,340       rqs_place.rst
-rqs-cts-2          04dffcc   clock tree      +2.3       0          +8.0      --        --       70,139       rqs_route.rst
-rqs-groute-1       04dffcc   global route    -369.9     -5,972     -7.7      0         --       70,359       rqs_route.rst
-rqs-place-5        68da121   placement       -63.8      -63.8      --        --        --       69,289       rqs_route.rst
-rqs-cts-3          68da121   clock tree      -18.3      -18.3      -7.8      --        --       70,007       rqs_route.rst
-rqs-groute-2       68da121   global route    -252.5     -3,387     -11.3     0         --       --           rqs_route.rst
-rqs-groute-3       b07b040   global route    -18.3      -63.7      -11.8     0         --       --           rqs_route.rst
-rqs-place-6        609aef8   placement       +11.1      0          --        --        --       69,283       rqs_route.rst
-rqs-cts-4          0c5ebcf   clock tree      -19.3      -19.3      -7.2      --        --       70,002       rqs_route.rst
-rqs-groute-4       145154a   global route    -11.6      -41.9      -11.2     0         --       --           rqs_route.rst
-rqs-groute-5       8e69453   global route    -25.5      -88.2      -12.6     0         --       --           rqs_route.rst
-rqs-route-1        bc5ccae   detailed route  --         --         --        --        101,852  --           rqs_route.rst
-rqs-route-2        62f9b32   detailed route  --         --         --        --        101,852  --           rqs_route.rst
-rqs-route-3        9504712   sign-off        -43.4      -135.2     -12.8     0         101,852  69,678       rqs_signoff.rst
-rqs-groute-6       9504712   global route    --         --         --        10,452    --       --           rqs_signoff.rst
-rqs-groute-7       9504712   global route    --         --         --        10,586    --       --           rqs_signoff.rst
-rqs-place-7        b1d3cbd   placement       +10.2      0          --        --        --       69,291       rqs_signoff.rst
-rqs-cts-5          b1d3cbd   clock tree      -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
-rqs-groute-8       a7b64a6   global route    -26.3      -152.3     -5.4      0         --       70,060       rqs_signoff.rst
-rqs-route-4        2d33678   final           -61.3      -262.5     -12.5     0         102,488  --           rqs_signoff.rst
-rqs-place-8        434c640   placement       +10.5      0          --        --        --       --           rqs_closure.rst
-rqs-cts-7          6c62fca   clock tree      -0.9       -0.9       -14.5     --        --       --           rqs_closure.rst
-rqs-groute-9       6c62fca   global route    --         --         --        196,715   --       --           rqs_closure.rst
-rqs-place-9        f507028   placement       +11.9      0          --        --        --       --           rqs_closure.rst
-rqs-cts-8          f507028   clock tree      +1.4       0          +8.2      --        --       --           rqs_closure.rst
-rqs-groute-10      f507028   global route    --         --         --        185,347   --       --           rqs_closure.rst
-rqs-groute-11      f507028   global route    --         --         --        57,679    --       --           rqs_closure.rst
-rqs-groute-12      f507028   global route    --         --         --        0         --       --           rqs_closure.rst
-rqs-place-10       5e82c81   placement       +11.8      0          --        --        --       --           rqs_closure.rst
-rqs-cts-9          5e82c81   clock tree      +5.6       0          +6.6      --        --       --           rqs_closure.rst
-rqs-groute-13      5e82c81   global route    --         --         --        349       --       --           rqs_closure.rst
-rqs-groute-14      f396fc0   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_clean_route.rst
-rqs-route-5        f396fc0   detailed route  --         --         --        --        154      --           rqs_clean_route.rst
-qbank-route-5      7c4a182   sign-off        +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
-rqs-place-11       7c4a182   placement       +11.8      0          --        --        --       --           rqs_rebuild.rst
-rqs-cts-10         7c4a182   clock tree      +5.6       0          +6.6      --        --       --           rqs_rebuild.rst
-rqs-groute-15      7c4a182   global route    -14.1      -22.4      -18.9     0         --       69,912       rqs_rebuild.rst
-rqs-route-6        7c4a182   detailed route  --         --         --        --        127      --           rqs_rebuild.rst
-rqs-place-12       803e807   placement       +11.3      0          --        --        --       --           rqs_rebuild.rst
-rqs-cts-11         803e807   clock tree      +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
-rqs-groute-16      803e807   global route    -21.2      -72.1      -17.8     0         --       --           rqs_rebuild.rst
-rqs-route-7        803e807   detailed route  --         --         --        --        7,575    --           rqs_rebuild.rst
-rqs-route-8        547aeb3   detailed route  --         --         --        --        10       --           rqs_rebuild.rst
-rqs-groute-17      547aeb3   global route    -10.2      -33.1      -17.8     0         --       --           rqs_rebuild.rst
-rqs-groute-18      dd9511a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
-rqs-route-9        dd9511a   detailed route  --         --         --        --        7,372    --           rqs_rebuild.rst
-rqs-groute-19      688d4b7   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
-rqs-route-10       688d4b7   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
-rqs-eco-1          dcd273a   ECO route       --         --         --        --        6.2 M    --           rqs_rebuild.rst
-rqs-final-10       9443b33   sign-off        -30.0      -110.6     -30.8     0         0        69,767       rqs_rebuild.rst
-rqs-eco-2          3f7768b   ECO route       --         --         --        --        4,835    --           rqs_rebuild.rst
-rqs-eco-3          3f7768b   ECO route       --         --         --        --        1,081    --           rqs_rebuild.rst
-rqs-eco-4          d1fc554   ECO route       --         --         --        --        5,339    --           rqs_rebuild.rst
-rqs-eco-5          1a6c0f4   ECO route       --         --         --        --        9,749    --           rqs_rebuild.rst
-rqs-eco-6          dfe6cd6   ECO route       --         --         --        --        301      --           rqs_rebuild.rst
-rqs-eco-7          a7c8b50   ECO route       -53.4      -291.1     -3.6      0         89       --           rqs_rebuild.rst
-rqs-eco-8          a7c8b50   ECO route       -21.7      -72.8      -10.9     0         0        --           rqs_rebuild.rst
-rqs-eco-9          68147fe   ECO repair      +5.4       0          +8.0      --        --       --           rqs_rebuild.rst
-qbank-route-6      c85d48b   sign-off        +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
-rqs-place-13       c85d48b   placement       +11.3      0          --        --        --       --           rqs_rebuild.rst
-rqs-cts-12         c85d48b   clock tree      +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
-rqs-groute-20      c85d48b   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
-rqs-route-11       c85d48b   detailed route  -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
-rqs-eco-10         68147fe   ECO groute      -12.3      -23.9      -1.0      0         --       --           rqs_rebuild.rst
-rqs-groute-21      b71853a   global route    -22.7      -88.1      -19.4     0         --       --           rqs_rebuild.rst
-rqs-groute-22      b71853a   global route    -533.4     -7,304     -47.6     24,150    --       --           rqs_rebuild.rst
-rqs-groute-23      b71853a   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
-rqs-groute-24      64ef839   global route    -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
-rqs-groute-25      0097aac   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
-rqs-groute-26      2edd6b9   global route    -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
-rqs-route-12       2edd6b9   detailed route  +7.2       0          -12.4     0         6        --           rqs_rebuild.rst
-rqs-groute-27      9ada5d5   global route    -13.3      -35.5      -22.5     0         --       --           rqs_rebuild.rst
-rqs-route-13       9ada5d5   detailed route  +4.7       0          -33.2     0         0        --           rqs_rebuild.rst
-rqs-eco-11         9ada5d5   ECO groute      +0.5       0          -6.2      0         --       --           rqs_rebuild.rst
-rqs-access-1       99dec97   detailed route  --         --         --        --        0        --           rqs_repairs.rst
-qbank-route-7      99dec97   sign-off        +16.9      0          +7.3      0         0        4,289        rqs_repairs.rst
-rqs-place-14       99dec97   placement       +9.5       0          --        --        --       --           rqs_repairs.rst
-rqs-cts-13         99dec97   clock tree      +0.8       0          -13.5     --        --       --           rqs_repairs.rst
-rqs-groute-28      99dec97   global route    +2.1       0          -19.5     0         --       --           rqs_repairs.rst
-rqs-route-14       99dec97   detailed route  --         --         --        --        --       --           rqs_repairs.rst
-qbank-route-8      97ee8f7   sign-off        -2.0       -2.0       +7.7      0         0        --           rqs_repairs.rst
-qbank-route-9      bff2ac3   sign-off        +8.4       0          +7.2      0         0        4,297        rqs_repairs.rst
-rqs-place-15       97ee8f7   placement       +10.8      0          --        --        --       --           rqs_repairs.rst
-rqs-cts-14         97ee8f7   clock tree      -14.0      -14.0      -10.4     --        --       --           rqs_repairs.rst
-rqs-place-16       bff2ac3   placement       +12.1      0          --        --        --       --           rqs_repairs.rst
-rqs-cts-16         bff2ac3   clock tree      -10.4      -10.4      -11.9     --        --       --           rqs_repairs.rst
-rqs-groute-29      bff2ac3   global route    +22.5      0          -14.9     0         --       --           rqs_repairs.rst
-rqs-route-15       bff2ac3   detailed route  +36.2      0          -21.9     0         0        --           rqs_repairs.rst
-rqs-eco-12         bff2ac3   ECO groute      -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
-rqs-eco-13         626af70   ECO route       +0.1       0          -10.7     0         0        --           rqs_repairs.rst
-rqs-final-11       74c0a7b   sign-off        +0.5       0          +5.2      0         0        69,788       rqs_repairs.rst
-rqs-bound-1        95141fa   boundary route  -18.4      -18.4      -10.9     0         1        --           rqs_repairs.rst
-rqs-final-12       95141fa   sign-off        +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
-qbank-clean-1      8860b2a   sign-off        +8.4       0          +7.2      0         0        4,297        clean_build.rst
-rqs-clean-1        8860b2a   global route    +22.5      0          -14.9     0         --       --           clean_build.rst
-=================  ========  ==============  =========  =========  ========  ========  =======  ===========  ================
+=================  ========  ===============  =========  =========  ========  ========  =======  ===========  ================
+Run                Commit    Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow  DRC      Area (um2)   Record
+=================  ========  ===============  =========  =========  ========  ========  =======  ===========  ================
+qbank-place-1      cb07bec   placement        +7.6       0          --        --        --       3,676        qbank_place.rst
+qbank-route-1      70f2b11   sign-off         +5.4       0          +5.5      0         0        4,250        qbank_route.rst
+rqs-place-1        449806e   global place     -172.0     -1,520     --        --        --       --           rqs_place.rst
+rqs-place-2        9fa5bb6   global route     +8.9       0          --        0         --       --           rqs_place.rst
+rqs-place-3        86883dd   placement        -86.9      -158.5     --        --        --       69,344       rqs_place.rst
+rqs-cts-1          86883dd   clock tree       -800.1     -66,926    -236.7    --        --       --           rqs_place.rst
+qbank-route-2      f8d5891   sign-off         -0.9       -0.9       +4.9      0         0        4,241        qbank_route.rst
+qbank-route-3      b860b85   sign-off         met        0          met       0         0        --           qbank_route.rst
+qbank-route-4      1252f2f   sign-off         +14.7      0          +7.2      0         0        4,241        qbank_route.rst
+rqs-place-4        04dffcc   placement        +8.4       0          --        --        --       69,340       rqs_place.rst
+rqs-cts-2          04dffcc   clock tree       +2.3       0          +8.0      --        --       70,139       rqs_route.rst
+rqs-groute-1       04dffcc   global route     -369.9     -5,972     -7.7      0         --       70,359       rqs_route.rst
+rqs-place-5        68da121   placement        -63.8      -63.8      --        --        --       69,289       rqs_route.rst
+rqs-cts-3          68da121   clock tree       -18.3      -18.3      -7.8      --        --       70,007       rqs_route.rst
+rqs-groute-2       68da121   global route     -252.5     -3,387     -11.3     0         --       --           rqs_route.rst
+rqs-groute-3       b07b040   global route     -18.3      -63.7      -11.8     0         --       --           rqs_route.rst
+rqs-place-6        609aef8   placement        +11.1      0          --        --        --       69,283       rqs_route.rst
+rqs-cts-4          0c5ebcf   clock tree       -19.3      -19.3      -7.2      --        --       70,002       rqs_route.rst
+rqs-groute-4       145154a   global route     -11.6      -41.9      -11.2     0         --       --           rqs_route.rst
+rqs-groute-5       8e69453   global route     -25.5      -88.2      -12.6     0         --       --           rqs_route.rst
+rqs-route-1        bc5ccae   detailed route   --         --         --        --        101,852  --           rqs_route.rst
+rqs-route-2        62f9b32   detailed route   --         --         --        --        101,852  --           rqs_route.rst
+rqs-route-3        9504712   sign-off         -43.4      -135.2     -12.8     0         101,852  69,678       rqs_signoff.rst
+rqs-groute-6       9504712   global route     --         --         --        10,452    --       --           rqs_signoff.rst
+rqs-groute-7       9504712   global route     --         --         --        10,586    --       --           rqs_signoff.rst
+rqs-place-7        b1d3cbd   placement        +10.2      0          --        --        --       69,291       rqs_signoff.rst
+rqs-cts-5          b1d3cbd   clock tree       -30.0      -48.2      -26.4     --        --       70,003       rqs_signoff.rst
+rqs-groute-8       a7b64a6   global route     -26.3      -152.3     -5.4      0         --       70,060       rqs_signoff.rst
+rqs-route-4        2d33678   final            -61.3      -262.5     -12.5     0         102,488  --           rqs_signoff.rst
+rqs-place-8        434c640   placement        +10.5      0          --        --        --       --           rqs_closure.rst
+rqs-cts-7          6c62fca   clock tree       -0.9       -0.9       -14.5     --        --       --           rqs_closure.rst
+rqs-groute-9       6c62fca   global route     --         --         --        196,715   --       --           rqs_closure.rst
+rqs-place-9        f507028   placement        +11.9      0          --        --        --       --           rqs_closure.rst
+rqs-cts-8          f507028   clock tree       +1.4       0          +8.2      --        --       --           rqs_closure.rst
+rqs-groute-10      f507028   global route     --         --         --        185,347   --       --           rqs_closure.rst
+rqs-groute-11      f507028   global route     --         --         --        57,679    --       --           rqs_closure.rst
+rqs-groute-12      f507028   global route     --         --         --        0         --       --           rqs_closure.rst
+rqs-place-10       5e82c81   placement        +11.8      0          --        --        --       --           rqs_closure.rst
+rqs-cts-9          5e82c81   clock tree       +5.6       0          +6.6      --        --       --           rqs_closure.rst
+rqs-groute-13      5e82c81   global route     --         --         --        349       --       --           rqs_closure.rst
+rqs-groute-14      f396fc0   global route     -14.1      -22.4      -18.9     0         --       69,912       rqs_clean_route.rst
+rqs-route-5        f396fc0   detailed route   --         --         --        --        154      --           rqs_clean_route.rst
+qbank-route-5      7c4a182   sign-off         +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
+rqs-place-11       7c4a182   placement        +11.8      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-10         7c4a182   clock tree       +5.6       0          +6.6      --        --       --           rqs_rebuild.rst
+rqs-groute-15      7c4a182   global route     -14.1      -22.4      -18.9     0         --       69,912       rqs_rebuild.rst
+rqs-route-6        7c4a182   detailed route   --         --         --        --        127      --           rqs_rebuild.rst
+rqs-place-12       803e807   placement        +11.3      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-11         803e807   clock tree       +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
+rqs-groute-16      803e807   global route     -21.2      -72.1      -17.8     0         --       --           rqs_rebuild.rst
+rqs-route-7        803e807   detailed route   --         --         --        --        7,575    --           rqs_rebuild.rst
+rqs-route-8        547aeb3   detailed route   --         --         --        --        10       --           rqs_rebuild.rst
+rqs-groute-17      547aeb3   global route     -10.2      -33.1      -17.8     0         --       --           rqs_rebuild.rst
+rqs-groute-18      dd9511a   global route     -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-9        dd9511a   detailed route   --         --         --        --        7,372    --           rqs_rebuild.rst
+rqs-groute-19      688d4b7   global route     -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-10       688d4b7   detailed route   -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
+rqs-eco-1          dcd273a   ECO route        --         --         --        --        6.2 M    --           rqs_rebuild.rst
+rqs-final-10       9443b33   sign-off         -30.0      -110.6     -30.8     0         0        69,767       rqs_rebuild.rst
+rqs-eco-2          3f7768b   ECO route        --         --         --        --        4,835    --           rqs_rebuild.rst
+rqs-eco-3          3f7768b   ECO route        --         --         --        --        1,081    --           rqs_rebuild.rst
+rqs-eco-4          d1fc554   ECO route        --         --         --        --        5,339    --           rqs_rebuild.rst
+rqs-eco-5          1a6c0f4   ECO route        --         --         --        --        9,749    --           rqs_rebuild.rst
+rqs-eco-6          dfe6cd6   ECO route        --         --         --        --        301      --           rqs_rebuild.rst
+rqs-eco-7          a7c8b50   ECO route        -53.4      -291.1     -3.6      0         89       --           rqs_rebuild.rst
+rqs-eco-8          a7c8b50   ECO route        -21.7      -72.8      -10.9     0         0        --           rqs_rebuild.rst
+rqs-eco-9          68147fe   ECO repair       +5.4       0          +8.0      --        --       --           rqs_rebuild.rst
+qbank-route-6      c85d48b   sign-off         +14.7      0          +7.2      0         0        4,241        rqs_rebuild.rst
+rqs-place-13       c85d48b   placement        +11.3      0          --        --        --       --           rqs_rebuild.rst
+rqs-cts-12         c85d48b   clock tree       +1.4       0          +4.3      --        --       --           rqs_rebuild.rst
+rqs-groute-20      c85d48b   global route     -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-route-11       c85d48b   detailed route   -29.4      -104.9     -30.8     0         0        --           rqs_rebuild.rst
+rqs-eco-10         68147fe   ECO groute       -12.3      -23.9      -1.0      0         --       --           rqs_rebuild.rst
+rqs-groute-21      b71853a   global route     -22.7      -88.1      -19.4     0         --       --           rqs_rebuild.rst
+rqs-groute-22      b71853a   global route     -533.4     -7,304     -47.6     24,150    --       --           rqs_rebuild.rst
+rqs-groute-23      b71853a   global route     -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-groute-24      64ef839   global route     -11.5      -30.7      -19.0     0         --       --           rqs_rebuild.rst
+rqs-groute-25      0097aac   global route     -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
+rqs-groute-26      2edd6b9   global route     -10.1      -30.4      -19.1     0         --       --           rqs_rebuild.rst
+rqs-route-12       2edd6b9   detailed route   +7.2       0          -12.4     0         6        --           rqs_rebuild.rst
+rqs-groute-27      9ada5d5   global route     -13.3      -35.5      -22.5     0         --       --           rqs_rebuild.rst
+rqs-route-13       9ada5d5   detailed route   +4.7       0          -33.2     0         0        --           rqs_rebuild.rst
+rqs-eco-11         9ada5d5   ECO groute       +0.5       0          -6.2      0         --       --           rqs_rebuild.rst
+rqs-access-1       99dec97   detailed route   --         --         --        --        0        --           rqs_repairs.rst
+qbank-route-7      99dec97   sign-off         +16.9      0          +7.3      0         0        4,289        rqs_repairs.rst
+rqs-place-14       99dec97   placement        +9.5       0          --        --        --       --           rqs_repairs.rst
+rqs-cts-13         99dec97   clock tree       +0.8       0          -13.5     --        --       --           rqs_repairs.rst
+rqs-groute-28      99dec97   global route     +2.1       0          -19.5     0         --       --           rqs_repairs.rst
+rqs-route-14       99dec97   detailed route   --         --         --        --        --       --           rqs_repairs.rst
+qbank-route-8      97ee8f7   sign-off         -2.0       -2.0       +7.7      0         0        --           rqs_repairs.rst
+qbank-route-9      bff2ac3   sign-off         +8.4       0          +7.2      0         0        4,297        rqs_repairs.rst
+rqs-place-15       97ee8f7   placement        +10.8      0          --        --        --       --           rqs_repairs.rst
+rqs-cts-14         97ee8f7   clock tree       -14.0      -14.0      -10.4     --        --       --           rqs_repairs.rst
+rqs-place-16       bff2ac3   placement        +12.1      0          --        --        --       --           rqs_repairs.rst
+rqs-cts-16         bff2ac3   clock tree       -10.4      -10.4      -11.9     --        --       --           rqs_repairs.rst
+rqs-groute-29      bff2ac3   global route     +22.5      0          -14.9     0         --       --           rqs_repairs.rst
+rqs-route-15       bff2ac3   detailed route   +36.2      0          -21.9     0         0        --           rqs_repairs.rst
+rqs-eco-12         bff2ac3   ECO groute       -8.1       -21.7      +0.1      0         --       --           rqs_repairs.rst
+rqs-eco-13         626af70   ECO route        +0.1       0          -10.7     0         0        --           rqs_repairs.rst
+rqs-final-11       74c0a7b   sign-off         +0.5       0          +5.2      0         0        69,788       rqs_repairs.rst
+rqs-bound-1        95141fa   boundary route   -18.4      -18.4      -10.9     0         1        --           rqs_repairs.rst
+rqs-final-12       95141fa   sign-off         +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
+qbank-clean-1      8860b2a   sign-off         +8.4       0          +7.2      0         0        4,297        clean_build.rst
+rqs-clean-1        8860b2a   boundary groute  -4.8       -13.1      +0.1      0         --       --           clean_build.rst
+=================  ========  ===============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
 port skew; its slack check passed, and its figures were not kept. The top's

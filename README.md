@@ -59,8 +59,9 @@ files are unchanged since that run.
 and gives SIGNOFF PASS with the same figures (qbank-clean-1, record
 runs/clean_build.rst). The top is then built on the routed partition's
 views, and each of its stages repeats the earlier run of the same inputs.
-That build had reached the top's global route (rqs-clean-1) when this was
-written, so the top's sign-off has not yet run from a clean checkout.
+That build had reached the boundary stage's detailed route (rqs-clean-1)
+when this was written, so the top's final stage and sign-off have not yet
+run from a clean checkout.
 
 The top `rqs` on that partition was routed clean (rqs-route-15), repaired
 and routed again clean by the ECO stage (rqs-eco-13). The boundary stage
