@@ -5,6 +5,7 @@
 set timing_corners {slow fast}
 source flow/rqs/setup.tcl
 source flow/rqs/stage.tcl
+source flow/rqs/held_wires.tcl
 read_db build/rqs/6_eco_route.odb
 design_settings
 set_routing_layers -signal M2-M8 -clock M4-M7
@@ -33,48 +34,6 @@ foreach inst [$block getInsts] {
 # to the global route, as in the ECO stage
 source flow/rqs/groute_layers.tcl
 use_groute_master
-
-# ============================================================================
-# Slow nets into the partitions
-# ============================================================================
-
-# The partition views give their inputs no slew limit, so repair left top
-# nets that reach a partition pin with edges up to 406 ps at SS. Every net
-# with an edge over 250 ps at a partition input is repaired to that mark,
-# which leaves room for the buffer that takes the pin's place below.
-#
-# The nets are chosen by their extracted edges, but repair places its
-# buffers by its own estimate of each net. That estimate gave a median of
-# 0.61 of the extracted edge at the partition pins over 200 ps, as if the
-# routes were 1.6 times their Steiner length, so the platform's signal wire
-# resistance and capacitance are raised 1.6 times for the repair.
-set edge_mark    250.0
-set detour_scale 1.6
-set slow_nets {}
-foreach pin [get_pins u_bank*/*] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $edge_mark} continue
-    set net [get_nets -of_objects $pin]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
-        continue
-    }
-    if {[get_full_name $net] ni $slow_nets} {
-        lappend slow_nets [get_full_name $net]
-    }
-}
-
-set_wire_rc -signal -resistance [expr {3.23151e-02 * $detour_scale}] \
-    -capacitance [expr {1.73323e-01 * $detour_scale}]
-set_max_transition $edge_mark [current_design]
-est::check_parasitics
-set max_wire_length [rsz::check_max_wire_length [rsz::find_max_wire_length] false]
-foreach net_name $slow_nets {
-    rsz::repair_net_cmd [get_nets $net_name] $max_wire_length 0.0 0.0
-}
-design_settings
-puts "nets into the partitions repaired to $edge_mark ps: [llength $slow_nets]"
 
 # ============================================================================
 # Partition input buffers
@@ -199,39 +158,137 @@ puts [format "buffer to pin: mean %.1f um, farthest %.1f um at %s" \
 
 # Every signal net is routed again from new guides, as in the ECO stage.
 # An incremental global route of the 6,616 nets with changed pins had not
-# ended after 27 minutes, where this one takes about ten.
+# ended after 27 minutes, where this one takes about ten. The clock nets
+# whose pins stayed in place keep their wires (held_wires.tcl): routed
+# again, the push registers' leaves moved and port skew rose from 55.4 ps
+# to 64.0 ps (rqs-final-12).
+set changed_names [dict create]
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set held_nets [clock_nets_to_hold $block $changed_names]
+set held_names [dict create]
+foreach net $held_nets {
+    dict set held_names [$net getName] 1
+}
 set stale 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $held_names [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr stale
     }
 }
-puts "signal nets routed from new guides: $stale"
-global_route -congestion_iterations 50 -verbose -resistance_aware \
-    -congestion_report_file build/rqs/reports/6_boundary_congestion.rpt
-restore_partition_master
+puts "clock nets kept: [llength $held_nets], nets routed from new guides: $stale"
 
-estimate_parasitics -global_routing
-read_flow_constraints
-set_propagated_clock [all_clocks]
-report_corner_slack "partition input buffers, global route"
-set slews {}
-foreach entry $buffered {
-    set pin [get_pins [[lindex $entry 0] getName]/A]
-    lappend slews [list [get_property $pin slew_max] [lindex $entry 1]]
+proc boundary_global_route {report} {
+    set held [hold_wires $::held_nets]
+    global_route -congestion_iterations 50 -verbose -resistance_aware \
+        -congestion_report_file $report
+    release_wires $held
+    estimate_parasitics -global_routing
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
 }
-set slews [lsort -real -decreasing -index 0 $slews]
-set over 0
-foreach entry $slews {
-    if {[lindex $entry 0] > $edge_mark} {
-        incr over
+boundary_global_route build/rqs/reports/6_boundary_congestion.rpt
+report_corner_slack "partition input buffers, global route"
+
+# ============================================================================
+# Slow nets on the global routes
+# ============================================================================
+
+# Slew is repaired on the global routes, which matched the extraction at
+# the buffer inputs (482.5 ps against 482.4 ps in rqs-final-12), where the
+# placement's estimate gave 0.61 of it. Every net is held 20% inside the
+# limit, as detailed routing added up to 13% in the partition. A net into a
+# partition input buffer is then held to 120 ps at SS, about 65 ps at FF,
+# so that the buffer's own edge stays within the budget's. Neither repair
+# may use the two smallest buffers, since three BUFx2 in series on
+# scan_in[41] lost 33 ps of setup (rqs-final-12).
+set edge_mark 120.0
+set weak_buffers {BUFx2_* BUFx3_*}
+set_dont_use $weak_buffers
+repair_design -slew_margin 20
+
+proc slow_buffer_inputs {mark} {
+    set inputs {}
+    foreach entry $::buffered {
+        set pin [get_pins [[lindex $entry 0] getName]/A]
+        set slew [get_property $pin slew_max]
+        if {$slew > $mark} {
+            lappend inputs [list $slew [lindex $entry 1] [get_nets -of_objects $pin]]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $inputs]
+}
+
+set slow_inputs [slow_buffer_inputs $edge_mark]
+set slew_limit 320.0
+set max_wire_length [rsz::check_max_wire_length [rsz::find_max_wire_length] false]
+foreach entry $slow_inputs {
+    rsz::repair_net_cmd [lindex $entry 2] $max_wire_length \
+        [expr {100.0 * (1.0 - $edge_mark / $slew_limit)}] 0.0
+}
+puts "nets into input buffers over $edge_mark ps repaired: [llength $slow_inputs]"
+
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    } elseif {![dict exists $changed_names $name]} {
+        lappend repaired $inst
     }
 }
-puts [format "buffer inputs over %.0f ps on the global routes: %d, worst %.1f ps before %s" \
-    $edge_mark $over {*}[lindex $slews 0]]
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "cells new, resized or moved by repair: [llength $repaired]"
+
+# Repair changes no clock net, so the held ones stay as they are
+boundary_global_route build/rqs/reports/6_boundary_congestion_repair.rpt
+restore_partition_master
+report_corner_slack "repair on the global routes"
+
+# ============================================================================
+# Edges on the global routes
+# ============================================================================
+
+set slow_inputs [slow_buffer_inputs $edge_mark]
+if {[llength $slow_inputs]} {
+    puts [format "buffer inputs over %.0f ps: %d, worst %.1f ps before %s" \
+        $edge_mark [llength $slow_inputs] {*}[lrange [lindex $slow_inputs 0] 0 1]]
+} else {
+    puts [format "buffer inputs over %.0f ps: 0" $edge_mark]
+}
+proc corner_edge {pin_name corner} {
+    set scenes [list [sta::find_scene $corner]]
+    set edge 0.0
+    foreach vertex [[get_pins $pin_name] vertices] {
+        foreach transition {rise fall} {
+            set edge [expr {max($edge, [$vertex slew_scenes_string $transition $scenes max 0 3])}]
+        }
+    }
+    return $edge
+}
+
+foreach corner {slow fast} {
+    set edges {}
+    foreach entry $buffered {
+        lappend edges [list [corner_edge [lindex $entry 1] $corner] [lindex $entry 1]]
+    }
+    set edges [lsort -real -decreasing -index 0 $edges]
+    puts "$corner corner, slowest partition input edges:"
+    foreach entry [lrange $edges 0 9] {
+        puts [format "    %6.1f ps  %s" {*}$entry]
+    }
+}
+report_check_types -max_slew -max_capacitance -violators > build/rqs/reports/6_boundary_electrical.rpt
 global_connect
 
 write_db build/rqs/6_boundary_groute.odb

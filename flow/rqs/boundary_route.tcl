@@ -6,6 +6,7 @@ set timing_corners {slow fast}
 source flow/rqs/setup.tcl
 source flow/rqs/stage.tcl
 source flow/rqs/extracted.tcl
+source flow/rqs/held_wires.tcl
 read_db build/rqs/6_boundary_groute.odb
 design_settings
 
@@ -14,9 +15,10 @@ set ::clock_tree_built 1
 file mkdir build/rqs/reports
 
 # Every signal net starts from the guides of the boundary stage's global
-# route, which took out every wire (boundary.tcl). The pass limit is the
-# route stage's.
+# route, and the clock nets that it kept keep their wires here too
+# (held_wires.tcl). The pass limit is the route stage's.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set held [hold_wires [clock_nets_to_hold $block [dict create]]]
 set_thread_count 14
 detailed_route \
     -droute_end_iter 40 \
@@ -24,6 +26,7 @@ detailed_route \
     -drc_report_iter_step 2 \
     -verbose 1
 set_thread_count 4
+release_wires $held
 
 # Saved before extraction, which rewrites the wires (extracted.tcl)
 write_db build/rqs/6_eco.odb

@@ -32,13 +32,14 @@ $(RQS_BUILD)/6_eco_route.odb: $(RQS_BUILD)/eco_route.stamp
 # the final stage reads
 $(RQS_BUILD)/boundary.stamp: $(RQS_BUILD)/6_eco_route.odb FORCE
 	scripts/stamp $@ $< $(RQS_BUILD)/6_eco_route.spef $(RQS_COMMON) flow/rqs/stage.tcl \
-	    flow/rqs/boundary.tcl flow/rqs/groute_layers.tcl constraints/rqs_func.sdc $(RQS_TIMING_VIEWS)
+	    flow/rqs/boundary.tcl flow/rqs/held_wires.tcl flow/rqs/groute_layers.tcl constraints/rqs_func.sdc \
+	    $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/6_boundary_groute.odb: $(RQS_BUILD)/boundary.stamp
 	$(RQS_OPENROAD) flow/rqs/boundary.tcl > $(RQS_LOGS)/6_boundary.log 2>&1
 
 $(RQS_BUILD)/boundary_route.stamp: $(RQS_BUILD)/6_boundary_groute.odb FORCE
-	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/boundary_route.tcl \
+	scripts/stamp $@ $< $(RQS_COMMON) flow/rqs/stage.tcl flow/rqs/boundary_route.tcl flow/rqs/held_wires.tcl \
 	    flow/rqs/extracted.tcl constraints/rqs_func.sdc $(RQS_TIMING_VIEWS)
 
 $(RQS_BUILD)/6_eco.odb: $(RQS_BUILD)/boundary_route.stamp
