@@ -784,10 +784,9 @@ which its constraints give as the driving cell of every input. The top holds
 that edge in all eight placements with a buffer of its own beside each
 partition input, which drives the pin alone: a ``BUFx4f_ASAP7_75t_SL`` for
 data and a ``BUFx8_ASAP7_75t_L`` clock buffer for ``clk`` and ``ring_clk``.
-The top's net into each such buffer is held to the 320 ps slew limit like
-any other top net. Before the buffers are placed, the flow repairs to
-250 ps each net that exceeds that on the extraction of the routed top. The
-edge at every partition input pin, and
+A buffer's edge grows with its input's, so the top's net into each data
+buffer is held to 120 ps at SS on the global routes, where other top nets
+are held to the 320 ps slew limit. The edge at every partition input pin, and
 at the partition's cells on the net behind it, must be no slower than the
 driving cell gives there with its own input at the 320 ps limit, and never
 over that limit. The ``bank_index`` strap is tied at the top and has no edge.
@@ -812,7 +811,9 @@ the sign-off window around the mean arrival. A clock buffer beside each
 partition clock pin follows the tap (section 9.2). It was added after the
 tree was built, so the partitions' clock pins are reached 36 to 38 ps later
 at SS than the tap allowed for, and their ``ring_clk`` pins 48 to 64 ps
-later. ``ring_clk`` follows the same
+later. The route that follows those buffers keeps the wires of every other
+clock net as the ECO route left them, so the clock arrivals of the top's
+registers move only with the coupling to the new signal routes. ``ring_clk`` follows the same
 route with a tree of its own at low priority. In shift mode both clocks run
 at 100 MHz and the clock gates are held open by ``scan_en``.
 

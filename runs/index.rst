@@ -119,6 +119,8 @@ rqs-bound-1        95141fa   boundary route   -18.4      -18.4      -10.9     0 
 rqs-final-12       95141fa   sign-off         +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
 qbank-clean-1      8860b2a   sign-off         +8.4       0          +7.2      0         0        4,297        clean_build.rst
 rqs-clean-1        8860b2a   boundary groute  -4.8       -13.1      +0.1      0         --       --           clean_build.rst
+rqs-clean-2        8e96c2f   ECO route        <<C2>>
+rqs-bound-2        <<B2C>>   boundary groute  <<B2>>
 =================  ========  ===============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and
@@ -221,7 +223,10 @@ and its DRC column gives the router's count at the end of the stage.
 rqs-final-12 is the final stage on it, with threshold voltage swaps for
 setup as well, and its sign-off. qbank-clean-1 and rqs-clean-1 are
 ``make signoff`` from a clean checkout, and rqs-clean-1's row gives the
-last stage that it had finished when its figures were recorded. From
+last stage that it had finished when its figures were recorded.
+rqs-clean-2 is a second clean checkout built through the ECO route, whose
+slack is that of its extraction, and rqs-bound-2 is the changed boundary
+stage on it up to its last global route, whose estimate its slack gives. From
 qbank-route-7 on, the register file's setup and hold checks are derated as
 its delays are. Every slack of the partition, and of the top through a
 partition, rests on the register file's typical view and is an estimate.

@@ -59,15 +59,18 @@ files are unchanged since that run.
 and gives SIGNOFF PASS with the same figures (qbank-clean-1, record
 runs/clean_build.rst). The top is then built on the routed partition's
 views, and each of its stages repeats the earlier run of the same inputs.
-That build had reached the boundary stage's detailed route (rqs-clean-1)
-when this was written, so the top's final stage and sign-off have not yet
-run from a clean checkout.
+A second clean checkout, of commit 8e96c2f, built the partition again and
+repeated every stage of the top through its ECO route to the figure
+(rqs-clean-2), and the
+boundary stage described below then ran on it to its global route
+(rqs-bound-2). The top's final stage and sign-off have not yet run from a
+clean checkout.
 
 The top `rqs` on that partition was routed clean (rqs-route-15), repaired
 and routed again clean by the ECO stage (rqs-eco-13). The boundary stage
-then puts a buffer beside every partition input, so that the edge there is
-close to what the partition's driving cell gives, and routes the top again
-(rqs-bound-1), and the final stage mends the last setup, hold and slew
+of commit 95141fa then put a buffer beside every partition input, so that
+the edge there is close to what the partition's driving cell gives, and
+routed the top again (rqs-bound-1), and the final stage mends the last setup, hold and slew
 misses by threshold voltage swaps, which keep the route (commit 95141fa,
 record, section 11). Its sign-off run rqs-final-12 gives SIGNOFF FAIL with
 these results:
@@ -110,9 +113,16 @@ explains. The slack of every path through a partition rests on the
 register file's typical view derated by 10%, so it is an estimate, as is
 the power figure. Every miss stands on signoff/pending with its figure.
 
-The boundary stage's next run must repair the nets into the input buffers
-on the global route's estimate, which had flagged the worst of them, and
-keep the clock nets' routes.
+The boundary stage has since been changed for the three causes of those
+misses (record runs/rqs_boundary.rst). It keeps the wires of every clock
+net whose pins stay in place through its reroute, finds the slow nets on
+the global routes and repairs them before the detailed route, every net to
+20% inside the slew limit and each net into a data input buffer to 120 ps,
+in two rounds without `BUFx2` or `BUFx3`, and buffers a partition output
+whose net is slow. <<BOUND2>> Its detailed route, the final stage, the
+top's sign-off, flat timing, the edge check and the hand-off views have not
+yet run on it, so the sign-off figures above remain those of
+rqs-final-12.
 
 Weaknesses known at this commit:
 
@@ -134,10 +144,14 @@ Weaknesses known at this commit:
 - the partitions' outputs are timed in their own sign-off against a 4 fF
   load, and no check compares that with the load that the top puts on
   them; 13 of rqs-final-11's slew misses sat on such nets from `u_bank1`;
-- the stage's repair of the nets into the partition input buffers placed
-  `BUFx2` cells by its own estimate with the wire resistance and
-  capacitance raised 1.6 times, and three of them in series make the worst
-  flat timing path;
+- the boundary stage finds slow nets on the global routes but repairs them
+  on placement estimates with the wire resistance and capacitance raised
+  1.6 and then 2.4 times, because repair on the global routes routes each
+  new buffer's nets again at once (about 1.6 s a buffer), so only the next
+  global route shows what a round achieved;
+- the boundary stage keeps the clock wires but not their neighbours, so
+  clock arrivals still move with the coupling to the new signal routes (by
+  up to 6.5 ps in the trial on the partition);
 - the boundary stage's scripts repeat parts of the ECO stage's (locking and
   legalisation, the global route from new guides, the detailed route),
   which are left unchanged so that the ECO route's database stands;
@@ -210,7 +224,7 @@ levels, and ends with a line giving the passed and failed steps.
 | Command | Result |
 |---|---|
 | `make` (`make views`) | both levels to GDS: partition databases, GDS and views in build/qbank, then the top on those views, with its databases, GDS and layout picture in build/rqs |
-| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, then puts a buffer beside every partition input and routes once more, and `rqs-final` swaps threshold voltages for its last setup, hold and slew misses before fill |
+| `make qbank-final`, `make qbank-views`, `make rqs-route`, `make rqs-eco`, `make rqs-final` | one level up to the named stage; `rqs-eco` repairs the routed top on its extracted parasitics and routes it again, then puts a buffer beside every partition input, repairs slew on the global routes and routes the signal nets once more with the clock nets' wires kept, and `rqs-final` swaps threshold voltages for its last setup, hold and slew misses before fill |
 | `make signoff` | the partition to GDS and `signoff run` on it (build/signoff-runs/qbank), then the top likewise (build/signoff-runs/rqs), then every own check; fails at the end if any part failed, and a failing top still leaves the partition's sign-off written |
 | `make bench`, `make mutants`, `make faults` | the testbench with coverage, the mutant checks, and the faults planted in a copy of the project (tests/cases), each of which a named test must catch, through `signoff` |
 | `make checks` | own checks on the databases: floorplan, placed database, four-state simulation, SLVT share, partition scan flush |
