@@ -784,8 +784,8 @@ which its constraints give as the driving cell of every input. The top holds
 that edge in all eight placements with a buffer of its own beside each
 partition input, which drives the pin alone: a ``BUFx4f_ASAP7_75t_SL`` for
 data and a ``BUFx8_ASAP7_75t_L`` clock buffer for ``clk`` and ``ring_clk``.
-A buffer's edge grows with its input's, so the top's net into each data
-buffer is held to 120 ps at SS on the global routes, where other top nets
+A buffer's edge grows with its input's, so the flow repairs the top's net
+into each data buffer to 120 ps on the global routes, where other top nets
 are held to the 320 ps slew limit. The edge at every partition input pin, and
 at the partition's cells on the net behind it, must be no slower than the
 driving cell gives there with its own input at the 320 ps limit, and never

@@ -119,8 +119,8 @@ rqs-bound-1        95141fa   boundary route   -18.4      -18.4      -10.9     0 
 rqs-final-12       95141fa   sign-off         +4.6       0          +5.0      0         0        70,472       rqs_repairs.rst
 qbank-clean-1      8860b2a   sign-off         +8.4       0          +7.2      0         0        4,297        clean_build.rst
 rqs-clean-1        8860b2a   boundary groute  -4.8       -13.1      +0.1      0         --       --           clean_build.rst
-rqs-clean-2        8e96c2f   ECO route        <<C2>>
-rqs-bound-2        <<B2C>>   boundary groute  <<B2>>
+rqs-clean-2        8e96c2f   ECO route        +0.1       0          -10.7     0         0        --           rqs_boundary.rst
+rqs-bound-2        95b4f35   boundary groute  -27.8      -62.1      -1.3      0         --       --           rqs_boundary.rst
 =================  ========  ===============  =========  =========  ========  ========  =======  ===========  ================
 
 Area counts standard cells and macros. qbank-route-3 failed on slew and

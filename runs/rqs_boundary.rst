@@ -137,3 +137,66 @@ cell.
 A trial with a ``BUFx6f`` for data put the buffers 7.5 um from their pins
 on average and up to 22.3 um, against 6.2 um and 15.0 um for the
 ``BUFx4f``, so the stage keeps the ``BUFx4f``.
+
+5. Run on a clean build
+=======================
+
+A clean checkout of commit 8e96c2f was built through the top's ECO route
+(rqs-clean-2), and every stage of the top repeated its earlier run to the
+figure: placement, clock tree (-10.4 ps, -11.9 ps at FF), global route
+(+22.5 ps, -14.9 ps at FF, no overflow), detailed route (+36.2 ps and
+-21.9 ps at FF extracted, no violation after pass 13), ECO global route
+(-6.9 ps, -0.6 ps at FF) and ECO route (+0.1 ps and -10.7 ps at FF
+extracted, no violation at its end).
+
+The boundary stage of commit 95b4f35 then ran on that ECO route
+(rqs-bound-2). It buffered the 5,472 driven partition inputs, 6.2 um from
+their pins on average and at most 15.2 um, kept the wires of 1,515 clock
+nets through every global route, buffered 51 partition outputs and
+repaired in two rounds::
+
+    repair 1: nets over 256 ps 267, nets into input buffers over 120 ps 2104, cells new, resized or moved 4596
+    repair 2: nets over 256 ps 60, nets into input buffers over 120 ps 406, cells new, resized or moved 1153
+    slow corner after repair 2 on the global routes: setup WNS -27.8 ps TNS -62.1 ps, hold WNS 13.6 ps TNS 0.0 ps
+    fast corner after repair 2 on the global routes: setup WNS 191.7 ps TNS 0.0 ps, hold WNS -1.3 ps TNS -3.0 ps
+    buffer inputs over 120 ps: 230, worst 352.4 ps before u_bank3/push_task_b[225]
+    nets over 256 ps: 47
+
+Every global route ended without overflow. The repair did not converge:
+each round's buffers changed the next global route, on which other nets
+came out slow, and the setup estimate fell from -15.3 ps before the repair
+to -27.8 ps. The setup paths were not read. The estimate gives the held
+clock nets no global route, so their parasitics at this stage are the
+estimator's own and the clock arrivals may differ from the extraction's.
+
+==============================  ==============  ==============
+Figure at the last global       rqs-bound-1     rqs-bound-2
+route                           (95141fa)       (95b4f35)
+==============================  ==============  ==============
+Clock nets kept                 none            1,515
+Setup at SS                     -4.8 ps         -27.8 ps
+Hold at FF                      +0.1 ps         -1.3 ps
+Buffer inputs over 120 ps       not counted     230
+Worst buffer input              482.5 ps        352.4 ps
+Overflow                        0               0
+==============================  ==============  ==============
+
+The project's edge check, run on that global route's netlist and
+estimated parasitics, gave::
+
+    corner    inputs  tied   pins  cells  misses  verdict
+    SS          5496    24   5472   5480       7  FAIL
+    TT          5496    24   5472   5480      14  FAIL
+    FF          5496    24   5472   5480     109  FAIL
+        over    edge  budget  where                             pin
+         5.7    20.1    14.4  pin                               u_bank3/push_task_b[225]
+
+The worst is at FF, behind the slowest buffer input above, and the misses
+are on push_task_a and push_task_b, hit_data, grant and scan_in. On
+rqs-final-12's sign-off parasitics the check had 171, 313 and 1,894
+misses, worst 8.8 ps at SS and 11.2 ps at FF.
+
+The setup estimate is outside the flow's mark for a detailed route (20 ps
+at SS), so the boundary stage's detailed route was not started, and the
+final stage, sign-off, flat timing, the edge check on extracted parasitics
+and the hand-off views were not run on this layout.

@@ -108,8 +108,8 @@ buffers at the partitions' clock pins clock 36 to 38 ps later. That has
 not been traced. The edge check finds every edge at a partition input within
 33.5 ps at SS, but 171 at SS, 313 at TT and
 1,894 at FF slower than the driving cell's bound, by up to 8.8 ps at SS
-and 11.2 ps at FF, which the input buffer's stub of up to 15.2 um
-explains. The slack of every path through a partition rests on the
+and 11.2 ps at FF, which follow the input buffers' slow inputs more than
+their stubs of up to 15.2 um. The slack of every path through a partition rests on the
 register file's typical view derated by 10%, so it is an estimate, as is
 the power figure. Every miss stands on signoff/pending with its figure.
 
@@ -119,10 +119,17 @@ net whose pins stay in place through its reroute, finds the slow nets on
 the global routes and repairs them before the detailed route, every net to
 20% inside the slew limit and each net into a data input buffer to 120 ps,
 in two rounds without `BUFx2` or `BUFx3`, and buffers a partition output
-whose net is slow. <<BOUND2>> Its detailed route, the final stage, the
-top's sign-off, flat timing, the edge check and the hand-off views have not
-yet run on it, so the sign-off figures above remain those of
-rqs-final-12.
+whose net is slow. On the clean-checkout build it kept 1,515 clock nets
+and reached its last global route without overflow (rqs-bound-2), but the
+repair did not converge there: 230 nets into input buffers were still over
+120 ps (worst 352.4 ps) and 47 nets over 256 ps, since each round's buffers
+changed the next global route, and the estimate gave setup -27.8 ps at SS
+and hold -1.3 ps at FF. The edge check on that estimate finds 7, 14 and
+109 misses at SS, TT and FF, worst 5.7 ps at FF. The setup estimate is
+outside the flow's mark for a detailed route, which was therefore not
+started. The final stage, the top's sign-off, flat timing, the edge check
+on extracted parasitics and the hand-off views have not run on it, so the
+sign-off figures above remain those of rqs-final-12.
 
 Weaknesses known at this commit:
 
